@@ -1,0 +1,9 @@
+Packet stash cluster
+====================
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   design_review
