@@ -494,7 +494,7 @@ The distributor offers a line by raising ``dist_valid`` with ``dist_data`` and `
 
 **Credit rule.** The distributor loads 2,112 credits in the cycle ``dist_ready`` rises and spends one on each line it offers. It may offer a line in that first cycle. It must never offer a line without a credit. The cluster returns exactly one credit for each line it gives up, carrying the line's handle:
 
-* Lane 0 (``dist_credit_valid[0]``, ``dist_credit_handle[31:0]``) carries every line written to L2 and every dropped line, in the 9th cycle after the line was accepted (cycle t + 9).
+* Lane 0 (``dist_credit_valid[0]``, ``dist_credit_handle[31:0]``) carries every line written to L2 and every dropped line, in the 8th cycle after the line was accepted (cycle t + 8).
 * Lane 1 (``dist_credit_valid[1]``, ``dist_credit_handle[63:32]``) carries every scratchpad line after its slot is released. A tile's lane-1 credits come in the order in which its releases were accepted. The order between tiles and the delay are free.
 
 Both lanes can carry a credit in the same cycle. When ``dist_ready`` falls, the distributor sets its credit count to zero and forgets every line it has sent, because no credit returns for them.
@@ -513,7 +513,7 @@ Both lanes can carry a credit in the same cycle. When ``dist_ready`` falls, the 
      - ``coreN_fill_valid`` with ``coreN_fill_index`` and ``coreN_fill_handle``, for an L2 line
    * - t + 6 or later
      - ``coreN_desc_valid`` with slot and handle, for a scratchpad line, after every earlier descriptor of that core
-   * - t + 9
+   * - t + 8
      - lane-0 credit with its handle, for an L2 line or a dropped line
    * - after its release
      - lane-1 credit with its handle, for a scratchpad line

@@ -92,7 +92,7 @@ Units
      - 4 accepted releases waiting for a free cycle of the slot map port
    * - release queue
      - tile
-     - 8 handles of released slots waiting for lane 1
+     - 4 handles of released slots waiting for lane 1
 
 The slot allocator is the hardest unit. Each bank's quarter of the free map (64 slots) keeps one pre-granted slot, found by a 64-bit search a cycle ahead, so that no search lies in the grant loop. The free map takes one grant and one release in the same cycle.
 
@@ -360,7 +360,7 @@ Edges are counted from the rising edge that ends the cycle in which a transfer i
 
 The ingress write lands at edge 6 of the cap's 8, and the tile asserts the L2 fill notice in the cycle after the write. Egress data is valid in the cycle after edge 9, within the cap of 10. Neither access waits at a bank, so the ingress path has two spare cycles and the egress path one.
 
-The lane-0 credit of an L2 line leaves the tile from a register in the same cycle as the fill notice, then passes the branch register, a foot register and the output register. A dropped line's credit is delayed at the foot to the same latency.
+The lane-0 credit of an L2 line leaves the tile from a register in the same cycle as the fill notice, then passes the branch register and the foot's output register, reaching the top's pins 8 cycles after acceptance. A dropped line's credit is delayed at the foot to the same latency.
 
 A core read is registered at the outer edge (edge 1 from its request), moved to the issue register (edge 2), read from the bank (edge 3) and registered back at the outer edge (edge 4), where it loads the response FIFO. Each cycle of bank wait adds one edge. With registered readies the loop from a request to the freeing of its FIFO entry is five cycles, and a bank wait adds one, so the FIFO has six entries and sustains one line per cycle.
 

@@ -1,0 +1,45 @@
+include = "signoff/stash_cluster.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/stash_cluster/synth/stash_cluster.v"
+def = "build/stash_cluster/final/stash_cluster.def"
+gds = "build/stash_cluster/final/stash_cluster.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/stash_cluster/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/stash_cluster/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/stash_cluster/capture.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["views/sram/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["views/sram/fakeram7_256x34.v"]
+
+[[macro]]
+name = "cluster_pll"
+lef = "views/cluster_pll/cluster_pll.lef"
+lib = { slow = "views/cluster_pll/cluster_pll_ss.lib", typical = "views/cluster_pll/cluster_pll_tt.lib", fast = "views/cluster_pll/cluster_pll_ff.lib" }
+model = ["views/cluster_pll/cluster_pll.v"]
+
+[[macro]]
+name = "stash_tile"
+lef = "build/stash_tile/views/stash_tile.lef"
+gds = "build/stash_tile/final/stash_tile.gds"
+lib = { slow = "build/stash_tile/views/stash_tile_slow.lib", typical = "build/stash_tile/views/stash_tile_typical.lib", fast = "build/stash_tile/views/stash_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

@@ -1,0 +1,70 @@
+include = "signoff/stash_tile.limits.toml"
+design = "designs/stash_tile.json"
+
+[files]
+synth = "build/stash_tile/synth/stash_tile.v"
+def = "build/stash_tile/final/stash_tile.def"
+gds = "build/stash_tile/final/stash_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/stash_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/stash_tile/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/stash_tile/capture.sdc"]
+
+# Tile port budgets, derived in the Specification, section Port budgets
+[[timing.port]]
+name = "ing_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "egr_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cmp_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "core_*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["views/sram/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["views/sram/fakeram7_256x34.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[macro]]
+name = "cluster_pll"
+model = ["views/cluster_pll/cluster_pll.v"]
