@@ -35,26 +35,24 @@ module bank_crossbar (
 
     reg  [7:0]   egress_issue_bank;
     reg  [5:0]   egress_issue_row;
-    reg  [7:0]   egress_read_select;
-    reg  [7:0]   core_read_select;
-    reg  [511:0] egress_mux;
-
-    integer bank;
+    reg          egress_read_pending;
+    wire [511:0] scratchpad_egress_data;
+    wire [511:0] scratchpad_core_data;
+    wire [511:0] l2_egress_data;
+    wire [511:0] l2_core_data;
 
     // egress issue register and read selects
     always @(posedge clk) begin
         if (rst) begin
             egress_issue_bank <= 8'd0;
-            egress_read_select <= 8'd0;
-            core_read_select <= 8'd0;
+            egress_read_pending <= 1'b0;
             core_read_valid <= 1'b0;
             egress_read_valid <= 1'b0;
         end else begin
             egress_issue_bank <= egress_next_bank;
-            egress_read_select <= egress_issue_bank;
-            core_read_select <= core_issue_bank;
+            egress_read_pending <= |egress_issue_bank;
             core_read_valid <= |core_issue_bank;
-            egress_read_valid <= |egress_read_select;
+            egress_read_valid <= egress_read_pending;
         end
     end
 
@@ -74,22 +72,39 @@ module bank_crossbar (
 
     assign bank_write_data = write_data;
 
-    // read muxes, all zero without a select
+    // Mux each array in its own logic column so that only one partial
+    // result per read crosses the middle macro columns.
+    array_read_mux u_scratchpad_read_mux (
+        .clk               (clk),
+        .rst               (rst),
+        .egress_issue_bank (egress_issue_bank[3:0]),
+        .core_issue_bank   (core_issue_bank[3:0]),
+        .bank_read_data    (bank_read_data[2047:0]),
+        .egress_data       (scratchpad_egress_data),
+        .core_data         (scratchpad_core_data)
+    );
+
+    array_read_mux u_l2_read_mux (
+        .clk               (clk),
+        .rst               (rst),
+        .egress_issue_bank (egress_issue_bank[7:4]),
+        .core_issue_bank   (core_issue_bank[7:4]),
+        .bank_read_data    (bank_read_data[4095:2048]),
+        .egress_data       (l2_egress_data),
+        .core_data         (l2_core_data)
+    );
+
+    // merge the arrays at the destination registers
     always @* begin
-        egress_mux = 512'd0;
-        core_read_data = 512'd0;
-        for (bank = 0; bank < 8; bank = bank + 1) begin
-            egress_mux = egress_mux | (bank_read_data[bank*512 +: 512] & {512{egress_read_select[bank]}});
-            core_read_data = core_read_data | (bank_read_data[bank*512 +: 512] & {512{core_read_select[bank]}});
-        end
+        core_read_data = scratchpad_core_data | l2_core_data;
     end
 
     // egress read register, zero when no read
     always @(posedge clk) begin
-        egress_read_data <= egress_mux;
+        egress_read_data <= scratchpad_egress_data | l2_egress_data;
     end
 
-    assign busy = (|egress_issue_bank) | (|egress_read_select) | egress_read_valid;
+    assign busy = (|egress_issue_bank) | egress_read_pending | egress_read_valid;
 
     // one access per bank and cycle
     always @(posedge clk) begin
