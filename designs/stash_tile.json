@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/sram_256x34.v",
     "rtl/common/sram_64x256.v",
+    "rtl/tile/array_read_mux.v",
     "rtl/tile/bank_crossbar.v",
     "rtl/tile/core_port.v",
     "rtl/tile/descriptor_queue.v",
