@@ -10,6 +10,7 @@ include tools/tools.mk
 -include model/model.mk
 include flow/stash_tile/tile.mk
 -include flow/stash_cluster/cluster.mk
+include scripts/checks.mk
 
 .PHONY: help
 help:

@@ -1,0 +1,36 @@
+Runs
+====
+
+Each row is one run of the flow at full size. Slack is at the slow corner with 5% OCV and 25 ps setup uncertainty, against ideal clocks until the clock tree is built. Overflow is the share of global-route cells over capacity where a global route was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 14 10 10 10 12 8 14
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - tile-1
+     - tile
+     - placement, trial global route
+     - +83
+     - 0
+     - not run
+     - 49% of cells, peak 255%
+     - not run
+     - 30,418 cells, 50,052 die
+   * - tile-2
+     - tile
+     - placement
+     - +57
+     - 0
+     - not run
+     - see tile-3
+     - not run
+     - 30,457 cells, 50,052 die
