@@ -9,7 +9,7 @@ THREADS ?= 8
 include tools/tools.mk
 -include model/model.mk
 include flow/stash_tile/tile.mk
--include flow/stash_cluster/cluster.mk
+include flow/stash_cluster/cluster.mk
 include scripts/checks.mk
 
 .PHONY: help

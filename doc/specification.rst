@@ -331,10 +331,10 @@ Edges are counted from the rising edge that ends the cycle in which a transfer i
      - Ingress (cap 8)
      - Egress (cap 10)
    * - 1
-     - foot port register
+     - foot port register, descriptor match register
      - foot port register (ready is registered)
    * - 2
-     - translation result
+     - translation result (lowest matching descriptor)
      - branch register
    * - 3
      - branch register
@@ -357,6 +357,8 @@ Edges are counted from the rising edge that ends the cycle in which a transfer i
    * - 9
      -
      - output register, data valid in the next cycle
+
+The 16 masked compares run on the handle at the distributor's pins, into a match register beside the port register, and the priority among the hits runs in the next cycle. Compare and priority together take about 760 ps at the slow corner and do not fit one cycle after the port register (run cluster-1). The match register also takes each descriptor's stash bit and core with its hit, so that a descriptor written between edges 1 and 2 is used whole, old or new.
 
 The ingress write lands at edge 6 of the cap's 8, and the tile asserts the L2 fill notice in the cycle after the write. Egress data is valid in the cycle after edge 9, within the cap of 10. Neither access waits at a bank, so the ingress path has two spare cycles and the egress path one.
 

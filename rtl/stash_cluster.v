@@ -456,6 +456,7 @@ module stash_cluster #(
         .table_match_out (table_match_out),
         .table_mask_out  (table_mask_out),
         .table_ctrl_out  (table_ctrl_out),
+        .port_handle     (dist_handle),
         .line_valid      (line_valid),
         .line_handle     (line_handle),
         .line_data       (line_data),

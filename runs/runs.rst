@@ -34,3 +34,12 @@ Each row is one run of the flow at full size. Slack is at the slow corner with 5
      - see tile-3
      - not run
      - 30,457 cells, 50,052 die
+   * - cluster-1
+     - top
+     - placement, trial global route
+     - -132 (interim tile timing model)
+     - -1,214
+     - not run
+     - 0.1% of cells, peak 104%
+     - not run
+     - 43,529 cells, 539,713 die

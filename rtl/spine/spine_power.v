@@ -35,6 +35,7 @@ module spine_power #(
     wire        auto_sleep_synced;
     wire [7:0]  force_awake_synced;
     reg         link;
+    reg  [7:0]  core_request_edge;
     reg  [7:0]  core_request;
     reg  [7:0]  idle_seen;
     wire [7:0]  wake;
@@ -60,6 +61,13 @@ module spine_power #(
         );
     end
 
+    // Register each core's request valid on its own first, with no reset, so that
+    // this flop can sit between the die edge and the spine. A core in row 3 is about
+    // 750 um from the power manager.
+    always @(posedge clk) begin
+        core_request_edge <= core_rd_valid | core_rel_valid;
+    end
+
     // register the far inputs
     always @(posedge clk) begin
         if (reset) begin
@@ -68,7 +76,7 @@ module spine_power #(
             idle_seen <= 8'd0;
         end else begin
             link <= link_early;
-            core_request <= (core_rd_valid | core_rel_valid) & BUILT;
+            core_request <= core_request_edge & BUILT;
             idle_seen <= tile_pm_idle & BUILT;
         end
     end

@@ -16,7 +16,8 @@ module spine_translate #(
     output wire [31:0]  table_mask_out,
     output wire [4:0]   table_ctrl_out,
 
-    // line from the port register
+    // handle at the distributor's pins, and the line from the port register
+    input  wire [31:0]  port_handle,
     input  wire         line_valid,
     input  wire [31:0]  line_handle,
     input  wire [511:0] line_data,
@@ -37,6 +38,8 @@ module spine_translate #(
     reg  [16*8-1:0]  tile_table;
     reg  [7:0]       written_tile;
     wire [15:0]      hit;
+    reg  [15:0]      hit_register;
+    reg  [16*9-1:0]  leaf_register;
     wire [16*9-1:0]  leaf_pick;
     wire [7:0]       node_found_1;
     wire [8*9-1:0]   node_pick_1;
@@ -77,17 +80,29 @@ module spine_translate #(
     assign table_ctrl_out = ctrl_table[table_index*5 +: 5];
 
     // match every enabled descriptor
+    // The compare runs on the handle at the pins, beside the port register, because
+    // compare and priority together do not fit one cycle. The hit register is loaded
+    // every cycle and is read only when line_valid shows that the port register took the
+    // same handle.
     for (index = 0; index < 16; index = index + 1) begin : g_entry
-        assign hit[index] = ctrl_table[index*5] & ~|((line_handle ^ match_table[index*32 +: 32]) & mask_table[index*32 +: 32]);
+        assign hit[index] = ctrl_table[index*5] & ~|((port_handle ^ match_table[index*32 +: 32]) & mask_table[index*32 +: 32]);
         assign leaf_pick[index*9 +: 9] = {ctrl_table[index*5+1], tile_table[index*8 +: 8]};
+    end
+
+    // Match register, beside the port register. The picks are taken with the hits,
+    // so that a descriptor written between the two edges never mixes its old match
+    // with its new core.
+    always @(posedge clk) begin
+        hit_register <= hit;
+        leaf_register <= leaf_pick;
     end
 
     // keep the lowest-numbered hit
     // A balanced tree of 2:1 picks keeps the priority at four mux levels instead of a
     // sixteen-entry chain.
     for (index = 0; index < 8; index = index + 1) begin : g_level1
-        assign node_found_1[index] = hit[2*index] | hit[2*index+1];
-        assign node_pick_1[index*9 +: 9] = hit[2*index] ? leaf_pick[2*index*9 +: 9] : leaf_pick[(2*index+1)*9 +: 9];
+        assign node_found_1[index] = hit_register[2*index] | hit_register[2*index+1];
+        assign node_pick_1[index*9 +: 9] = hit_register[2*index] ? leaf_register[2*index*9 +: 9] : leaf_register[(2*index+1)*9 +: 9];
     end
 
     for (index = 0; index < 4; index = index + 1) begin : g_level2

@@ -1,0 +1,209 @@
+# Cluster power grid
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+
+# Connect the supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD_PLL -inst_pattern {^u_pll$} -pin_pattern {^VDD_PLL$} -power
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_PLL
+
+# Lay the bump lattice from the PLL centre. VDD bumps stand on a 40 um
+# lattice, VSS bumps on the same lattice shifted by half a pitch in x and
+# y, and the two VDD sites just north and south of the PLL serve VDD_PLL.
+set pll_inst [$block findInst u_pll]
+set pll_box [$pll_inst getBBox]
+set pll_center_x [expr {([$pll_box xMin] + [$pll_box xMax]) / 2.0 / $dbu}]
+set pll_center_y [expr {([$pll_box yMin] + [$pll_box yMax]) / 2.0 / $dbu}]
+set half_pitch [expr {$bump_pitch / 2.0}]
+set lattice_x $pll_center_x
+set lattice_y [expr {$pll_center_y + $half_pitch}]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+
+# Tie the rails with the tile's M5 strap pattern. The spine needs no M6
+# straps: M5 reaches the M8 mesh directly, which leaves M6 to the buses.
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
+
+# Lay the top mesh on the bump lattice
+set strap_spacing [expr {$half_pitch - $top_strap_width}]
+set m8_offset [expr {fmod($lattice_y - $core_bottom, $bump_pitch) - $top_strap_width / 2.0}]
+set m9_offset [expr {fmod($lattice_x - $core_left, $bump_pitch) - $top_strap_width / 2.0}]
+add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing $strap_spacing \
+  -pitch $bump_pitch -offset $m8_offset -nets {VDD VSS} -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing $strap_spacing \
+  -pitch $bump_pitch -offset $m9_offset -nets {VDD VSS} -extend_to_boundary
+
+# Cut pitches keep the via arrays inside the spacing rules of V6 to V8
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Drop the tile supply pins onto the mesh
+define_pdn_grid -name tiles -macro -cells $tile_master -voltage_domains CORE \
+  -orient {R0 MY MX R180} -halo {0 0 0 0}
+add_pdn_connect -grid tiles -layers {M6 M9} -cut_pitch 0.114
+
+# Feed the PLL from straps of its own. The core mesh is cut over the PLL and
+# north and south of it up to the two lattice sites that serve VDD_PLL. The
+# VSS strap over its centre continues the core VSS strap on that line.
+set pll_pin_layers {}
+foreach mterm [[$pll_inst getMaster] getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer_name [[$box getTechLayer] getName]
+      if {[lsearch -exact $pll_pin_layers $layer_name] < 0} {
+        lappend pll_pin_layers $layer_name
+      }
+    }
+  }
+}
+puts "pdn: PLL supply pins on [join $pll_pin_layers {, }]"
+
+set pll_left [expr {[$pll_box xMin] / double($dbu)}]
+set pll_bottom [expr {[$pll_box yMin] / double($dbu)}]
+set pll_top [expr {[$pll_box yMax] / double($dbu)}]
+set pll_bump_south [expr {$pll_center_y - $half_pitch}]
+set pll_bump_north [expr {$pll_center_y + $half_pitch}]
+if {$pll_bump_north + $pll_strap_width / 2.0 > $pll_top + $pll_keepout} {
+  error "the VDD_PLL bumps lie beyond the PLL keep-out"
+}
+define_pdn_grid -name pll -macro -instances u_pll -voltage_domains CORE -grid_over_boundary \
+  -halo [list 0 $pll_keepout 0 $pll_keepout]
+add_pdn_stripe -grid pll -layer M9 -width $pll_strap_width -pitch $bump_pitch \
+  -offset [expr {$pll_center_x - $pll_left}] -nets {VDD_PLL}
+add_pdn_stripe -grid pll -layer M9 -width $pll_strap_width -pitch [expr {$half_pitch * 0.8}] \
+  -offset [expr {$pll_center_x - $pll_left - $half_pitch * 0.4}] -nets {VSS}
+add_pdn_stripe -grid pll -layer M8 -width $pll_strap_width -pitch $bump_pitch \
+  -offset [expr {$pll_center_y - $pll_bottom}] -nets {VSS}
+add_pdn_stripe -grid pll -layer M8 -width $pll_strap_width -pitch [expr {$half_pitch}] \
+  -offset [expr {$pll_center_y - $pll_bottom - $half_pitch / 2.0}] -nets {VDD_PLL}
+add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch 0.114
+foreach layer_name $pll_pin_layers {
+  if {[[$tech findLayer $layer_name] getDirection] eq "VERTICAL"} {
+    add_pdn_connect -grid pll -layers [list $layer_name M8] -cut_pitch 0.114
+  } else {
+    add_pdn_connect -grid pll -layers [list $layer_name M9] -cut_pitch 0.114
+  }
+}
+
+pdngen
+
+# Carry the VDD_PLL strap on to its two bumps and make them the net's pins
+set m9 [$tech findLayer M9]
+set half_width [expr {round($pll_strap_width / 2.0 * $dbu)}]
+set strap_x [expr {round($pll_center_x * $dbu)}]
+set south [expr {round(($pll_bump_south - $pll_strap_width / 2.0) * $dbu)}]
+set north [expr {round(($pll_bump_north + $pll_strap_width / 2.0) * $dbu)}]
+set pll_net [$block findNet VDD_PLL]
+set pll_wire [lindex [$pll_net getSWires] 0]
+odb::dbSBox_create $pll_wire $m9 [expr {$strap_x - $half_width}] $south \
+  [expr {$strap_x + $half_width}] $north STRIPE
+set pll_port [odb::dbBTerm_create $pll_net VDD_PLL]
+$pll_port setSigType POWER
+$pll_port setIoType INOUT
+$pll_port setSpecial
+foreach bump_y [list $pll_bump_south $pll_bump_north] {
+  set pin [odb::dbBPin_create $pll_port]
+  set y [expr {round($bump_y * $dbu)}]
+  odb::dbBox_create $pin $m9 [expr {$strap_x - $half_width}] [expr {$y - $half_width}] \
+    [expr {$strap_x + $half_width}] [expr {$y + $half_width}]
+  $pin setPlacementStatus FIRM
+}
+
+# Join the VSS strap over the PLL to the core strap on its line, which stops
+# at the PLL halo on both sides
+set m8 [$tech findLayer M8]
+set strap_y [expr {round($pll_center_y * $dbu)}]
+set west_end ""
+set east_end ""
+foreach net_wire [[$block findNet VSS] getSWires] {
+  foreach box [$net_wire getWires] {
+    if {[$box isVia] || [$box getTechLayer] ne $m8 || [$box yMin] > $strap_y || [$box yMax] < $strap_y} {
+      continue
+    }
+    if {[$box xMax] <= [$pll_box xMin] && ($west_end eq "" || [$box xMax] > $west_end)} {
+      set west_end [$box xMax]
+    }
+    if {[$box xMin] >= [$pll_box xMax] && ($east_end eq "" || [$box xMin] < $east_end)} {
+      set east_end [$box xMin]
+    }
+  }
+}
+if {$west_end eq "" || $east_end eq ""} {
+  error "no core VSS strap on M8 through the PLL centre"
+}
+set vss_wire [lindex [[$block findNet VSS] getSWires] 0]
+odb::dbSBox_create $vss_wire $m8 $west_end [expr {$strap_y - $half_width}] \
+  $east_end [expr {$strap_y + $half_width}] STRIPE
+
+puts [format "pdn: VDD_PLL bumps at (%.3f, %.3f) and (%.3f, %.3f)" \
+  $pll_center_x $pll_bump_south $pll_center_x $pll_bump_north]
+
+# Write the bumps as feed points for the IR analysis: each bump is the
+# centre of its pad and points 6 um along its M9 strap, since a single point
+# on the thin M9 overstates the drop. Points that miss a strap of the net,
+# at the die edge or where the mesh stops at the PLL, are left out.
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+foreach net_name {VDD VSS VDD_PLL} {
+  set straps($net_name) {}
+  foreach net_wire [[$block findNet $net_name] getSWires] {
+    foreach box [$net_wire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m9} {
+        lappend straps($net_name) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set sources($net_name) {}
+}
+set sites {}
+foreach net_name {VDD VSS} shift {0 1} {
+  set start_x [expr {fmod($lattice_x + $shift * $half_pitch, $bump_pitch)}]
+  set start_y [expr {fmod($lattice_y + $shift * $half_pitch, $bump_pitch)}]
+  for {set x $start_x} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
+    for {set y $start_y} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+      if {abs($x - $pll_center_x) > 1.0 || abs($y - $pll_center_y) > $half_pitch + 1.0} {
+        lappend sites [list $net_name $x $y {0 -6 6}]
+      }
+    }
+  }
+}
+lappend sites [list VDD_PLL $pll_center_x $pll_bump_south {0 3 6}]
+lappend sites [list VDD_PLL $pll_center_x $pll_bump_north {0 -3 -6}]
+foreach site $sites {
+  lassign $site net_name x y offsets
+  foreach offset $offsets {
+    set point_x [expr {round($x * $dbu)}]
+    set point_y [expr {round(($y + $offset) * $dbu)}]
+    foreach box $straps($net_name) {
+      lassign $box x_min y_min x_max y_max
+      if {$point_x >= $x_min && $point_x <= $x_max && $point_y >= $y_min && $point_y <= $y_max} {
+        lappend sources($net_name) [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+        break
+      }
+    }
+  }
+}
+set bump_file [file join [stage_dir floorplan] bumps.toml]
+file mkdir [file dirname $bump_file]
+set channel [open $bump_file w]
+puts $channel "# Generated by flow/stash_cluster/pdn.tcl: assumed bumps as IR feed points"
+puts $channel "\[power\]"
+foreach net_name {VDD VSS VDD_PLL} {
+  puts $channel "sources.$net_name = \[[join $sources($net_name) {, }]\]"
+}
+close $channel
+puts "pdn: [llength $sources(VDD)] VDD, [llength $sources(VSS)] VSS and [llength $sources(VDD_PLL)] VDD_PLL feed points in $bump_file"
