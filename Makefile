@@ -7,7 +7,7 @@ BUILD ?= build
 THREADS ?= 8
 
 include tools/tools.mk
--include model/model.mk
+include model/model.mk
 include flow/stash_tile/tile.mk
 include flow/stash_cluster/cluster.mk
 include scripts/checks.mk
