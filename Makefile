@@ -19,3 +19,8 @@ help:
 	@echo "make tile         tile flow through the last stage built"
 	@echo "make cluster      top flow through the last stage built"
 	@echo "make signoff      every level from a clean checkout, then the sign-off command"
+
+# Every check that CI runs, with a pass and fail count at the end
+.PHONY: ci
+ci:
+	THREADS=$(THREADS) bash scripts/ci_steps.sh

@@ -43,3 +43,28 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Ports that the specification's budgets leave out (clocks, resets, scan and
+# forwarded clocks) get its driver and load
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# In the test modes every port keeps at least its functional budget, against
+# the 10 ns test clock
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.28]
+output_ns = [0.0, 0.28]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# The reference keeps running in the test modes, for the lock synchronizer
+[[timing.clock]]
+name = "ref_clk"
+modes = ["shift", "capture"]
+period_ns = 6.4
+uncertainty_ns = [0.008, 0.025]

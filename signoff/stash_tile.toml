@@ -20,34 +20,28 @@ sdc = ["constraints/stash_tile/capture.sdc"]
 
 # Tile port budgets, derived in the Specification, section Port budgets
 [[timing.port]]
-name = "ing_*"
-modes = ["func"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "egr_*"
-modes = ["func"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "cmp_*"
-modes = ["func"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
 name = "core_*"
 modes = ["func"]
-input_ns = [0.0, 0.3]
-output_ns = [0.0, 0.3]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.32]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# In the test modes every port keeps at least its functional budget, against
+# the 10 ns test clock
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.32]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

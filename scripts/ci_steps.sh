@@ -1,0 +1,69 @@
+#!/bin/bash
+# CI steps
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+LOG_DIR=build/ci
+mkdir -p "$LOG_DIR"
+passed=0
+failed=0
+failed_steps=()
+
+# Run one named step, log it, and count it
+step() {
+    local name=$1
+    shift
+    echo "ci: ---- $name: $*"
+    local start=$SECONDS
+    if "$@" > "$LOG_DIR/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failed_steps+=("$name")
+        echo "ci: FAIL $name ($((SECONDS - start)) s), last lines of $LOG_DIR/$name.log:"
+        tail -25 "$LOG_DIR/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# Latest stage that a level's flow reached
+last_stage() {
+    local level=$1
+    for stage in final route cts place floorplan; do
+        if [ -f "build/$level/$stage/report.txt" ]; then
+            echo "$stage"
+            return
+        fi
+    done
+    echo none
+}
+
+# Function checks of both levels
+step function-tile signoff run signoff/stash_tile.toml --only lock,design,bench --out build/signoff/ci-tile-function
+step function-cluster signoff run signoff/stash_cluster.toml --only lock,design,bench --out build/signoff/ci-cluster-function
+
+# Flow at full size, then its gate and the early sign-off run
+step flow-tile make tile THREADS=$THREADS
+tile_stage=$(last_stage stash_tile)
+step gate-tile python3 scripts/flow_gate.py --level stash_tile --report build/stash_tile/$tile_stage/report.txt
+step early-tile signoff run signoff/stash_tile.toml --early build/stash_tile/place/stash_tile.def --out build/signoff/ci-tile-early
+
+step flow-cluster make cluster THREADS=$THREADS
+cluster_stage=$(last_stage stash_cluster)
+step gate-cluster python3 scripts/flow_gate.py --level stash_cluster --report build/stash_cluster/$cluster_stage/report.txt
+step early-cluster signoff run signoff/stash_cluster.toml --early build/stash_cluster/place/stash_cluster.def --out build/signoff/ci-cluster-early
+
+# Floorplan and scan targets, and the checks' own damaged inputs
+step floorplan make check-floorplan
+step slvt make check-slvt
+step test-checks make test-checks
+step test-flow-gate bash scripts/test_flow_gate.sh
+
+# Equivalence of the last netlists with the RTL
+step equiv-tile make equiv-tile THREADS=4
+step equiv-cluster make equiv-cluster THREADS=4
+
+echo "ci: failed steps: ${failed_steps[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
