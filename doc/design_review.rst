@@ -1,7 +1,9 @@
 Design review
 =============
 
-The plan was reviewed by reviewers who had no part in it, and each row below names the test or run that covers its finding. Rows 1 to 10 come from the review of the first plan and rows 11 to 15 from a second review of the revised plan. Test names are runs of the top-level testbench.
+The plan was reviewed by reviewers who had no part in it, and each row below names the test or run that covers its finding. Rows 1 to 10 come from the review of the first plan and rows 11 to 15 from a second review of the revised plan. Rows 16 and 17 are possible faults found by reasoning while the protocol models were written, outside what the models check. Rows 18 and 19 are faults in the RTL that the first top run found.
+
+Names of the form test=NAME are runs of the top-level testbench. Each of them is written, and none is recorded as passing on the RTL yet. Run names are rows of the runs table. Sign-off checks and flow stages marked not yet run have not reached that point.
 
 .. list-table::
    :header-rows: 1
@@ -41,12 +43,12 @@ The plan was reviewed by reviewers who had no part in it, and each row below nam
      - At four tiles the PLL sits at the north end of the spine. Lines for a core that is not built never return their credits, and an egress read of a missing tile gets no response.
      - medium
      - The PLL, power manager and north branch register sit at the centre of the rows built. A line for a missing core is dropped, counted and credited on lane 0. A read of a missing tile returns zeros and is counted.
-     - test=descriptors with ``TILES`` below 8, floorplan check script at each ``TILES``
+     - test=descriptors with ``TILES`` below 8 (not yet run, because the testbench builds only the default ``TILES``), floorplan check script at each ``TILES`` (placed only at 8 so far)
    * - 7
      - An egress spacing rule makes ``egr_req_ready`` depend on the same cycle's request across 400 ps in, 400 ps out and 25 ps of uncertainty.
      - medium
      - No spacing rule. Ready is a register, and an egress issue register lets the allocator see the read a cycle ahead. Egress latency is 9 cycles of the cap of 10.
-     - test=banks, egress port paths in the top's timing sign-off
+     - test=banks, egress port paths in the top's timing sign-off (not yet run)
    * - 8
      - A core reads slot 8 and releases it in the next cycle while egress holds bank 0. The read waits, the slot is granted again, and the read returns the new line.
      - medium
@@ -56,17 +58,17 @@ The plan was reviewed by reviewers who had no part in it, and each row below nam
      - Two 265 um tiles and the 80 um spine exceed a 600 um top and leave no room for the core-port pins and their buffers.
      - medium
      - The top's width is derived from the tile: two tiles, the spine and a 10 um pin strip on each side.
-     - floorplan check script
+     - floorplan check script, run cluster-1 (615.06 um die with 10.044 um strips)
    * - 10
      - A 38 um logic column carries about 1,540 vertical nets past its banks against about 1,800 tracks, 84% before its own muxes and buffers.
      - medium
      - The buses also use M5 over the neighbouring macro columns, gaps between macro rows add tracks, and the tile is widened if the congestion map asks for it.
-     - global-route congestion map of the first tile run
+     - run tile-1, trial global routes outside the flow: 49% of the cells over capacity, 35% after the read mux split. Still open, and the flow's own global route is not yet run
    * - 11
      - No core clock leaves the cluster, so the synchronous ports have no clock in common with the blocks that use them.
      - high
      - Forwarded clocks ``fwd_clk_south`` and ``fwd_clk_core[7:0]`` from the ungated spine branch, balanced to the mean register arrival.
-     - test=workload, with the far side of every port clocked by the forwarded clocks, and port paths in the top's timing sign-off
+     - test=workload, with the far side of every port clocked by the forwarded clocks, and port paths in the top's timing sign-off (not yet run)
    * - 12
      - An L2 fill overwrites a line that a core has not read yet or is reading.
      - medium
@@ -87,3 +89,23 @@ The plan was reviewed by reviewers who had no part in it, and each row below nam
      - high
      - Core availability (``rst_n`` and lock, synchronized to ``apb_clk``) ends such accesses with PSLVERR.
      - test=pll
+   * - 16
+     - The core takes a descriptor or a response, or the spine a lane-1 handle, in a cycle with valid and ready high at the pins. If the tile registered those ready inputs before using them, as it does its other inputs, it would pop its queue a cycle late and offer the same entry again, so one entry would be taken twice.
+     - high
+     - ``core_desc_ready``, ``core_rsp_ready`` and ``cmp_lane1_ready`` act in the cycle they are high, selecting whether the queue's head register loads its next entry. The Interface Specification states it, and their port budgets end at that load enable.
+     - test=workload (``core_read_permille``), test=releases, test=spill
+   * - 17
+     - A core reset pulse too short for the APB side's synchronizer of ``rst_n`` and lock. If the copy after a core reset started only when the APB side saw the core unavailable, the pulse would clear the core copies without a copy, and every line would be dropped while the APB registers still held the old descriptors.
+     - medium
+     - The core side raises a copy-needed flag from its reset until all 16 descriptors have been written again, the APB side copies whenever it sees the flag, and the link-ups wait for it to clear.
+     - test=core_reset, whose shortest ``rst_n`` pulse lasts 1 ns
+   * - 18
+     - The first top placement with an interim tile timing model: the translation ran 16 masked compares and the priority tree in one cycle after the port register, about 14 gates and 760 ps (slack -109.4 ps).
+     - high
+     - The compares run on the handle at the distributor's pins into a match register beside the port register, and the priority runs in the next cycle, so the ingress latency is unchanged.
+     - run cluster-1 (record of the fault and fix), next top run not yet made
+   * - 19
+     - The same run: the power manager's core request flop joined a core port's valid from the die edge with the reset from the spine, up to 750 um apart (slack -131.6 ps, 15 failing endpoints with row 18).
+     - high
+     - The valids are taken by a flop of their own with no reset, which the placer puts between the edge and the spine, and the request flop with its reset follows it. A core request reaches the power manager a cycle later, which the 12-cycle wake limit covers.
+     - run cluster-1 (record of the fault and fix), next top run not yet made

@@ -6,4 +6,5 @@ Packet stash cluster
 
    specification
    interface
+   integration
    design_review

@@ -8,9 +8,9 @@ Conventions
 
 Every port except the APB port, ``ref_clk``, the resets and the test ports is synchronous to ``core_clk``. The far side launches and captures these ports on the forwarded clock of its port (section Forwarded clocks). A cycle is one period of ``core_clk``, and cycle ``t`` is the cycle in which a transfer is at the top's pins. At the tile, cycle ``c`` is the cycle in which values are at the tile's pins. A core port's pins at the top connect to the tile's core pins through buffers only, so a cycle at one is the same cycle at the other.
 
-A valid/ready transfer happens in every cycle in which valid and ready are both high at the pins, and only then. A ready never depends on the valid of the same cycle, because every ready is driven from a register. Valids, readies and link-ups are always defined after reset. Data fields carry meaning only while their valid is high, except ``egr_rsp_data``, ``dist_credit_handle`` (per lane) and the tile's ``egr_rsp_data`` and ``cmp_lane0_handle``, which are zero while their valid is low.
+A valid/ready transfer happens in every cycle in which valid and ready are both high at the pins, and only then. A ready output never depends on the valid of the same cycle, because every ready output is driven from a register. Valids, readies and link-ups are always defined after reset. Data fields carry meaning only while their valid is high, except ``egr_rsp_data``, ``dist_credit_handle`` (per lane) and the tile's ``egr_rsp_data`` and ``cmp_lane0_handle``, which are zero while their valid is low.
 
-Every data and control output of both levels comes from a register, and every synchronous input goes into a register first. The forwarded clocks come from clock buffers, and the outputs of a core port whose tile is not built are tied low.
+Every data and control output of both levels comes from a register, and every synchronous input ends at a register in the cycle it arrives, so no path runs from an input to an output within a cycle. The ready inputs act in the cycle they are high: ``coreN_desc_ready`` and ``coreN_rsp_ready`` (``core_desc_ready`` and ``core_rsp_ready`` at the tile) and the tile's ``cmp_lane1_ready`` decide in that cycle whether the head register of their queue loads the next entry, so the next entry can be offered in the next cycle. Every other tile input goes into the tile's input registers first. The forwarded clocks come from clock buffers, and the outputs of a core port whose tile is not built are tied low.
 
 Top-level ports
 ---------------
@@ -185,7 +185,7 @@ Top-level ports
    * - ``apb_prdata``
      - out
      - 32
-     - read data, zero except in the last cycle of a read without error
+     - read data, zero except in the last cycle of a read, or of a write to ``PLL_CTRL`` or ``CG_CTRL``, that ends without error
    * - ``apb_pready``
      - out
      - 1
@@ -277,6 +277,40 @@ Top-level ports
      - slot released
 
 For a core whose tile is not built (N at or above ``TILES``), every output of core port N is held low, its inputs are ignored, and ``fwd_clk_core[N]`` still runs.
+
+The instances that constraints, views and debugging refer to are listed below. Names inside generate blocks carry the block's name, and the tiles and gates of index 4 to 7 exist only when ``TILES`` is above the index.
+
+.. list-table:: Instances of ``stash_cluster``
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Instance
+     - Module
+     - Role
+   * - ``u_tile0`` to ``u_tile3``, ``g_tile4.u_tile4`` to ``g_tile7.u_tile7``
+     - ``stash_tile``
+     - tiles
+   * - ``u_pll``
+     - ``cluster_pll``
+     - PLL, ``core_clk`` defined on ``u_pll/clk_out``
+   * - ``u_clocks.u_core_clock_mux``, ``u_clocks.u_apb_clock_mux``
+     - ``clock_mux``
+     - test clock selection at the core and APB clock roots
+   * - ``u_clocks.u_fwd_south_buffer``, ``u_clocks.u_fwd_core_buffer0`` to ``7``
+     - ``clock_buffer``
+     - forwarded clocks
+   * - ``u_power.u_root_gate0`` to ``3``, ``u_power.g_root_gate4.u_root_gate4`` to ``u_power.g_root_gate7.u_root_gate7``
+     - ``clock_gate``
+     - root clock gate of each tile
+   * - ``u_branch_south``, ``g_branch_north.u_branch_north``
+     - ``spine_branch``
+     - branch registers, the north one only when ``TILES`` is above 4
+   * - ``u_reset``
+     - ``spine_reset``
+     - reset synchronizers, reset pipeline, link-up registers
+   * - ``u_apb``, ``u_crossing``
+     - ``spine_apb``, ``spine_crossing``
+     - APB registers and the two sides of the descriptor crossing
 
 Tile ports
 ----------
@@ -463,7 +497,7 @@ Tile ports
 Forwarded clocks
 ----------------
 
-The cluster forwards its core clock, because no other copy of it leaves the cluster. ``fwd_clk_south`` serves the distributor link and the egress port, and ``fwd_clk_core[N]`` serves core port N. Each forwarded clock reaches its pin at the mean clock arrival of the cluster's registers, and every port budget counts from that arrival. The far side launches its inputs to the cluster on the rising edge of the forwarded clock and captures the cluster's outputs on the next rising edge.
+The cluster forwards its core clock, because no other copy of it leaves the cluster. ``fwd_clk_south`` serves the distributor link and the egress port, and ``fwd_clk_core[N]`` serves core port N. Each is a buffer of the ungated spine clock, declared in the SDC as a generated clock on its port (``fwd_clk_south``, ``fwd_clk_core0`` to ``fwd_clk_core7``). Each forwarded clock reaches its pin at the mean clock arrival of the cluster's registers, and every port budget counts from that arrival. The far side launches its inputs to the cluster on the rising edge of the forwarded clock and captures the cluster's outputs on the next rising edge. The Integration notes, section Forwarded clocks, say how the far side times its ports.
 
 .. list-table:: Port budgets outside the cluster (``core_clk`` at 0.8 ns)
    :header-rows: 1
@@ -528,15 +562,15 @@ The data is the line held at the index when the read reaches its bank, at the en
 Core port
 ---------
 
-**Descriptors.** Each scratchpad line gives its core one descriptor, offered on ``coreN_desc_valid`` with ``coreN_desc_slot`` and ``coreN_desc_handle`` and held until ``coreN_desc_ready``. Descriptors come in the order in which the lines were accepted. A descriptor is offered only after its line has been written, so a read issued on receipt of it returns the line. Taking the descriptor moves the slot to the delivered state, in which the core owns it until it releases it.
+**Descriptors.** Each scratchpad line gives its core one descriptor, offered on ``coreN_desc_valid`` with ``coreN_desc_slot`` and ``coreN_desc_handle`` and held until ``coreN_desc_ready``. The descriptor is taken in the cycle in which both are high, and the next one can be offered in the next cycle. Descriptors come in the order in which the lines were accepted. A descriptor is offered only after its line has been written, so a read issued on receipt of it returns the line. Taking the descriptor moves the slot to the delivered state, in which the core owns it until it releases it.
 
 **Fill notices.** Each L2 line gives its core one fill notice, in cycle t + 6 for a line accepted in cycle t. The notice has no ready, and the core's L2 controller must take one in every cycle. The index is ``{set, way}`` with the set equal to ``handle[7:2]``, and the way is any of the four. The notice tells the core that the line with that handle now lives at that index, replacing whatever was there.
 
-**Reads.** The core offers a read with ``coreN_rd_valid``, ``coreN_rd_array`` and ``coreN_rd_index``. An index selects bank ``4 x array + index[1:0]`` and row ``index[7:2]``. Reads are answered in order on ``coreN_rsp_valid`` and ``coreN_rsp_data``, each held until ``coreN_rsp_ready``. ``coreN_rd_ready`` is low while the port is down, while the tile sleeps, and while the response FIFO and the read pipeline could not take another read. With ``coreN_rsp_ready`` held high and no egress read on its banks, the port accepts and answers one read in every cycle.
+**Reads.** The core offers a read with ``coreN_rd_valid``, ``coreN_rd_array`` and ``coreN_rd_index``. An index selects bank ``4 x array + index[1:0]`` and row ``index[7:2]``. Reads are answered in order on ``coreN_rsp_valid`` and ``coreN_rsp_data``, each held until ``coreN_rsp_ready``. A response is taken in the cycle in which ``coreN_rsp_valid`` and ``coreN_rsp_ready`` are both high, and the next one can be offered in the next cycle. ``coreN_rd_ready`` is low while the port is down, while the power manager asks the tile to sleep, and while the six reads that the port holds credits for are all outstanding. A read stays outstanding from the cycle it is accepted until the cycle after its response is taken. With ``coreN_rsp_ready`` held high and no egress read on its banks, the port accepts and answers one read in every cycle.
 
 A read accepted in cycle c reaches its bank at the end of cycle e, where e is the later of c + 2 and one cycle after the previous read's bank edge. While the egress read that reaches the tile's banks at the end of cycle e takes the same bank (same array and the same ``index[1:0]``), e moves on by one cycle. That egress read is the one accepted at the top in cycle e - 4. The response is offered in cycle e + 2 when the FIFO holds no earlier response, and otherwise after the earlier responses.
 
-**Releases.** The core releases a delivered slot with ``coreN_rel_valid`` and ``coreN_rel_slot``. A release is valid when the slot's descriptor was taken in an earlier cycle and the slot has not been released since. A valid release frees the slot, once every read accepted in the same or an earlier cycle has reached its bank, and returns the line's credit on lane 1. Any other release is ignored and counted in ``REL_IGNORED_COUNT``. ``coreN_rel_ready`` is low while the port is down, while the tile sleeps, and while the release pending queue could overflow.
+**Releases.** The core releases a delivered slot with ``coreN_rel_valid`` and ``coreN_rel_slot``. A release is valid when the slot's descriptor was taken in an earlier cycle and the slot has not been released since. A valid release frees the slot, once every read accepted in the same or an earlier cycle has reached its bank, and returns the line's credit on lane 1. Any other release is ignored and counted in ``REL_IGNORED_COUNT``. ``coreN_rel_ready`` is low while the port is down, while the power manager asks the tile to sleep, and while the release pending queue could overflow. The port can take one release in every cycle.
 
 .. list-table:: A core read, with no bank wait and an empty FIFO
    :header-rows: 1
@@ -551,12 +585,12 @@ A read accepted in cycle c reaches its bank at the end of cycle e, where e is th
    * - c + 4
      - ``coreN_rsp_valid`` high with the data, held until ``coreN_rsp_ready``
 
-**Sleep.** A sleeping tile holds both readies low. When the core holds ``coreN_rd_valid`` or ``coreN_rel_valid`` high, the tile wakes and the matching ready rises within 12 cycles.
+**Sleep.** A sleeping tile holds both readies low. When the core holds ``coreN_rd_valid`` or ``coreN_rel_valid`` high, the tile wakes and the matching ready rises within 12 cycles. A read offered to a sleeping tile is accepted about 6 cycles after it is first offered.
 
 Link-up
 -------
 
-``dist_ready``, ``egr_up`` and every ``coreN_up`` of a built tile rise together in one cycle and fall together in one cycle. In every cycle in which they are high, no logic behind their ports is in reset. While they are low:
+``dist_ready``, ``egr_up`` and every ``coreN_up`` of a built tile rise together in one cycle and fall together in one cycle. In every cycle in which they are high, no logic behind their ports is in reset. Each stays low until every far side has seen it low, which the descriptor copy after a core reset guarantees with a wide margin. While they are low:
 
 * every valid and ready output of the distributor, egress and core ports is low (``dist_credit_valid``, ``egr_req_ready``, ``egr_rsp_valid``, ``coreN_desc_valid``, ``coreN_fill_valid``, ``coreN_rsp_valid``, ``coreN_rd_ready``, ``coreN_rel_ready``),
 * every input of those ports is ignored.
@@ -572,7 +606,7 @@ When they rise, in cycle R, the distributor loads its credits, and a transfer on
 APB port and registers
 ----------------------
 
-The APB port follows APB3 with ``apb_pready`` and ``apb_pslverr``. An access has a setup phase in cycle s (``apb_psel`` high, ``apb_penable`` low) and an access phase from cycle s + 1 until ``apb_pready`` is high. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` come from registers. ``apb_rst_n`` resets the APB master as well, so an access in progress when it falls is abandoned.
+The APB port follows APB3 with ``apb_pready`` and ``apb_pslverr``. An access has a setup phase in cycle s (``apb_psel`` high, ``apb_penable`` low) and an access phase from cycle s + 1 until ``apb_pready`` is high. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` come from registers. ``apb_prdata`` carries the register's value in the last cycle of a read that ends without error, and is zero otherwise, with one exception. A write to ``PLL_CTRL`` or ``CG_CTRL`` returns the register's value before the write, which you ignore as APB3 allows. ``apb_rst_n`` resets the APB master as well, so an access in progress when it falls is abandoned.
 
 .. list-table:: Register map (32-bit words)
    :header-rows: 1
@@ -719,7 +753,7 @@ Registers in the APB domain answer at once. A descriptor or counter access cross
      - 1
      - none
    * - core-domain register, core available in cycle s
-     - after the core side's acknowledge, at most s + 16 when no copy or reload runs
+     - after the core side's acknowledge: s + 4 when the crossing is idle, s + 5 right after another core-domain access, at most s + 16 when no copy or reload runs
      - 0
      - done
    * - core-domain register, core unavailable in cycle s
@@ -727,9 +761,9 @@ Registers in the APB domain answer at once. A descriptor or counter access cross
      - 1
      - none
    * - core-domain register, core becomes unavailable while the access waits
-     - within 4 ``apb_clk`` cycles after ``rst_n`` or lock falls
+     - 4 to 7 ``apb_clk`` cycles after ``rst_n`` or lock falls
      - 1
-     - a descriptor write stays in the APB register
+     - none, a descriptor write leaves the APB register as it was
    * - core-domain register while the copy after a core reset runs
      - after the copy, then as above
      -
@@ -739,7 +773,7 @@ Registers in the APB domain answer at once. A descriptor or counter access cross
      -
      -
 
-**Descriptor writes.** A write to ``DESC_MATCH[n]``, ``DESC_MASK[n]`` or ``DESC_CTRL[n]`` stores the word in the APB register and then sends the whole descriptor n, as the three registers stand after the write, to the core copy in one update. ``apb_pready`` rises only after the core side has taken it. Every line accepted before the write's setup phase uses the old descriptor, and every line accepted after the write has ended uses the new one. A line accepted in between uses one or the other as a whole, and once a line has used the new one every later line does. To change a descriptor that routes traffic without lines seeing a mix of old and new fields, you clear its enable bit first, then write match and mask, then set enable again.
+**Descriptor writes.** A write to ``DESC_MATCH[n]``, ``DESC_MASK[n]`` or ``DESC_CTRL[n]`` sends the whole descriptor n, as its three registers stand with the new word in place, to the core copy in one update. Once the core side's acknowledge has returned, the APB register takes the new word at the edge that raises ``apb_pready``. A write that ends with PSLVERR leaves the APB register as it was, and the core reset that caused the error clears the core copy. Every line accepted before the write's setup phase uses the old descriptor, and every line accepted after the write has ended uses the new one. A line accepted in between uses one or the other as a whole, and once a line has used the new one every later line does. To change a descriptor that routes traffic without lines seeing a mix of old and new fields, you clear its enable bit first, then write match and mask, then set enable again.
 
 **Descriptor reads** return the core copy, which is what routes traffic.
 
@@ -752,18 +786,18 @@ The spine drives every tile input from a register and captures every tile output
 
 **Egress.** The spine offers a read on ``egr_req_valid`` with ``egr_req_array`` and ``egr_req_index`` for one cycle, with no ready. A read at the pins in cycle c reads its bank at the end of c + 2, and ``egr_rsp_valid`` and ``egr_rsp_data`` are at the pins in cycle c + 4. Cycle c is cycle t + 2 of the top.
 
-**Lane 1.** The tile offers the head of its release queue on ``cmp_lane1_valid`` and ``cmp_lane1_handle``, held until taken. A handle is taken in a cycle in which ``cmp_lane1_valid`` and ``cmp_lane1_ready`` are both high at the pins, and the next handle can be offered in the next cycle. The spine drives ``cmp_lane1_ready`` from a register and raises it only when it has room for the handle.
+**Lane 1.** The tile offers the head of its release queue on ``cmp_lane1_valid`` and ``cmp_lane1_handle``, held until taken. A handle is taken in a cycle in which ``cmp_lane1_valid`` and ``cmp_lane1_ready`` are both high at the pins, and the next handle can be offered in the next cycle. The spine drives ``cmp_lane1_ready`` from a branch register and always has room for the handle. The completion tracker raises it for one tile per cycle, round-robin among the tiles whose ``cmp_lane1_valid`` it has seen, so a tile can pass one handle per cycle while it is the only one waiting. A ready that reaches a tile whose queue has just emptied takes nothing. A valid release at the core pins in cycle r puts its handle on ``cmp_lane1_valid`` in cycle r + 5 at the earliest.
 
 **Sleep.** The tile answers the power manager as follows, where in flight means any valid in the ingress, egress or core read pipeline (input registers included), or a non-empty response FIFO, descriptor queue, release pending queue or release queue, or a fill notice or lane-0 credit still to be sent:
 
-* ``core_rd_ready`` and ``core_rel_ready`` are low in cycle x + 1 when ``pm_sleep`` is high and nothing is in flight in cycle x.
-* ``pm_idle`` is high in cycle x + 1 when, in cycle x, ``pm_sleep`` is high, both readies are low and nothing is in flight. It is low in the cycle after ``pm_sleep`` is low.
+* ``core_rd_ready`` and ``core_rel_ready`` are low in cycle x + 2 when ``pm_sleep`` is high in cycle x, whatever is in flight. They can rise again in the second cycle after ``pm_sleep`` falls.
+* ``pm_idle`` is high in cycle x + 1 when ``pm_sleep`` is high in cycles x - 1 and x, and in cycle x both readies are low and nothing is in flight. It is low in the cycle after ``pm_sleep`` is low.
 
-The readies fall a cycle before ``pm_idle`` rises, so that a request taken in the last cycle with ready high is seen in flight. The spine closes the tile's root gate only while ``pm_idle`` is high and no wake is pending, opens it before the edge at which a request for the tile reaches the tile's input register, and opens it before it lowers ``pm_sleep``.
+The readies fall at least a cycle before ``pm_idle`` rises, so that a request taken in the last cycle with ready high is seen in flight. In flight also covers an ignored-release pulse still to be sent. The spine closes the tile's root gate only while ``pm_idle`` is high and no wake is pending, opens it before the edge at which a request for the tile reaches the tile's input register, and opens it before it lowers ``pm_sleep``.
 
-**Reset and link.** ``core_up`` in cycle x + 1 is ``link_up`` in cycle x with ``rst`` low in cycle x. Every core output is low while ``core_up`` is low. ``rst_done`` is high from the first cycle after ``rst`` falls, and low while ``rst`` is high. The spine lowers ``link_up`` no later than the cycle in which it raises ``rst``.
+**Reset and link.** ``core_up`` in cycle x + 1 is ``link_up`` in cycle x. The tile registers ``rst`` once, and that register also holds ``core_up`` low, from the second cycle after ``rst`` rises until the first cycle after it falls. The spine lowers ``link_up`` one cycle before it raises ``rst`` and raises it long after ``rst`` falls, so at the pins ``core_up`` follows ``link_up`` one cycle later. While ``core_up`` is low, ``core_desc_valid``, ``core_rd_ready`` and ``core_rel_ready`` are low and the tile sends no fill notice or response. ``rst_done`` is high from the first cycle after ``rst`` falls, and low from the first cycle after ``rst`` rises.
 
-**Statistics.** ``stat_rel_ignored`` is high for one cycle for each ignored release.
+**Statistics.** ``stat_rel_ignored`` is high for one cycle for each ignored release, in cycle r + 3 for a release at the core pins in cycle r.
 
 Where requests meet
 -------------------
@@ -820,16 +854,16 @@ Resets at the ports
 
 **Core reset alone.** The core domain is in reset while ``rst_n`` is low or the PLL has no lock. In mid-traffic:
 
-* The link-ups fall together no later than the 8th rising edge of ``core_clk`` after ``rst_n`` falls or lock falls. Transfers accepted before they fall are discarded, with no response, descriptor, fill notice or credit after the fall.
+* The link-ups fall together no later than the 8th rising edge of ``core_clk`` after ``rst_n`` falls or lock falls. As built they fall at the 5th edge, or the 6th when the synchronizer's first stage misses the change. Transfers accepted before they fall are discarded, with no response, descriptor, fill notice or credit after the fall. The Specification, section Core reset, gives the sequence edge by edge.
 * The APB side stays up. Accesses to the APB-domain registers are answered, and core-domain accesses end with PSLVERR while the core is unavailable.
 * The counters and the core copies of the descriptors clear. The APB registers, ``PLL_CTRL`` and ``CG_CTRL`` keep their values, and the SRAMs keep their contents.
 
-After ``rst_n`` rises with lock high and the APB domain out of reset, every built tile leaves reset, the APB side copies its 16 descriptors into the core copies, and the link-ups rise together in cycle R, within 200 ``apb_clk`` cycles. ``STATUS`` bit 3 is high during the copy. The first transfer, in cycle R itself, meets every slot free, every queue empty, the descriptors equal to the APB registers, counters at zero, and a distributor with 2,112 credits.
+After ``rst_n`` rises with lock high and the APB domain out of reset, every built tile leaves reset, the APB side copies its 16 descriptors into the core copies, and the link-ups rise together in cycle R, within 200 ``apb_clk`` cycles. As built they rise about 1,220 ``core_clk`` cycles (about 100 ``apb_clk`` cycles) after a short core reset ends. ``STATUS`` bit 3 is high during the copy. A core reset too short for the APB side's synchronizer to see still leads to the copy, because the core side asks for it. The first transfer, in cycle R itself, meets every slot free, every queue empty, the descriptors equal to the APB registers, counters at zero, and a distributor with 2,112 credits.
 
-**APB reset alone.** In mid-traffic, traffic continues on the core copies of the descriptors, and the counters and link-ups are not touched. ``PLL_CTRL`` returns to enable 1 and multiply 8. If it held other values, the PLL relocks and a core reset follows. ``CG_CTRL`` returns to auto sleep on with no tile forced awake. After ``apb_rst_n`` rises, the APB side reloads its 16 descriptor registers from the core copies, within 200 ``apb_clk`` cycles, and holds ``apb_pready`` low for every access until the reload ends. An access started in the first cycle after ``apb_rst_n`` rises therefore waits and then meets registers equal to the core copies. If the core domain is unavailable, the reload is skipped, the registers read zero like the cleared core copies, and the first access is answered at once.
+**APB reset alone.** In mid-traffic, traffic continues on the core copies of the descriptors, and the counters and link-ups are not touched. ``PLL_CTRL`` returns to enable 1 and multiply 8. If it held other values, the PLL relocks and a core reset follows. ``CG_CTRL`` returns to auto sleep on with no tile forced awake. After ``apb_rst_n`` rises, the APB side waits three cycles and then reloads its 16 descriptor registers from the core copies, within 200 ``apb_clk`` cycles, and it holds ``apb_pready`` low for every access until the reload ends. An access started in the first cycle after ``apb_rst_n`` rises therefore waits, completes about 105 ``apb_clk`` cycles later, and meets registers equal to the core copies. If the core domain is unavailable, the reload is skipped, the registers read zero like the cleared core copies, and the first access is answered once the three cycles have passed.
 
-**APB reset, then a core reset.** The descriptors survive. The reload after the APB reset fills the APB registers from the core copies, and the copy after the core reset restores the core copies from them. When a core reset ends while the APB domain is still in reset, the copy runs after the APB reset ends, in place of the reload.
+**APB reset, then a core reset.** The descriptors survive. The reload after the APB reset fills the APB registers from the core copies, and the copy after the core reset restores the core copies from them. When a core reset ends while the APB domain is still in reset, the reload runs first and the copy follows it. Both the APB registers and the core copies are zero then, so every descriptor reads zero afterwards.
 
-**Overlapping resets.** When the APB registers and the core copies are both cleared before a copy or reload completes, the descriptors that were not yet transferred read zero afterwards and route nothing until you program them again.
+**Overlapping resets.** When the APB registers and the core copies are both cleared before a copy or reload completes, every descriptor reads zero afterwards and routes nothing until you program it again. A reload cut short by a core reset clears every APB register, also those it had already reloaded, to match the cleared core copies.
 
-**PLL stopped.** With ``PLL_CTRL`` enable 0, the core clock and the forwarded clocks stop, so no port transfers, and the link-ups hold the value they had. ``STATUS`` bits 0 and 1 read 0, and core-domain accesses end with PSLVERR in cycle s + 1, or within 4 ``apb_clk`` cycles when one is waiting as the PLL stops. Registers in the APB domain are answered as usual. When enable is set again, the clock returns before lock, the core domain runs a core reset (link-ups low within 8 cycles of the clock's return), and the reset ends as above once lock is high. Writing a new multiply has the same effect without stopping the clock.
+**PLL stopped.** With ``PLL_CTRL`` enable 0, the core clock and the forwarded clocks stop, so no port transfers, and the link-ups hold the value they had. ``STATUS`` bits 0 and 1 read 0, and core-domain accesses end with PSLVERR in cycle s + 1, or 4 to 7 ``apb_clk`` cycles after lock falls when one is waiting as the PLL stops. Registers in the APB domain are answered as usual. When enable is set again, the clock returns before lock, the core domain runs a core reset (link-ups low within 8 cycles of the clock's return), and the reset ends as above once lock is high. Writing a new multiply has the same effect without stopping the clock.

@@ -10,22 +10,22 @@ The design is built in ASAP7 and is signed off at two levels. The chip carries t
 
 .. list-table:: Levels
    :header-rows: 1
-   :widths: 12 16 44 14 14
+   :widths: 12 16 40 18 14
 
    * - Level
      - Module
      - Contents
-     - Cells (estimate)
+     - Cells placed (planned)
      - Macros
    * - top
      - ``stash_cluster``
      - spine logic, ``TILES`` tile instances, the PLL
-     - 32,000 (spine)
+     - 43,529 spine (32,000)
      - up to 8 tiles, 1 PLL
    * - partition
      - ``stash_tile``
      - one core's scratchpad, L2 data slice, slot allocator, bank crossbar and core port
-     - 36,000
+     - 31,743 (36,000)
      - 16 ``fakeram7_64x256``, 1 ``fakeram7_256x34``
    * - black box
      - ``cluster_pll``
@@ -33,7 +33,7 @@ The design is built in ASAP7 and is signed off at two levels. The chip carries t
      - none
      -
 
-The parameter ``TILES`` (4 to 8, default 8) sets the size of the top. The tiles are instances ``u_tile0`` to ``u_tile7``, of which only those below ``TILES`` are built, and the PLL is ``u_pll``. The tile is a hardened block with no parameters. At eight tiles the cluster places 8 x 17 SRAM macros and the PLL, 137 macros in all.
+The parameter ``TILES`` (4 to 8, default 8) sets the size of the top, and the design is built at 8 (section Sizing). The tiles are instances ``u_tile0`` to ``u_tile3`` and, inside generate blocks, ``g_tile4.u_tile4`` to ``g_tile7.u_tile7``, of which only those below ``TILES`` are built. The PLL is ``u_pll``. The tile is a hardened block with no parameters. At eight tiles the cluster places 8 x 17 SRAM macros and the PLL, 137 macros in all.
 
 Units
 ~~~~~
@@ -50,10 +50,10 @@ Units
      - registers ``dist_*`` and drives ``dist_ready``
    * - translation unit
      - spine foot
-     - matches each handle against the 16 core-domain descriptor copies and picks the core and the stash bit, or drops the line
+     - compares each handle at the distributor's pins with the 16 core-domain descriptor copies into a match register, then picks the lowest hit (core and stash bit) or drops the line
    * - spine pipeline
      - spine
-     - one register stage per branch in each direction: the south branch (rows 0 and 1) at the row 0 to row 1 channel, the north branch (rows 2 and 3) just north of the PLL
+     - one register stage per branch in each direction: the south branch ``u_branch_south`` (rows 0 and 1) at the row 0 to row 1 channel, the north branch ``g_branch_north.u_branch_north`` (rows 2 and 3, only when ``TILES`` is above 4) just north of the PLL
    * - egress engine
      - spine foot
      - accepts egress reads behind a registered ready, tells the power manager which tile is read, merges read data, answers reads of tiles that are not built
@@ -68,7 +68,7 @@ Units
      - sleep and wake of each tile, the root clock gates
    * - clock root
      - spine, south of the PLL
-     - clock mux, root clock gates, ungated spine branch, forwarded clock buffers
+     - clock muxes, root clock gates, ungated spine branch, forwarded clock buffers
    * - reset control
      - spine
      - reset synchronizers, lock gating, reset pipeline, link-up state
@@ -80,7 +80,7 @@ Units
      - ``fakeram7_256x34`` holding the handle and the state at allocation of each scratchpad slot
    * - bank crossbar
      - tile
-     - one write and two reads a cycle on eight banks, with the write's bank chosen around the reads
+     - one write and two reads a cycle on eight banks, with the write's bank chosen around the reads, and one read mux per array (``array_read_mux``)
    * - descriptor ready queue
      - tile
      - 16 entries of slot and handle toward the core
@@ -89,7 +89,7 @@ Units
      - read requests, a 6-entry response FIFO, releases, L2 fill notices, link-up
    * - release pending queue
      - tile
-     - 4 accepted releases waiting for a free cycle of the slot map port
+     - 4 accepted releases, each waiting for the core reads ahead of it and for its handle from the slot map
    * - release queue
      - tile
      - 4 handles of released slots waiting for lane 1
@@ -144,28 +144,38 @@ This section gives the rules. The Interface Specification gives what is seen at 
 
 **Translation.** A handle matches descriptor ``n`` when ``(handle & MASK) == (MATCH & MASK)`` and the descriptor is enabled. The lowest-numbered enabled matching descriptor wins and gives the core and the stash bit. A line that no enabled descriptor matches, or whose winning descriptor names a core at or above ``TILES``, is dropped, counted in ``DROP_COUNT``, and credited on lane 0 at the same fixed latency as an L2 line.
 
-**Distributor credits.** The distributor sends a line only while it holds a credit, and the cluster never refuses a line. The credit count is one for each scratchpad slot of eight tiles (8 x 256) plus 64 for the pipeline and the return backlog, so that lane-0 credits return before the distributor runs dry. The cluster returns exactly one credit for each line it gives up, with the line's handle. Lane 0 carries lines given up on the ingress path (written to L2 or dropped) at a fixed latency from acceptance, so lane 0 needs no arbitration. Lane 1 carries the handles of released scratchpad slots, taken round-robin from the tiles' release queues. The spine raises a tile's ``cmp_lane1_ready`` only when it has room for the handle on its way to the foot.
+**Distributor credits.** The distributor sends a line only while it holds a credit, and the cluster never refuses a line. The credit count is one for each scratchpad slot of eight tiles (8 x 256) plus 64 for the pipeline and the return backlog, so that lane-0 credits return before the distributor runs dry. The cluster returns exactly one credit for each line it gives up, with the line's handle. Lane 0 carries lines given up on the ingress path (written to L2 or dropped) at a fixed latency from acceptance, so lane 0 needs no arbitration. Lane 1 carries the handles of released scratchpad slots, taken round-robin from the tiles' release queues, one per cycle.
 
-**Bank arbitration.** Each cycle a tile serves one egress read, one core read and one write. The egress read never waits, so egress data keeps its fixed latency. The core read waits only when the egress read takes the same bank, and the wait repeats for as long as egress reads keep taking that bank. The write never waits either, because the tile puts it in a scratchpad slot or an L2 way whose bank neither read takes in that cycle. Two reads can take at most two of the four banks of an array, so at least two remain for the write. The allocator sees both reads in the cycle before their bank access, from the egress read about to enter its issue register and from the core request register. There is no write buffer.
+**Transfers.** A valid/ready transfer happens in a cycle in which valid and ready are both high at the pins. Every ready output is driven from a register. The ready inputs act in the cycle they are high: ``core_desc_ready``, ``core_rsp_ready`` and ``cmp_lane1_ready`` at the tile, and so ``coreN_desc_ready`` and ``coreN_rsp_ready`` at the top, select whether the head register of their queue loads the next entry at the end of that cycle. These are the only tile inputs that do not go into a register first, because a registered ready would let the far side count a transfer that the tile has not made.
 
-**Slot map port.** Allocation and release are the only users of the slot map port, and allocation has priority. An allocation writes the handle and state of its slot. A release is checked against the flop maps in the cycle after it is accepted, and a valid one enters the release pending queue (4 entries). The queue reads the slot map for the handle in a cycle that no allocation uses, then sets the slot free in the free map and passes the handle to the release queue. ``core_rel_ready`` is low whenever the pending queue could overflow. A slot set free can be granted again two cycles later, because the pre-grant search runs a cycle ahead.
+**Bank arbitration.** Each cycle a tile serves one egress read, one core read and one write. The egress read never waits, so egress data keeps its fixed latency. The core read waits only when the egress read takes the same bank, and the wait repeats for as long as egress reads keep taking that bank. The write never waits either, because the tile puts it in a scratchpad slot or an L2 way whose bank neither read takes in that cycle. Two reads can take at most two of the four banks of an array, so at least two remain for the write. The allocator sees both reads in the cycle before their bank access, from the egress read about to enter its issue register and from the oldest waiting core read. There is no write buffer.
 
-**Release.** Only a release of a slot in the delivered state is valid. A release of a slot that is free, or queued (its descriptor not yet taken by the core), or already released, is ignored and counted in ``REL_IGNORED_COUNT``. A release is applied to the free map only after every core read accepted before it, or in the same cycle, has read its bank, so such a read never returns a line written after the release. The RTL carries an assertion of this rule.
+**Held slots.** A slot is held by its core from the cycle after its descriptor transfer. The delivered bit is set by the end of that cycle, so a release presented in that cycle is valid. A release presented in the transfer cycle itself is ignored and counted.
 
-**Link-up.** ``dist_ready``, ``egr_up`` and every ``coreN_up`` are low while the core domain is in reset. When one falls, the far side drops what it holds on that port. They rise together, in one cycle, only after every built tile reports ``rst_done`` and the descriptors have been copied into the core domain again, so the first transfer after they rise meets logic that is running.
+**Release.** Only a release of a held slot is valid. A release of a slot that is free, or queued (its descriptor not yet taken by the core), or already released, is ignored and counted in ``REL_IGNORED_COUNT``. The check clears the delivered bit in the cycle after the release is accepted, so a second release of the slot in the next cycle is ignored too.
 
-**Descriptor crossing.** A descriptor write is stored in the APB-side register, and then the whole descriptor (index, match, mask and control) crosses to the core domain by a four-phase request and acknowledge handshake, with the data held until the acknowledge. The core side updates its copy in one edge, so every line is translated with either the old or the new descriptor, never a mix. The APB write completes only after the acknowledge. Reads of descriptors and of the core-domain counters cross by the same handshake, and the core side holds the read data until the acknowledge. Descriptors read back from the core copies, so software always sees what routes traffic.
+**Release and earlier reads.** A release is applied to the free map only after every core read accepted before it, or in the same cycle, has read its bank, so such a read never returns a line written after the release. When a release is checked it records how many core reads are still waiting for their bank, counting a read accepted in the same cycle as the release. Every core bank read counts each waiting entry down by one, and the head entry is applied only when its count is zero. The RTL carries an assertion of this rule.
+
+**Slot map port.** Allocation and release are the only users of the slot map port, and allocation has priority. An allocation writes the handle and state of its slot in the cycle of its SRAM write. Every accepted release takes an entry of the release pending queue (4 entries), and one that fails its check is marked ignored and passes through without effect. The queue reads each entry's handle from the slot map, oldest first, in cycles that no allocation uses, and keeps it. The head entry retires when its count is zero, its handle is in and the release queue has room, and in the next cycle the slot's free bit is set and its handle enters the release queue. ``core_rel_ready`` is high only while the entries held, the release in the input register and one more release fit in the four entries, so the queue never overflows and takes one release per cycle. Because allocation comes first, a release can wait for up to 255 allocations under back-to-back stash lines, with ``core_rel_ready`` low meanwhile.
+
+**Pre-grants.** Each bank searches its quarter of the free map for its lowest free row other than its current pre-grant, on the map as it stands at the start of the cycle, with no bypass. A bank that has no pre-grant loads the result at the end of the cycle. A bank whose pre-grant is granted has none in the next cycle and loads a new one at its end. A slot set free can therefore be granted two cycles later at the earliest. The pre-grants are empty after reset and load in the first cycle, long before the link-ups rise.
+
+**Link-up.** ``dist_ready``, ``egr_up`` and every ``coreN_up`` are low while the core domain is in reset. They fall together and rise together, in one cycle, and rise only after every built tile reports ``rst_done`` and the descriptors have been copied into the core domain again, so the first transfer after they rise meets logic that is running. Each link-up stays low until every far side has seen it low, which the descriptor copy guarantees because it takes far longer than a far side needs. While a link-up is low the cluster sends nothing on that port (no credit, descriptor, fill notice, read data or egress data), and the tile holds ``core_desc_valid``, ``core_rd_ready`` and ``core_rel_ready`` low while ``core_up`` is low. When a link-up falls, the far side drops what it holds on that port.
+
+**Descriptor crossing.** A descriptor write sends the whole descriptor (index, match, mask and control), as its three registers stand with the new word in place, to the core domain by a four-phase request and acknowledge handshake, with the data held until the acknowledge. The core side updates its copy in one edge, so every line is translated with either the old or the new descriptor, never a mix. The APB register takes the new word when the acknowledge returns, and only then does the write complete, so a write that ends with PSLVERR leaves the APB register as it was. Reads of descriptors and of the core-domain counters cross by the same handshake, and the core side holds the read data until the next request. Descriptors read back from the core copies, so software always sees what routes traffic.
+
+**Descriptor copy.** The core side raises a copy-needed flag when its reset starts and keeps it until all 16 descriptors have been written since. The APB side copies all 16 descriptors from its registers whenever it sees the flag through its synchronizer, and the link-ups wait for the flag to clear. Because the core side asks for the copy, a core reset too short for the APB side to see still leads to one.
 
 Placement
 ---------
 
-A line whose descriptor has the stash bit goes to the scratchpad when the tile has a pre-granted free slot in a bank that neither read of the write's cycle takes, and its descriptor ready queue has room. The slot map port never stops it, because allocation has priority. Otherwise the line goes to the L2 slice, and so does every line without the stash bit.
+A line whose descriptor has the stash bit goes to the scratchpad when the tile has a pre-granted free slot in a bank that neither read of the write's cycle takes, and its descriptor ready queue has room, counting the line in the allocation register and the one being written. The slot map port never stops it, because allocation has priority. Otherwise the line goes to the L2 slice, and so does every line without the stash bit.
 
-An L2 line goes to set ``handle[7:2]``, in one of the banks 4 to 7 that neither read of the write's cycle takes. The tile rotates among those ways, so that successive lines of one set tend to land in different ways. The exact way, and which eligible bank a scratchpad line takes, are the RTL's choice. The testbench accepts any legal choice and checks data by the index that the descriptor or fill notice names.
+The tile rotates among the eligible banks. A scratchpad line takes the first eligible bank after the bank of the previous scratchpad line, and an L2 line goes to set ``handle[7:2]`` in the first way above the previous L2 line's way that neither read takes, or else the lowest such way. One rotation pointer serves all sets, so successive lines of one set tend to land in different ways. Which bank and way a line takes is the RTL's choice within these rules, and the testbench accepts any legal choice and checks data by the index that the descriptor or fill notice names.
 
 The L2 slice is a cache of packet lines whose master copy is the packet buffer named by the handle. A fill overwrites whatever was at its index, whether or not a core has read it. This loss is by design, because the distributor's credit counts cluster buffer space and the line's data stays in the buffer that its handle names. A read of an L2 index returns the line written there last before the read reaches the bank, and the fill notice tells the core which handle now lives at that index.
 
-Under sustained stash traffic to one tile, the scratchpad takes every line while a slot is pre-granted in a bank free of reads and the descriptor queue has room. Releases then wait in the pending queue until a cycle comes without a scratchpad allocation, which at the latest happens when the tile's scratchpad is full and its lines go to L2.
+Under sustained stash traffic to one tile, the scratchpad takes a line whenever a slot is pre-granted in a bank free of reads and the descriptor queue has room. Because a bank reloads its pre-grant a cycle after a grant, each bank can take a line at most every other cycle, and a line that finds no eligible bank goes to L2. Releases wait in the pending queue until a cycle comes without a scratchpad allocation, which at the latest happens when the tile's scratchpad is full and its lines go to L2.
 
 Clocks and modes
 ----------------
@@ -200,12 +210,12 @@ Clocks and modes
      - shift, capture
      - 100 MHz
    * - ``fwd_clk_south``
-     - generated on port ``fwd_clk_south`` from ``core_clk``
+     - generated on port ``fwd_clk_south`` from ``u_pll/clk_out``, divided by 1
      - 0.8
      - func
      - forwarded to the distributor and the egress engine
-   * - ``fwd_clk_core_0`` to ``fwd_clk_core_7``
-     - generated on ports ``fwd_clk_core[7:0]`` from ``core_clk``
+   * - ``fwd_clk_core0`` to ``fwd_clk_core7``
+     - generated on ports ``fwd_clk_core[7:0]`` from ``u_pll/clk_out``, divided by 1
      - 0.8
      - func
      - forwarded to each core
@@ -233,9 +243,9 @@ Setup uncertainty is 25 ps (PLL jitter included) and hold uncertainty 8 ps on ev
      - 0
      - ``test_clk`` on both roots, clock gates follow their enables
 
-The PLL output drives one ``clock_mux`` input a few micrometres south of the PLL. With ``scan_mode`` high that mux selects ``test_clk``, and so does a second ``clock_mux`` at the APB clock root. ``scan_mode`` also makes the reset synchronizers pass the reset ports straight through and removes the lock term from the core reset, because the PLL is bypassed in test and need not lock. ``scan_mode`` and ``scan_en`` are held constant within each mode.
+The PLL output drives one input of the core clock mux ``u_clocks.u_core_clock_mux``, a few micrometres south of the PLL. With ``scan_mode`` high that mux selects ``test_clk``, and so does the APB clock mux ``u_clocks.u_apb_clock_mux``. In the function mode's SDC the case analysis sits on the muxes' select pins, so that ``scan_mode`` stays a timed input of the reset synchronizers. ``scan_mode`` also makes the reset synchronizers pass the reset ports straight through and removes the lock term from the core reset, because the PLL is bypassed in test and need not lock. ``scan_mode`` and ``scan_en`` are held constant within each mode.
 
-**Forwarded clocks.** No other core clock leaves the cluster, so the far side of every synchronous port gets its clock from the cluster. ``fwd_clk_south`` serves the distributor and egress ports at the south edge, and ``fwd_clk_core[N]`` serves core port N beside that core's pins. Each is driven by a ``clock_buffer`` from the ungated spine branch, and ``fwd_clk_core[N]`` is driven for every N, also for tiles that are not built. The far side launches and captures its port signals on these clocks. The port budgets count from the mean clock arrival at the cluster's registers, and the trees are balanced so that each forwarded clock reaches its pin at that mean. In shift and capture the forwarded clocks carry ``test_clk``, and no port budget refers to them there.
+**Forwarded clocks.** No other core clock leaves the cluster, so the far side of every synchronous port gets its clock from the cluster. ``fwd_clk_south`` serves the distributor and egress ports at the south edge, and ``fwd_clk_core[N]`` serves core port N beside that core's pins. Each is driven by a ``clock_buffer`` from the ungated spine branch (``u_clocks.u_fwd_south_buffer`` and ``u_clocks.u_fwd_core_buffer0`` to ``7``), and ``fwd_clk_core[N]`` is driven for every N, also for tiles that are not built. The SDC declares each as a generated clock on its port, with an output delay of 0 that only marks the port as constrained. The far side launches and captures its port signals on these clocks. The port budgets count from the mean clock arrival at the cluster's registers, and the trees are balanced so that each forwarded clock reaches its pin at that mean. In shift and capture the forwarded clocks carry ``test_clk``, and no port budget refers to them there.
 
 **Crossings.** Every crossing between ``core_clk`` and ``apb_clk`` uses a ``synchronizer`` or the descriptor handshake. Each crossing path is bounded with ``set_max_delay -ignore_clock_latency`` of 0.8 ns and has its hold check removed with ``set_false_path -hold``, so that the data of the handshake settles before its request is seen.
 
@@ -282,7 +292,26 @@ Resets
 Core reset
 ~~~~~~~~~~
 
-The core domain is in reset while ``rst_n`` is low or the PLL reports no lock. ``rst_n`` passes a ``reset_sync`` in the core domain, and the PLL's ``lock`` passes a ``synchronizer``. The two are combined and pipelined through a few registers to the spine logic and to every tile's ``rst``. The link-up state is cleared from the first stage of that pipeline, so the link-ups are low before any logic behind a port applies its reset. A core reset alone, in mid-traffic, does the following:
+The core domain is in reset while ``rst_n`` is low or the PLL reports no lock. ``rst_n`` passes a ``reset_sync`` in the core domain, and the PLL's ``lock`` passes a ``synchronizer``. The two are combined in the reset register of ``u_reset`` and pipelined through two more registers to the spine logic and to every tile's ``rst``. The link-up registers and the power manager take the first stage, so the link-ups are low before any logic behind a port applies its reset. Every part of the core domain, the spine and every tile, is in reset together for at least one cycle before any part leaves it, because a part that missed the reset would return stale egress data or credits after the links rise.
+
+.. list-table:: Core reset, edge by edge
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Event
+   * - E
+     - the reset register rises, at the third rising edge of ``core_clk`` after ``rst_n`` or the lock falls (the fourth when the synchronizer's first stage misses the change)
+   * - E + 1
+     - the link-up registers clear, every root clock gate opens and every ``pm_sleep`` falls
+   * - E + 2
+     - ``dist_ready``, ``egr_up``, ``egr_req_ready`` and every ``coreN_up`` fall together, the credit and egress outputs are held at zero, and ``rst`` rises at every tile pin
+   * - E + 3
+     - the spine registers take their reset
+   * - E + 4
+     - the tile registers take their reset, because each tile registers ``rst`` once
+
+A core reset alone, in mid-traffic, does the following:
 
 * ``dist_ready``, ``egr_up`` and every ``coreN_up`` fall together, and every ready and valid output of the core-domain ports is low from that cycle on.
 * Lines, reads, responses, descriptors, fill notices and credits in flight are discarded. No credit returns for a line accepted before the link-ups fell.
@@ -292,21 +321,21 @@ The core domain is in reset while ``rst_n`` is low or the PLL reports no lock. `
 
 The SRAM contents, the APB registers, the PLL controls and ``CG_CTRL`` are kept. The APB side stays up, and while the core domain is unavailable it ends every access to a core-domain register with PSLVERR.
 
-When ``rst_n`` is high and the PLL has lock again, the reset leaves the pipeline and every tile raises ``rst_done``. The core side then asks the APB side for a copy, and the APB side sends all 16 descriptors from its registers. Only then do ``dist_ready``, ``egr_up`` and every ``coreN_up`` rise, together and registered. The first transfer after they rise meets empty tiles with every slot free, descriptors equal to the APB registers, counters at zero, and a distributor that holds its full credit.
+When ``rst_n`` is high and the PLL has lock again, the reset leaves the pipeline, the spine one edge before the tiles, and every tile's ``rst_done`` goes low and then high. The spine counts a tile as ready only once it has seen that ``rst_done`` low since its own reset, so a value from before the reset is never taken. The core side has asked for the descriptor copy since its reset began, and once the APB side sees the core domain available again it sends all 16 descriptors from its registers. Only then do ``dist_ready``, ``egr_up`` and every ``coreN_up`` rise, together and registered, about 1,220 core cycles after a short core reset ends. The first transfer after they rise meets empty tiles with every slot free, descriptors equal to the APB registers, counters at zero, and a distributor that holds its full credit.
 
 APB reset
 ~~~~~~~~~
 
 ``apb_rst_n`` passes a ``reset_sync`` in the APB domain. An APB reset alone, in mid-traffic, returns the APB registers to their reset values: ``PLL_CTRL`` to enable 1 and multiply 8, ``CG_CTRL`` to auto sleep on with no tile forced awake, and the APB-side descriptor registers to zero. ``apb_pready`` is low while the APB domain is in reset, so an access started then waits. Traffic continues on the core copies of the descriptors, and the core counters and the link-ups are not touched. If ``PLL_CTRL`` held other values before the reset, the PLL changes its output and loses lock, and a core reset follows.
 
-After the APB reset ends, and before it answers any access, the APB side reloads its 16 descriptor registers from the core copies through the read handshake, with ``apb_pready`` held low for every access during the reload. If the core domain is unavailable, the reload is skipped and the APB registers stay at zero, which matches the cleared core copies. If the core side is asking for a copy at that time (its own reset has just ended), the copy runs instead of the reload, because the core copies were cleared and the APB registers are the ones to keep. The first access after an APB reset therefore meets descriptor registers equal to the core copies.
+Three ``apb_clk`` cycles after the APB reset ends, and before it answers any access, the APB side reloads its 16 descriptor registers from the core copies through the read handshake, with ``apb_pready`` held low for every access during the reload. An access started in the first cycle after the reset completes about 105 ``apb_clk`` cycles later. If the core domain is unavailable, the reload is skipped and the APB registers stay at zero, which matches the cleared core copies. If the core domain becomes unavailable during the reload, every APB register is cleared, which again matches the core copies. If the core side is asking for a copy when the reload starts (its own reset has just ended), the reload runs first and the copy follows. Both the APB registers and the core copies are zero then, so every descriptor reads zero afterwards either way. The first access after an APB reset therefore meets descriptor registers equal to the core copies.
 
 Resets in sequence
 ~~~~~~~~~~~~~~~~~~
 
 An APB reset followed later by a core reset leaves routing as it was. The reload puts the core copies into the APB registers, and the copy after the core reset puts them back.
 
-When the two resets overlap so that both the APB registers and the core copies are cleared before a copy or reload completes, no copy of the descriptors survives. Every descriptor then reads zero and routes nothing until software programs it again. The same holds for the descriptors that a reload had not reached when the core domain became unavailable. The descriptor registers always show this state, because they read back from the core copies.
+When the two resets overlap so that both the APB registers and the core copies are cleared before a copy or reload completes, no copy of the descriptors survives. Every descriptor then reads zero and routes nothing until software programs it again. The descriptor registers always show this state, because they read back from the core copies.
 
 PLL stopped or relocking
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -316,7 +345,7 @@ Writing ``PLL_CTRL`` enable to 0 stops the PLL, so ``clk_out`` and ``lock`` go l
 Tile reset
 ~~~~~~~~~~
 
-A tile's ``rst`` comes only from the core reset pipeline. The tile captures ``rst`` and every other spine input in a register first. While ``rst`` is high the tile's outputs are low (``egr_rsp_data`` and ``cmp_lane0_handle`` are zero) and its core port is closed. ``rst_done`` is high from the first cycle after ``rst`` falls.
+A tile's ``rst`` comes only from the core reset pipeline, which drives it from a branch register. The tile captures ``rst`` and every other spine input in a register first, so its registers take the reset at the second edge after ``rst`` rises at the pin. Its outputs are low from the second cycle after ``rst`` rises (``egr_rsp_data`` and ``cmp_lane0_handle`` are zero) until the reset ends, and its core port is closed. ``rst_done`` is high from the first cycle after ``rst`` falls, which is the tile's first working cycle.
 
 Pipeline and latency
 --------------------
@@ -362,9 +391,11 @@ The 16 masked compares run on the handle at the distributor's pins, into a match
 
 The ingress write lands at edge 6 of the cap's 8, and the tile asserts the L2 fill notice in the cycle after the write. Egress data is valid in the cycle after edge 9, within the cap of 10. Neither access waits at a bank, so the ingress path has two spare cycles and the egress path one.
 
-The lane-0 credit of an L2 line leaves the tile from a register in the same cycle as the fill notice, then passes the branch register and the foot's output register, reaching the top's pins 8 cycles after acceptance. A dropped line's credit is delayed at the foot to the same latency.
+The lane-0 credit of an L2 line leaves the tile from a register in the same cycle as the fill notice, then passes the branch register and the foot's output register, reaching the top's pins 8 cycles after acceptance. A dropped line's credit is delayed at the foot to the same latency. A lane-1 handle is taken by a branch register in a cycle in which the tile's ``cmp_lane1_valid`` and the branch's ``cmp_lane1_ready`` are both high, and it reaches the top's pins two cycles later. One tile can sustain one lane-1 credit per cycle.
 
-A core read is registered at the outer edge (edge 1 from its request), moved to the issue register (edge 2), read from the bank (edge 3) and registered back at the outer edge (edge 4), where it loads the response FIFO. Each cycle of bank wait adds one edge. With registered readies the loop from a request to the freeing of its FIFO entry is five cycles, and a bank wait adds one, so the FIFO has six entries and sustains one line per cycle.
+At the tile pins, a line in cycle c is written at the end of c + 2, its fill notice and lane-0 credit leave registers in c + 3, and a scratchpad line's descriptor is offered from c + 3 at the earliest. An egress read at the tile pins in cycle c returns its data at the pins in c + 4. Cycle c is cycle t + 3 of the top for ingress and t + 2 for egress.
+
+A core read is registered at the outer edge (edge 1 from its request), moved to the issue register (edge 2), read from the bank (edge 3) and loaded into the response FIFO at the outer edge (edge 4), so its response is offered in cycle d + 4 for a read accepted in cycle d. Each cycle in which an egress read holds the read's bank adds one edge. A read holds one of six credits from the cycle it is accepted until the cycle after its response is taken, and ``core_rd_ready`` is registered. In a stream of reads whose responses are taken at once and that never wait, five credits are in use in every cycle, so the port accepts one read per cycle. The response FIFO has six entries to match.
 
 The testbench's workload run prints these figures.
 
@@ -391,12 +422,12 @@ The testbench's workload run prints these figures.
 Floorplan
 ---------
 
-Figures in this section that rest on the macro sizes come from the abstract SRAM and PLL views and are estimates. The outline is set at RTL freeze from the first synthesis, with the rules below.
+The outlines below are those of the built floorplans (runs tile-1, tile-2 and cluster-1), set by ``flow/stash_tile/setup.tcl`` and derived from the tile's outline in ``flow/stash_cluster/floorplan.tcl``. Figures that rest on the macro sizes come from the abstract SRAM and PLL views and are estimates.
 
 Tile
 ~~~~
 
-The tile is drawn in its east orientation (R0), with the spine edge on the west and the outer edge on the east. Its macros stand in four columns of four, one macro row per bank of each array.
+The tile is drawn in its east orientation (R0), with the spine edge on the west and the outer edge on the east. Its macros stand in four columns of four, one macro row per bank of each array. The outline is 257.472 x 194.4 um with a 1.08 um core margin on every side.
 
 .. list-table:: Tile columns, west to east
    :header-rows: 1
@@ -406,35 +437,38 @@ The tile is drawn in its east orientation (R0), with the spine edge on the west 
      - Width (um)
      - Contents
    * - spine-edge zone
-     - 30
+     - 20
      - input registers, allocator, free and delivered maps, slot map macro, release queues, egress output registers
    * - macro column 1 (MY)
      - 33.25
      - scratchpad banks 0 to 3, bits 255:0
    * - logic column A
-     - 38
-     - scratchpad write and read muxes
+     - 42.6
+     - scratchpad write data, read mux, most of the bank crossbar and response FIFO
    * - macro column 2 (R0)
      - 33.25
      - scratchpad banks 0 to 3, bits 511:256
+   * - gap
+     - 1.08
+     - columns 2 and 3 stand back to back
    * - macro column 3 (MY)
      - 33.25
      - L2 banks 4 to 7, bits 255:0
    * - logic column B
-     - 38
-     - L2 write and read muxes
+     - 42.6
+     - L2 write data and read mux
    * - macro column 4 (R0)
      - 33.25
      - L2 banks 4 to 7, bits 511:256
    * - outer-edge zone
-     - 25
-     - core port, response FIFO, descriptor queue
+     - 16
+     - core port registers, descriptor queue
 
-The macros' pins lie on their west edge on M4, so the macros on the west of a logic column are mirrored (MY) to face it. The columns sum to 264 um, and the tile is 265 um wide. Its height is four macro rows (4 x 46.8 = 187.2 um) plus 7.8 um for the gaps between macro rows and at the edges, 195 um. Both are snapped to the row and track grid.
+The macros' pins lie on one vertical edge on M4, so the macros west of a logic column are mirrored (MY) to face it, and columns 2 and 3 turn their pinless edges to each other. The two logic columns take what the outline leaves after the zones, the macros and the gap, 42.6 um each. The macro rows start 2.16 um from the south edge at a pitch of 47.52 um (46.8 um of macro and 0.72 um of gap), on a 2.16 um grid that the cell rows and the M4 tracks share. The slot map stands in the spine-edge zone against column 1 at mid-height.
 
-The outline follows from the cell and macro area at 62% utilization, with utilization counted as standard-cell and macro area over the tile's core area.
+The height is the planned 195 um snapped to that grid, 194.4 um. The width brings the macros and the placed cells to the 62% utilization target, with utilization counted as standard-cell and macro area over the core area.
 
-.. list-table:: Tile area (estimate)
+.. list-table:: Tile area
    :header-rows: 1
    :widths: 60 40
 
@@ -446,38 +480,38 @@ The outline follows from the cell and macro area at 62% utilization, with utiliz
      - 375.1
    * - macros
      - 25,272.7
-   * - outline 265 x 195
-     - 51,675
-   * - 62% of the outline
-     - 32,038.5
-   * - standard cells that the outline holds (32,038.5 - 25,272.7)
-     - 6,765.8
+   * - core area (255.312 x 192.24)
+     - 49,081.2
+   * - 62% of the core area
+     - 30,430.3
+   * - standard cells that the outline holds at 62% (30,430.3 - 25,272.7)
+     - 5,157.6
 
-That is 0.188 um\ :sup:`2` a cell at the estimated 36,000 cells. At RTL freeze the height stays at 195 um and the width becomes W = (25,272.7 + A) / (0.62 x 195) um, where A is the synthesized standard-cell area. The logic columns and edge zones take the extra width. The tile is widened further only if the global-route congestion map asks for it.
+Data crosses the macro columns on M5 and M6, which the macros leave free (they block M1 to M4). The tile's M6 straps are twice as far apart as its M5 straps to leave M6 tracks for these buses. Before the read mux was split, about 3,300 nets crossed the two middle macro columns against about 2,800 free M6 tracks, and a trial global route put 49% of the cells over capacity (run tile-1). Each array now has its own read mux (``array_read_mux``) in its logic column, so that one partial result per read crosses the middle columns. That cut the crossing nets to about 1,740, but a trial global route still put 35% of the cells over capacity with a peak of 143%. Routing the tile remains its main risk. Every port is registered within about 15 um of its pin.
 
-Data crosses the macro columns on M5 and M6, which the macros leave free (they block M1 to M4). About 1,600 M6 tracks are needed over the two middle macro columns, out of about 2,300 that the power grid leaves. Each logic column carries about 1,540 vertical nets (the write bus and two read buses) past its four banks against about 1,800 M3 and M5 tracks in 38 um, so these buses also use the M5 tracks over the macro columns beside it (about 1,100 more). The gaps between macro rows add M2 and M4 tracks where the map shows crowding. These counts are the tile's main routing risk. Every port is registered within about 15 um of its pin.
-
-**Pins.** The tile has pins only on its spine edge and its outer edge, on M4 and M6. Mirroring about the vertical axis (MY) keeps the height of every pin on those two edges, so one pin order serves both orientations. On the spine edge, ``ing_data[k]`` and ``egr_rsp_data[k]`` sit side by side in bit order along the edge, and the control, credit, reset, power-manager and scan pins sit together at mid-height around ``clk``. On the outer edge, ``core_rsp_data`` runs in bit order along the edge and the other core pins sit together at mid-height. The spine edge holds about 1,150 pins against about 4,000 M4 tracks.
+**Pins.** The tile has pins only on its spine edge and its outer edge, alternately on M4 and M6, from 2.16 um above the south edge to 2.16 um below the north edge, with no M6 pin under a supply strap. Mirroring about the vertical axis (MY) keeps the height of every pin on those two edges, so one pin order serves both orientations, and the spine-edge pins of a mirrored pair meet at equal heights across the spine. On the spine edge, ``ing_data[k]`` and ``egr_rsp_data[k]`` sit side by side in bit order, low halves south and high halves north, with the control, credit, reset, power-manager and scan pins between them around ``clk``. On the outer edge, ``core_rsp_data`` runs in bit order, low half south and high half north, with the other core pins between. The Integration notes, section Pins, give the full order. The spine edge holds 1,152 pins and the outer edge 619.
 
 Top
 ~~~
 
-The tiles stand in four rows of mirrored pairs across a vertical spine. West tiles (0, 2, 4, 6) are mirrored MY and east tiles (1, 3, 5, 7) stand in R0, so every spine edge faces the spine and every outer edge faces a side of the die. Tile ``N`` sits in row ``N / 2`` (integer division).
+The tiles stand in four rows of mirrored pairs across a vertical spine. West tiles (0, 2, 4, 6) are mirrored MY and east tiles (1, 3, 5, 7) stand in R0, so every spine edge faces the spine and every outer edge faces a side of the die. Tile ``N`` sits in row ``N / 2`` (integer division). The die is derived from the tile's outline. The strips, the spine and the foot are snapped up to the grid of the tile's pins, the row step is snapped down, and the die is snapped to the placement site and row.
 
-.. list-table:: Top outline at eight tiles (estimate)
+.. list-table:: Top outline at eight tiles
    :header-rows: 1
-   :widths: 60 40
+   :widths: 64 36
 
    * - Item
      - um
-   * - width: 2 x 265 (tiles) + 80 (spine) + 2 x 10 (core-pin strips)
-     - 630
-   * - height: 60 (foot) + 4 x 195 (rows) + 3 x 10 (channels)
-     - 870
-   * - die with a 5 um core margin on each side
-     - 640 x 880
+   * - width: 10.044 (west strip) + 257.472 (tile) + 80.028 (spine) + 257.472 (tile) + 10.044 (east strip)
+     - 615.06
+   * - row step: 194.4 (tile) + 9.888 (channel), from 194.4 + 10 snapped down
+     - 204.288
+   * - height: 60.096 (foot) + 3 x 204.288 + 194.4 (row 3) + 10.14 (north strip)
+     - 877.5
+   * - core margin on each side
+     - 0.54
 
-With fewer tiles the northern rows are left out. With R = ceil(TILES / 2) rows the die height is 60 + 205 x R um (880, 675 and 470 um for 4, 3 and 2 rows), and the width stays 640 um.
+With fewer tiles the northern rows are left out and the width stays 615.06 um. With R = ceil(TILES / 2) rows the die is about 469, 673 and 877.5 um high for 2, 3 and 4 rows.
 
 .. list-table:: Tile origins (lower-left corner of the outline, die coordinates)
    :header-rows: 1
@@ -486,18 +520,18 @@ With fewer tiles the northern rows are left out. With R = ceil(TILES / 2) rows t
    * - Tile
      - x (um)
      - y (um)
-   * - west, N even
-     - 15
-     - 65 + 205 x (N / 2)
-   * - east, N odd
-     - 360
-     - 65 + 205 x (N / 2)
+   * - west, N even (MY)
+     - 10.044
+     - 60.096 + 204.288 x (N / 2)
+   * - east, N odd (R0)
+     - 347.544
+     - 60.096 + 204.288 x (N / 2)
 
-The channels between rows are 10 um. The spine runs from x = 280 to 360 um. The foot is the band under row 0, 60 um high across the die, and holds the port registers, translation unit, egress engine, completion tracker and APB registers. The east and west strips, 10 um wide, hold the core-port pins and their buffers.
+The channels between rows are 9.888 um, within the specification's 10 um. The spine runs from x = 267.516 to 347.544 um, with its centre line at 307.53 um. The foot is the band under row 0, 60.096 um high across the die, and holds the port registers, translation unit, egress engine, completion tracker and APB registers, with each south port's register held in a box within 40 um of the edge over its pin. The east and west strips, 10.044 um wide, hold the core-port pins and their buffers.
 
-**PLL.** The PLL (24 x 30 um, pins on its south side on M5, ``VDD_PLL`` pins on M7) sits on the spine's centre line at the centre of the rows that are built, at y = 65 + (205 x R - 10) / 2 um for its centre. That is between rows 1 and 2 at eight tiles (y = 470), at the middle of row 1 at five or six tiles, and between rows 0 and 1 at four tiles. A placement blockage reaches 6 um around it (36 x 42 um), and routing blockages cover M1 to M6 over its outline while leaving its south pins reachable. The spine buses pass it in the 22 um on each side of the blockage and on M7 above it, clear of its ``VDD_PLL`` pins. The power manager, the clock root and the north branch register move with the PLL. At four tiles there is no north branch, and the south branch register sits just south of the PLL's blockage.
+**PLL.** The PLL (24 x 30 um, pins on its south side on M5, ``VDD_PLL`` pins on M7) sits on the spine's centre line at the centre of the rows that are built. At eight tiles its lower-left corner is at (295.488, 448.728) um and its centre at (307.488, 463.728) um, between rows 1 and 2. At five or six tiles it sits at the middle of row 1, and at four tiles between rows 0 and 1. A placement blockage reaches 6 um around it (36 x 42 um), and routing blockages cover M1 to M6 over its outline above its pin band, so that its south pins stay reachable. The spine buses pass it in about 22 um on each side of the blockage and on M7 above it. The core clock mux is fixed just south of the blockage under the PLL's output, and the root clock gates in the row below the mux. No region holds the power manager or the north branch register, so their place is the placer's. At four tiles there is no north branch.
 
-**Pin edges.** The distributor, egress, APB, reset, test and scan ports, ``ref_clk`` and ``fwd_clk_south`` enter on the south edge, on M5 and M7, above their foot registers. Core ports leave on the east edge (odd cores) and the west edge (even cores) on M4 and M6, each at the height of the tile pin that it connects to, with ``fwd_clk_core[N]`` beside core N's pins. The pins of a core whose tile is not built follow those of the last built core on the same edge. The north edge has no pins.
+**Pin edges.** The distributor, egress, APB, reset, test and scan ports, ``ref_clk`` and ``fwd_clk_south`` enter on the south edge, on M5 and M7, in bands around the spine's centre line. Core ports leave on the west edge (even cores) and the east edge (odd cores) on M4 and M6, each at the height and on the layer of the tile pin that it connects to, with ``fwd_clk_core[N]`` on a free M4 track near the middle of core N's pins. The pins of a core whose tile is not built go anywhere on their side edge. The north edge has no pins. The Integration notes, section Pins, give the bands.
 
 Routing layers
 --------------
@@ -533,7 +567,7 @@ Routing layers
    * - M6
      - horizontal
      - signals over the macros, supply straps, tile pins, supply pins
-     - spine signals, east and west pins, supply straps
+     - spine signals, east and west pins
    * - M7
      - vertical
      - not used
@@ -543,12 +577,12 @@ Routing layers
      - not used
      - power grid
 
-Tiles route signals on M1 to M6. The top routes its spine and foot logic on M1 to M7 and crosses the tiles on M7 only.
+Tiles route signals on M2 to M6, with M1 used inside the cells only. The top routes its spine and foot logic on M2 to M7 and crosses the tiles on M7 only.
 
 Power grid and IR drop
 ----------------------
 
-Each tile's grid uses M1 and M2 rails with M5 and M6 straps, and its supply pins lie on M6. The top's grid uses M8 and M9 over the whole die, with via stacks down to the tiles' M6 pins and to the spine's straps. Bumps are assumed on a 40 um grid for each of VDD and VSS. Two dedicated bumps feed the PLL's ``VDD_PLL`` net, which has its own M8 and M9 straps down to the PLL's M7 pins. ``VSS`` is shared.
+Each tile's grid uses M1 and M2 rails with M5 straps at a 5.4 um pitch and M6 straps at 10.8 um, and its supply pins lie on M6. The top's grid uses the same rails and M5 straps in the spine, with no M6 straps, which leaves M6 to the buses. M8 and M9 straps, 1.6 um wide, cover the whole die on the bump lattice, with via stacks down to the tiles' M6 pins and to the spine's M5 straps. Bumps are assumed on a 40 um lattice for each of VDD and VSS, laid from the PLL's centre, with the VSS lattice shifted by half a pitch in x and y. The two VDD sites just north and south of the PLL are the dedicated bumps of the PLL's ``VDD_PLL`` net, which has its own M8 and M9 straps down to the PLL's M7 pins. ``VSS`` is shared. The Integration notes, section Power, give the bump places.
 
 The drops of the two levels add, so the limit is shared out between them.
 
@@ -572,12 +606,12 @@ The drops of the two levels add, so the limit is shared out between them.
      - 1.5%
      - 10.5 mV
 
-The analysis uses 3.5 mW per ``fakeram7_64x256`` and 1.2 mW per ``fakeram7_256x34`` at full rate, 57.2 mW of macros per tile, and 3 mW for the PLL (all estimates). Standard-cell power comes from the workload's activity.
+The analysis uses 3.5 mW per ``fakeram7_64x256`` and 1.2 mW per ``fakeram7_256x34`` at full rate, 57.2 mW of macros per tile, and 3 mW for the PLL (all estimates). Standard-cell power comes from the workload's activity. No IR analysis has run yet at either level.
 
 Clock tree and skew
 -------------------
 
-The PLL output drives the core ``clock_mux`` a few micrometres south of the PLL, outside its blockage, for a load of about 3 fF against the PLL's 8 fF limit (estimate). The mux drives the clock root. The root feeds one ``clock_gate`` per built tile, placed beside it, with its enable from the power manager and its test enable tied to ``scan_en``, and an ungated branch for the spine and the forwarded clock buffers. Each gate drives a trunk to its tile's ``clk`` pin at mid-height of the spine edge. The trunks are matched in delay, so that mirrored tiles arrive together by symmetry and the rows near the PLL are padded to match the far rows. The ungated spine tree and the forwarded clocks are balanced to the same mean arrival. The reference clock is buffered from the south edge to the PLL so that its transition at the PLL is under 30 ps.
+The PLL output drives the core ``clock_mux`` a few micrometres south of the PLL, outside its blockage, for a load of about 3 fF against the PLL's 8 fF limit (estimate). The mux drives the clock root. The root feeds one ``clock_gate`` per built tile, fixed in the row just below the mux, with its enable from the power manager and its test enable tied to ``scan_en``, and an ungated branch for the spine and the forwarded clock buffers. Each gate drives a trunk to its tile's ``clk`` pin at mid-height of the spine edge. The trunks are matched in delay, so that mirrored tiles arrive together by symmetry and the rows near the PLL are padded to match the far rows. The ungated spine tree and the forwarded clocks are balanced to the same mean arrival. The reference clock is buffered from the south edge to the PLL so that its transition at the PLL is under 30 ps. No recorded run has built the clock tree of either level yet, so the skew figures below are a budget, not a result.
 
 .. list-table:: Skew budget across both levels
    :header-rows: 1
@@ -612,7 +646,7 @@ The distributor, egress and APB ports end at the foot, so no tile port inherits 
      - Left inside at the top
    * - ``dist_*``
      - 360 ps
-     - 800 - 25 - 360 = 415 ps between the pin and a foot register within 60 um
+     - 800 - 25 - 360 = 415 ps between the pin and a foot register within 40 um
    * - ``egr_*``
      - 400 ps
      - 800 - 25 - 400 = 375 ps
@@ -659,10 +693,12 @@ The tile's budgets follow from the wire and buffer delay between the top pin or 
 
 "Left in the tile" is 800 - 25 - the budget (10,000 - 25 - 6,000 for scan). The tile needs about 60 ps of it on inputs (a buffer, 15 um and setup) and about 130 ps on outputs. The 90 ps that the spine-edge input budget leaves on the top's side covers OCV and the clock offset between a branch register and the tile's registers, which is at most the top's 60 ps share of skew. The minimum delay is 0 on every port of both levels. At the top, ``scan_in``, ``scan_out`` and the reset ports in capture mode take 5 ns of the 10 ns ``test_clk`` period.
 
+The ready inputs ``core_desc_ready``, ``core_rsp_ready`` and ``cmp_lane1_ready`` take the budget of their edge, but their paths end at the load enable of a queue's head register (512 bits wide for ``core_rsp_ready``) instead of at an input register. In run cluster-1, with an interim timing model of the tile, the 512-bit spine buses met their cycles with slack: foot to north branch +181 ps, north branch to foot +82 ps, branch to tile pins +39 ps and tile pins to branch +61 ps.
+
 Sizing
 ------
 
-``TILES`` is set once, after the first synthesis, to the value from 4 to 8 whose cluster comes nearest 320,000 placed standard cells (tap and fill cells excluded):
+``TILES`` is set, after the first synthesis, to the value from 4 to 8 whose cluster comes nearest 320,000 placed standard cells (tap and fill cells excluded):
 
    cells(TILES) = TILES x tile cells + spine cells at TILES
 
@@ -670,23 +706,37 @@ Each level must also fit the sign-off machine, about 110,000 synthesized cells p
 
 .. list-table:: Cell counts
    :header-rows: 1
-   :widths: 34 22 44
+   :widths: 30 14 24 18 14
 
    * - Figure
-     - Estimate
-     - First synthesis
-   * - ``stash_tile`` cells
+     - Planned
+     - Synthesized
+     - Placed
+     - Run
+   * - ``stash_tile``
      - 36,000
-     - to be filled from the first synthesis run
-   * - spine cells at ``TILES`` = 8
+     - 23,474 (6,608 flops)
+     - 31,743 (14.4% SLVT)
+     - tile-1, see below
+   * - spine at ``TILES`` = 8
      - 32,000
-     - to be filled from the first synthesis run
-   * - cluster cells at ``TILES`` = 8
+     - 27,320 (7,655 flops)
+     - 43,529
+     - cluster-1
+   * - cluster at ``TILES`` = 8
      - 320,000
-     - to be filled from the first synthesis run
-   * - ``TILES`` chosen
+     -
+     - 297,473
+     - 8 x 31,743 + 43,529
+   * - ``TILES``
      - 8
-     - to be filled from the first synthesis run
+     -
+     - 8
+     -
+
+The placed counts include the buffers that placement adds for ports, slew, capacitance and setup. The tile's placed count is that of its placement with the split read mux. The runs table records 30,418 placed cells for tile-1 and 30,457 for tile-2, which would give about 287,000 for the cluster and the same choice of ``TILES``.
+
+``TILES`` is 8. Eight is the top of the range, and the placed total of about 297,000 cells is the nearest to 320,000 that the range allows. The planned size is therefore corrected to what the design needs, and no logic is added to reach 320,000. Both levels are far below the sign-off machine's 110,000 cells.
 
 Scan
 ----
@@ -710,20 +760,106 @@ The design has full scan. Every flop is a scan flop on a chain. The SRAM macros 
      - 36
      - tile N on top ``scan_in[4N+3:4N]`` and ``scan_out[4N+3:4N]``
 
-The chains of a level are balanced in length and stitched in placement order. The spine chains hold both the core-domain and the APB-domain flops, which share ``test_clk`` in test. A synchronizer's first stage may sit inside a chain but never at its end, so that a scan output port never carries a value that may be metastable in functional mode. For a tile that is not built, the top ties its four ``scan_out`` bits low and leaves its ``scan_in`` bits unused. Shift runs at 100 MHz with ``scan_mode`` and ``scan_en`` high, every clock gate open and the resets passed through from the ports. Chain lengths are given after the first scan insertion.
+The RTL ties every ``scan_out`` low and leaves the ``scan_in`` ports unused. The layout flow swaps the flops for their scan versions after the floorplan and stitches the chains by location after global placement, so the chains of a level are balanced in length and follow placement order. The spine chains hold both the core-domain and the APB-domain flops, which share ``test_clk`` in test. A synchronizer's first stage may sit inside a chain but never at its end, so that a scan output port never carries a value that may be metastable in functional mode. For a tile that is not built, the top ties its four ``scan_out`` bits low and leaves its ``scan_in`` bits unused. Shift runs at 100 MHz with ``scan_mode`` and ``scan_en`` high, every clock gate open and the resets passed through from the ports. No recorded run has stitched the chains yet, so their lengths are not known.
 
 Idle power
 ----------
 
-Idle means clocks running and no traffic, and idle standard-cell power must stay within 15% of full load, because the chip's budget counts twelve clusters idling between bursts. The tiles' clocks are therefore stopped at their root gates.
+Idle means clocks running and no traffic, and idle standard-cell power must stay within 15% of full load, because the chip's budget counts twelve clusters idling between bursts. The tiles' clocks are therefore stopped at their root gates (``u_power.u_root_gate0`` to ``3`` and ``u_power.g_root_gateN.u_root_gateN`` for N = 4 to 7).
 
-When a tile has seen no ingress line, egress read or core request for 16 cycles, and ``CG_CTRL`` has auto sleep on and the tile's force-awake bit clear, the power manager raises ``pm_sleep``. The tile first drops its core readies, and once nothing is in flight it raises ``pm_idle``. The power manager then closes the tile's root gate, which stops the tile's whole clock tree and every register in it.
+When a tile has seen no ingress line, egress read or core request for 16 cycles, and ``CG_CTRL`` has auto sleep on and the tile's force-awake bit clear, the power manager raises ``pm_sleep``. The tile drops its core readies two cycles later, whatever it has in flight, and once nothing is in flight it raises ``pm_idle``. The power manager then closes the tile's root gate, which stops the tile's whole clock tree and every register in it. A tile is kept awake while the link-ups are down.
 
-The power manager wakes a tile early enough that no latency changes. It hears of every egress read at edge 1 and of every ingress line at edge 2, and opens the gate before the edge at which the request reaches the tile's input register. A core's read or release request reaches the power manager from registers beside the core-port pins through the row channels. The power manager opens the gate first and lowers ``pm_sleep`` after, and the tile then raises its readies. The power manager closes a gate only while ``pm_idle`` is high and no wake is pending for that tile. After a core reset every gate is open.
+The power manager wakes a tile early enough that no latency changes. It hears of every egress read at edge 1 and of every ingress line at edge 2, and opens the gate before the edge at which the request reaches the tile's input register. A core's read or release valid is registered twice on its way to the power manager: first in a flop without reset that the placer puts between the die edge and the spine, then in the power manager's request flop (run cluster-1). The power manager opens the gate first and lowers ``pm_sleep`` after, and the tile then raises its readies. A core read offered to a sleeping tile is accepted about 6 cycles after it is first offered. The power manager closes a gate only while ``pm_idle`` is high and no wake is pending for that tile. After a core reset every gate is open.
 
-What keeps running at idle is the clock root and mux, the ungated spine branch with the forwarded clock buffers, the power manager, the APB domain and the leakage of every cell. The spine's wide pipeline registers are clock-gated by their valids, so the foot and branch registers take no clock pulses without traffic. Leakage counts in full at idle, so SLVT cells are used only on paths that need them. The project's idle power script compares the standard-cell power of an idle stretch (clocks running, every tile asleep, no traffic) with that of the workload.
+What keeps running at idle is the clock root and muxes, the ungated spine branch with the forwarded clock buffers, the power manager, the APB domain and the leakage of every cell. The spine's wide pipeline registers load only with a valid, so the foot and branch registers do not switch without traffic. Leakage counts in full at idle, so SLVT cells are used only on paths that need them. The idle figure comes from comparing the standard-cell power of an idle stretch (clocks running, every tile asleep, no traffic) with that of the workload, and it has not been measured yet.
 
 What the protocol models found
 ------------------------------
 
-The slot and link protocol is model-checked in Murphi (``make model``) at the smallest size at which requests collide. The models check the rules decided above: allocation first on the slot map port with valid releases queued, releases checked against the flop maps in the cycle after they are accepted, a release applied only after every earlier core read has read its bank, exactly one credit for each line given up, and the far side dropping its state when a link-up falls. Their findings, what they leave out, and what their writing required to be decided are added to this section when the models have run. Each counterexample becomes a testbench run.
+The slot and link protocol is model-checked in Murphi before and beside the RTL, at the smallest size at which requests collide. The link model is the message model of the distributor link, placement, descriptors, releases, both credit lanes, egress reads and the core reset, and its receivers treat every message that their state does not expect as an error. The allocator model is the tile's slot allocator cycle by cycle, with its flop maps, pre-grants, slot map port, release pending queue and the bank choice around the reads. Together they check ownership of slots, the data a read returns, credit balance, order, and freedom from deadlock. The Protocol models notes give their sizes and checks.
+
+Each finding below is a counterexample of a model or of a variant with one rule weakened, and each forced a rule that this specification states. Each trace is kept in ``tests/cases`` under the case name in the table, and the testbench run named beside it carries a directed check of the case. None of these runs is recorded as passing yet.
+
+.. list-table:: Model findings
+   :header-rows: 1
+   :widths: 5 35 38 22
+
+   * - No.
+     - Counterexample
+     - Rule it forced
+     - Testbench run (case)
+   * - 1
+     - A release in the descriptor-transfer cycle was reported as a valid release being ignored.
+     - Held slots (section Protocols): held from the cycle after the transfer, delivered bit set by the end of that cycle, a release in the transfer cycle ignored and counted.
+     - test=releases (``model_release_in_transfer_cycle``)
+   * - 2
+     - Empty pre-grants after reset broke the pre-grant rule (an artefact of the model).
+     - The model's pre-grants reset to row 0. The RTL loads them in the first cycle after reset, long before a line can arrive.
+     - test=core_reset (``model_pregrant_after_reset``)
+   * - 3
+     - A release applied before an earlier read of its slot, so that the read returns a freed slot (link model).
+     - Release and earlier reads (section Protocols).
+     - test=banks (``model_release_before_read``)
+   * - 4
+     - A release behind a blocked read: the read of the released slot waits behind an older read that egress holds off. A rule that watched only reads of the same bank, or only the issue register, fails.
+     - The count-down of every waiting core read, a read accepted in the release's cycle included.
+     - test=banks (``model_release_behind_blocked_read``)
+   * - 5
+     - A pre-grant search that does not skip the current pre-grant grants a slot twice.
+     - Pre-grants (section Protocols): search past the current pre-grant, no bypass, a freed slot granted two cycles later at the earliest.
+     - test=banks (``model_pregrant_search``)
+   * - 6
+     - A write bank chosen against the egress read only collides with the core read.
+     - The write takes a bank that neither read takes at the same edge.
+     - test=banks (``model_write_around_core_read``)
+   * - 7
+     - A ``core_rel_ready`` that ignores the release input register overflows the pending queue.
+     - ``core_rel_ready`` counts the entries held, the release in the input register and the one it may admit.
+     - test=releases (``model_release_ready``)
+   * - 8
+     - A release waiting for allocations reaches the free-slot bound.
+     - Stated as a bound: up to 255 allocations, with ``core_rel_ready`` low meanwhile.
+     - test=spill (``model_release_behind_allocations``)
+   * - 9
+     - The spine leaves reset before a tile enters it, and the egress engine receives stale data.
+     - The spine and every tile are in reset together for at least one cycle (section Resets).
+     - test=core_reset (``model_reset_parts_overlap``)
+   * - 10
+     - The links rise before the distributor has seen them fall, and credits no longer balance.
+     - Each link-up stays low until every far side has seen it low (section Protocols, Link-up).
+     - test=core_reset (``model_link_down_seen``)
+
+One variant survived: counting one read too few for a release. The bank choice always gives a waiting core read its bank before the write, which hides the missing count, so the RTL counts every read all the same.
+
+The models leave out the following, which the testbench and the timing checks cover instead.
+
+.. list-table:: What the models leave out
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Model
+     - Left out
+   * - link
+     - path timing (lanes and the ingress pipeline are unordered counts), the lane-1 order, L2 fill notices, egress data, the descriptor copy (one event), the APB reset, sleep and wake, and the bank arbitration
+   * - allocator
+     - the L2 slice, core reads of slots not held, the response FIFO, handle values, sleep and reset, and every bank beyond two (2 banks of 2 rows)
+
+Two further possible faults were found by reasoning while the models were written, and lie outside both models. Registered ready inputs would break valid/ready transfers, and the RTL uses ``core_desc_ready``, ``core_rsp_ready`` and ``cmp_lane1_ready`` in the cycle they are high (section Protocols, Transfers). A core reset pulse too short for the APB side's synchronizer would skip the descriptor copy, and the RTL has the core side ask for the copy itself (section Protocols, Descriptor copy). The Design review lists both.
+
+You run the models with ``make model``. It needs the Debian package ``rumur``, turns each model into a C verifier with 4 threads, compiles it with ``cc -O2 -mcx16`` and runs it under a limit of 300 s, with products and logs in ``build/model/``. A model passes only when its verifier exits with status 0, prints ``No error found.`` and its state count is read. A missing tool, a crash, a time-out or a report that cannot be read fails the target. The target is not part of CI.
+
+.. list-table:: make model at this commit (rumur 2025.02.02, 4 threads)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Model
+     - States
+     - Time (s)
+   * - link
+     - 992,412
+     - 32
+   * - allocator
+     - 187,750
+     - 145, mostly its liveness proof
+
+Both models report no error.

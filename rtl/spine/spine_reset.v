@@ -22,6 +22,8 @@ module spine_reset #(
     localparam [7:0] BUILT = 8'hff >> (8 - TILES);
 
     wire       core_reset_synced;
+    reg        reset_request;
+    reg        reset_stretch;
     wire       lock_synced;
     reg  [7:0] rst_done_foot;
     reg  [7:0] rst_done_seen_low;
@@ -53,8 +55,12 @@ module spine_reset #(
     // The link-up registers and the power manager take reset_early. The spine logic takes
     // reset_spine two cycles later, so that a transfer accepted while a link-up was still high
     // is captured by logic that is not yet in reset.
+    // A reset request of one cycle is stretched to two, so that the spine and every
+    // tile, whose resets arrive one edge apart, are in reset together.
     always @(posedge core_clk) begin
-        reset_early <= core_reset_synced | ~(lock_synced | scan_mode);
+        reset_request <= core_reset_synced | ~(lock_synced | scan_mode);
+        reset_stretch <= reset_request;
+        reset_early <= reset_request | reset_stretch;
         reset_delayed <= reset_early;
         reset_spine <= reset_delayed;
     end

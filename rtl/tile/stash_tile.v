@@ -59,6 +59,10 @@ module stash_tile (
 
     // input register
     wire         tile_reset;
+    wire         core_up_next;
+    wire         desc_valid;
+    wire         fill_valid;
+    wire         rsp_valid;
     wire         line_valid;
     wire         line_stash;
     wire [31:0]  line_handle;
@@ -190,8 +194,8 @@ module stash_tile (
         .push             (alloc_scratch),
         .push_slot        (alloc_index),
         .push_handle      (alloc_handle),
-        .core_desc_valid  (core_desc_valid),
-        .core_desc_ready  (core_desc_ready),
+        .core_desc_valid  (desc_valid),
+        .core_desc_ready  (core_desc_ready & core_up),
         .core_desc_slot   (core_desc_slot),
         .core_desc_handle (core_desc_handle),
         .delivered_valid  (delivered_valid),
@@ -205,7 +209,7 @@ module stash_tile (
         .alloc_l2         (alloc_l2),
         .alloc_index      (alloc_index),
         .alloc_handle     (alloc_handle),
-        .core_fill_valid  (core_fill_valid),
+        .core_fill_valid  (fill_valid),
         .core_fill_index  (core_fill_index),
         .core_fill_handle (core_fill_handle),
         .cmp_lane0_valid  (cmp_lane0_valid),
@@ -216,7 +220,7 @@ module stash_tile (
     core_port u_core_port (
         .clk              (clk),
         .rst              (tile_reset),
-        .core_up          (core_up),
+        .core_up          (core_up_next),
         .sleep_request    (sleep_request),
         .core_rd_valid    (core_rd_valid),
         .core_rd_ready    (core_rd_ready),
@@ -228,8 +232,8 @@ module stash_tile (
         .issue_row        (core_issue_row),
         .read_valid       (core_read_valid),
         .read_data        (core_read_data),
-        .core_rsp_valid   (core_rsp_valid),
-        .core_rsp_ready   (core_rsp_ready),
+        .core_rsp_valid   (rsp_valid),
+        .core_rsp_ready   (core_rsp_ready & core_up),
         .core_rsp_data    (core_rsp_data),
         .prebank_reads    (prebank_reads),
         .bank_read        (bank_read),
@@ -335,7 +339,7 @@ module stash_tile (
     release_control u_release_control (
         .clk              (clk),
         .rst              (tile_reset),
-        .core_up          (core_up),
+        .core_up          (core_up_next),
         .sleep_request    (sleep_request),
         .core_rel_valid   (core_rel_valid),
         .core_rel_ready   (core_rel_ready),
@@ -369,6 +373,13 @@ module stash_tile (
         .cmp_lane1_handle (cmp_lane1_handle),
         .busy             (lane_busy)
     );
+
+    // Every valid and ready of the core port falls with core_up, in the same cycle,
+    // so the core never sees a transfer offered on a link that is down.
+    assign core_up_next = link_up & ~tile_reset;
+    assign core_desc_valid = desc_valid & core_up;
+    assign core_fill_valid = fill_valid & core_up;
+    assign core_rsp_valid = rsp_valid & core_up;
 
     // anything in flight keeps the tile awake
     assign tile_busy = line_valid | egress_valid | allocator_busy | notice_busy | crossbar_busy | core_busy | descriptor_busy | release_busy | lane_busy;
