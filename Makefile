@@ -7,10 +7,13 @@ BUILD ?= build
 THREADS ?= 8
 
 include tools/tools.mk
+include tools/bench.mk
 include model/model.mk
 include flow/stash_tile/tile.mk
 include flow/stash_cluster/cluster.mk
 include scripts/checks.mk
+include tools/scan.mk
+include tools/xcheck.mk
 
 .PHONY: help
 help:
