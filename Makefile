@@ -12,8 +12,8 @@ include model/model.mk
 include flow/stash_tile/tile.mk
 include flow/stash_cluster/cluster.mk
 include scripts/checks.mk
-include tools/scan.mk
-include tools/xcheck.mk
+-include tools/scan.mk
+-include tools/xcheck.mk
 
 .PHONY: help
 help:
