@@ -338,7 +338,11 @@ begin
         end;
       end;
     end;
-    if isundefined(pregrant[b]) | (!isundefined(next_write) & chosen = b) then
+    -- A granted bank has no pre-grant in the next cycle and searches again then,
+    -- so that the free map update never waits on the placement decision.
+    if !isundefined(next_write) & chosen = b then
+      undefine next_pregrant[b];
+    elsif isundefined(pregrant[b]) then
       if isundefined(found) then
         undefine next_pregrant[b];
       else
@@ -488,10 +492,12 @@ invariant "pre-granted slot is free"
     !isundefined(pregrant[b]) -> free_map[slot_at(b, pregrant[b])]
   end;
 
--- A bank without a pre-grant has no free slot older than one cycle.
+-- A bank without a pre-grant was granted in the last cycle or has no free
+-- slot older than one cycle.
 invariant "pre-grant found a cycle ahead"
   forall b: Bank do
     isundefined(pregrant[b]) ->
+      (!isundefined(write_slot) & exists r: Row do slot_at(b, r) = write_slot end) |
       forall r: Row do
         free_map[slot_at(b, r)] ->
           (!isundefined(release_handle_slot) & release_handle_slot = slot_at(b, r))
