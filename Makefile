@@ -11,6 +11,7 @@ include tools/bench.mk
 include model/model.mk
 include flow/stash_tile/tile.mk
 include flow/stash_cluster/cluster.mk
+include tools/equiv.mk
 include scripts/checks.mk
 -include tools/scan.mk
 -include tools/xcheck.mk

@@ -63,6 +63,7 @@ step test-flow-gate bash scripts/test_flow_gate.sh
 # Equivalence of the last netlists with the RTL
 step equiv-tile make equiv-tile THREADS=4
 step equiv-cluster make equiv-cluster THREADS=4
+step test-equiv make test-equiv THREADS=4
 
 echo "ci: failed steps: ${failed_steps[*]:-none}"
 echo "$passed passed, $failed failed"
