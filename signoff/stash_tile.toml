@@ -61,4 +61,6 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [[macro]]
 name = "cluster_pll"
+lef = "views/cluster_pll/cluster_pll.lef"
+lib = { slow = "views/cluster_pll/cluster_pll_ss.lib", typical = "views/cluster_pll/cluster_pll_tt.lib", fast = "views/cluster_pll/cluster_pll_ff.lib" }
 model = ["views/cluster_pll/cluster_pll.v"]

@@ -92,11 +92,243 @@ proc report_stage {stage} {
   close [open $paths w]
   tee -file $report -append {report_worst_slack -max -digits 1}
   tee -file $report -append {report_tns -max -digits 1}
+  tee -file $report -append {report_worst_slack -min -digits 1}
+  tee -file $report -append {report_tns -min -digits 1}
   tee -file $report -append {report_design_area}
   tee -file $report -append {report_vt_share}
   tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
   tee -file $paths -append -quiet {report_checks -path_delay max -group_path_count 20 -format end}
   tee -file $paths -append -quiet {report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1}
+}
+
+# Give every input port that meets logic directly a buffer of its own, of
+# the kind that the port buffering used elsewhere. Port buffering leaves
+# some inputs out, and repairs take out a buffer added later unless it is
+# held by dont_touch.
+proc buffer_bare_inputs {} {
+  set block [ord::get_db_block]
+  set master ""
+  set bare {}
+  foreach port [all_inputs -no_clocks] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      set master [[[[lindex $loads 0] getInst] getMaster] getName]
+    } elseif {[llength $loads] > 0} {
+      lappend bare $net
+    }
+  }
+  if {[llength $bare] > 0 && $master eq ""} {
+    error "no port buffer to copy for [llength $bare] bare inputs"
+  }
+  foreach net $bare {
+    set name [regsub -all {\W} [$net getName] _]
+    set buffer [insert_buffer -buffer_cell $master -net [string map {[ \\[ ] \\]} [$net getName]] \
+      -buffer_name ${name}_port -net_name ${name}_port]
+    set_dont_touch $buffer
+    puts "ports: [$net getName] buffered"
+  }
+  puts "ports: [llength $bare] bare inputs buffered"
+}
+
+# Rise arrival at a clock pin, midway between early and late, or empty
+proc clock_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {[regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+# Latency and spread of the tree at the registers of each scene, and the
+# arrival at each macro clock pin against the registers' mean
+proc report_clock_tree {stage label} {
+  set dir [stage_dir $stage]
+  file mkdir $dir
+  set report [file join $dir clock_$label.txt]
+  set out [open $report w]
+  set registers {}
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+          lappend macros "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    } elseif {[$master isSequential]} {
+      set clock_pin [$inst findITerm CLK]
+      if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+        lappend registers "[$inst getName]/CLK"
+      }
+    }
+  }
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    set times {}
+    foreach name $registers {
+      set time [clock_arrival [get_pins $name] $scene]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+    if {[llength $times] == 0} {
+      puts $out "$scene: no register clock pin has a propagated arrival"
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts $out [format "%s: %d registers, latency min %.1f mean %.1f max %.1f, spread %.1f ps" \
+      $scene [llength $times] $low $mean $high [expr {$high - $low}]]
+    foreach name $macros {
+      set time [clock_arrival [get_pins $name] $scene]
+      if {$time ne ""} {
+        puts $out [format "%s: %-44s %.1f ps, %+.1f against the registers' mean" $scene $name $time [expr {$time - $mean}]]
+      }
+    }
+  }
+  close $out
+  set out [open $report a]
+  with_output_to_variable skew {report_clock_skew -digits 1}
+  puts $out $skew
+  close $out
+  puts "$stage: clock tree $label"
+  puts -nonewline [exec cat $report]
+}
+
+# Check the supply grid, and that every macro's supply pins meet vias of
+# the grid from their own layer, which check_power_grid does not tell
+proc check_supplies {nets} {
+  foreach net $nets {
+    check_power_grid -net $net
+  }
+  set block [ord::get_db_block]
+  set faults 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set pin_layers {}
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          lappend pin_layers [[$geometry getTechLayer] getName]
+        }
+      }
+      set vias 0
+      if {$net ne "NULL"} {
+        foreach wire [$net getSWires] {
+          foreach shape [$wire getWires] {
+            if {![$shape isVia] || [$shape xMin] < [$box xMin] || [$shape xMax] > [$box xMax]
+                || [$shape yMin] < [$box yMin] || [$shape yMax] > [$box yMax]} {
+              continue
+            }
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+              set via [$shape getBlockVia]
+            }
+            if {[[$via getBottomLayer] getName] in $pin_layers} {
+              incr vias
+            }
+          }
+        }
+      }
+      puts [format "supply: %s/%s on %s, %d vias from its pins up to the grid" [$inst getName] \
+        [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "no net" : [$net getName]}] $vias]
+      if {$vias == 0} {
+        incr faults
+      }
+    }
+  }
+  if {$faults > 0} {
+    error "supply: $faults macro supply pins do not reach the grid"
+  }
+}
+
+# Worst slack of one side, max or min, in ps
+proc worst_slack {side} {
+  with_output_to_variable text [list report_worst_slack -$side -digits 3]
+  if {![regexp {worst slack \S+ (-?[0-9.]+)} $text -> slack]} {
+    error "no worst $side slack in: $text"
+  }
+  return $slack
+}
+
+# Gcell edges over capacity in a congestion report of the global router,
+# and their overflow by direction
+proc report_overflow {report} {
+  set edges 0
+  array set overflow {Horizontal 0 Vertical 0}
+  if {[file exists $report]} {
+    set handle [open $report]
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {violation type: (\w+) congestion} $line -> direction]} {
+        incr edges
+      } elseif {[regexp {congestion:([0-9]+)} $line -> tracks]} {
+        incr overflow($direction) $tracks
+      }
+    }
+    close $handle
+  }
+  puts "overflow: $edges gcell edges over capacity, by $overflow(Horizontal) horizontal and $overflow(Vertical) vertical tracks"
+  return $edges
+}
+
+# Markers in a violation report of the detailed router
+proc count_markers {report} {
+  if {![file exists $report]} {
+    error "no violation report $report"
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  return [regexp -all {violation type:} $text]
+}
+
+# Count the ends that miss hold, by the kind of pin they end on
+proc report_hold_ends {} {
+  with_output_to_variable text {report_checks -path_delay min -slack_max 0 -group_path_count 100000 -format end}
+  array set count {sram 0 scan 0 data 0 port 0 other 0}
+  set groups {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+\(?(\S*?)\)?\s+-?[0-9.]+\s+-?[0-9.]+\s+(-[0-9.]+)} $line -> end cell slack]} {
+      continue
+    }
+    if {[string match fakeram* $cell]} {
+      incr count(sram)
+      dict incr groups [file dirname $end]
+    } elseif {[string match */SI $end]} {
+      incr count(scan)
+    } elseif {[string match */D $end]} {
+      incr count(data)
+      set group [regsub {(\\?\[[0-9]+\\?\])?(\$.*)?/D$} $end {}]
+      dict incr groups $group
+    } elseif {[string first / $end] < 0} {
+      incr count(port)
+    } else {
+      incr count(other)
+    }
+  }
+  puts [format "hold misses: %d at SRAM inputs, %d at scan inputs, %d at data inputs, %d at ports, %d elsewhere" \
+    $count(sram) $count(scan) $count(data) $count(port) $count(other)]
+  foreach {group number} [lrange [lsort -integer -decreasing -stride 2 -index 1 $groups] 0 23] {
+    puts "hold misses: $number at $group"
+  }
 }
 
 # Place ports along the west or east edge from low to high in the order

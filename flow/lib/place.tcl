@@ -1,6 +1,7 @@
 # Placement stage
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 source [file join $block_dir setup.tcl]
 
 read_views slow
@@ -12,6 +13,19 @@ buffer_ports -inputs -outputs
 
 # Spread the cells
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Refine with the block's own regions, where it has any
+if {[file exists [file join $block_dir place.tcl]]} {
+  source [file join $block_dir place.tcl]
+}
+
+# Stitch the scan chains by location, where the block names its chain ports
+if {[info exists scan_chain_inputs]} {
+  stitch_scan_chains $scan_chain_inputs $scan_chain_outputs
+}
+
+# Buffer the inputs that are still bare
+buffer_bare_inputs
 
 # Repair slew, capacitance and fanout, then legalize. The slew margin keeps
 # long wires off weak cells, whose slow edges would lengthen the setup time
