@@ -31,7 +31,7 @@ Each row is one run of the flow at full size. Slack is at the slow corner with 5
      - +57
      - 0
      - not run
-     - see tile-3
+     - 32,599 edges over before the read-mux bands (tile-3)
      - not run
      - 30,457 cells, 50,052 die
    * - cluster-1
@@ -43,3 +43,12 @@ Each row is one run of the flow at full size. Slack is at the slow corner with 5
      - 0.1% of cells, peak 104%
      - not run
      - 43,529 cells, 539,713 die
+   * - tile-3
+     - tile
+     - routed, GDS, timing views
+     - +53.5
+     - 0
+     - +10.6
+     - 31 to 50 edges, one track each
+     - 0
+     - 34,410 cells, 51,479 die
