@@ -13,8 +13,8 @@ include flow/stash_tile/tile.mk
 include flow/stash_cluster/cluster.mk
 include tools/equiv.mk
 include scripts/checks.mk
--include tools/scan.mk
--include tools/xcheck.mk
+include tools/scan.mk
+include tools/xcheck.mk
 
 .PHONY: help
 help:

@@ -289,6 +289,10 @@ module stash_cluster_tb;
     initial begin
         period_ns = 6.4;
         void'($value$plusargs("period_ns=%f", period_ns));
+        // The tile's sign-off passes the core clock's period and the top's the
+        // reference's. The PLL multiplies by 8, so a core period is scaled up.
+        if (period_ns < 3.0)
+            period_ns = 8.0 * period_ns;
         forever begin
             #(period_ns / 2.0);
             ref_clk = ~ref_clk;
@@ -2545,6 +2549,8 @@ module stash_cluster_tb;
             seed = 1;
         if (!$value$plusargs("period_ns=%f", period_ns))
             period_ns = 6.4;
+        if (period_ns < 3.0)
+            period_ns = 8.0 * period_ns;
         model = new(8);
         random = new(seed);
         void'($value$plusargs("max_errors=%d", model.max_errors));
