@@ -9,6 +9,8 @@ mkdir -p "$LOG_DIR"
 passed=0
 failed=0
 failed_steps=()
+open=0
+open_steps=()
 
 # Run one named step, log it, and count it
 step() {
@@ -24,6 +26,27 @@ step() {
         failed_steps+=("$name")
         echo "ci: FAIL $name ($((SECONDS - start)) s), last lines of $LOG_DIR/$name.log:"
         tail -25 "$LOG_DIR/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# Run a step whose miss may stand in signoff/pending under its own key
+listed_step() {
+    local key=$1
+    shift
+    if grep -q "^$key[[:space:]]" signoff/pending 2>/dev/null; then
+        local name=$1
+        shift
+        echo "ci: ---- $name (listed in signoff/pending as $key): $*"
+        if "$@" > "$LOG_DIR/$name.log" 2>&1; then
+            passed=$((passed + 1))
+            echo "ci: PASS $name, remove its row $key from signoff/pending"
+        else
+            open=$((open + 1))
+            open_steps+=("$name")
+            echo "ci: OPEN $name, listed in signoff/pending as $key"
+        fi
+    else
+        step "$@"
     fi
 }
 
@@ -60,11 +83,20 @@ step slvt make check-slvt
 step test-checks make test-checks
 step test-flow-gate bash scripts/test_flow_gate.sh
 
+# Scan chains and unknown control outputs
+listed_step scan_shift_tile scan-shift-tile make scan-shift-tile
+listed_step scan_shift_cluster scan-shift-cluster make scan-shift-cluster
+step test-scan-shift make test-scan-shift
+step xcheck-tile make xcheck-tile
+step xcheck-cluster make xcheck-cluster
+step test-xcheck make test-xcheck
+
 # Equivalence of the last netlists with the RTL
 step equiv-tile make equiv-tile THREADS=4
 step equiv-cluster make equiv-cluster THREADS=4
 step test-equiv make test-equiv THREADS=4
 
 echo "ci: failed steps: ${failed_steps[*]:-none}"
+echo "ci: open steps, listed in signoff/pending: ${open_steps[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
