@@ -85,6 +85,11 @@ set_input_delay {*}$core_outside -min 0 $scan_inputs
 set_output_delay {*}$core_outside -max $slow_budget $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
 
-# The forwarded clocks leave as clocks and no data path ends at their ports.
-# The zero delays only mark those ports as constrained.
-set_output_delay 0 -clock $core_clock $forwarded_clocks
+# The far side times its ports against the forwarded clocks, while the budgets
+# above count from the mean arrival at the cluster's registers. Each forwarded
+# clock must therefore reach its pin within 60 ps of that mean: the maximum
+# delay leaves 60 ps after the mean once the period and uncertainty are taken
+# off, and the negative minimum allows 60 ps before it.
+set forwarded_window 60
+set_output_delay {*}$core_outside -max [expr {800 - 25 - $forwarded_window}] $forwarded_clocks
+set_output_delay {*}$core_outside -min [expr {-$forwarded_window}] $forwarded_clocks
