@@ -169,7 +169,7 @@ This section gives the rules. The Interface Specification gives what is seen at 
 Placement
 ---------
 
-A line whose descriptor has the stash bit goes to the scratchpad when the tile has a pre-granted free slot in a bank that neither read of the write's cycle takes, and its descriptor ready queue has room, counting the line in the allocation register and the one being written. The slot map port never stops it, because allocation has priority. Otherwise the line goes to the L2 slice, and so does every line without the stash bit.
+A line whose descriptor has the stash bit goes to the scratchpad when the tile has a pre-granted free slot in a bank that neither read of the write's cycle takes, and its descriptor ready queue has room, counting the line in the allocation register and the one being written. A descriptor that the core takes keeps its entry counted until the cycle after the take, so the queue has room while fewer than 15 entries are counted in this way. The slot map port never stops it, because allocation has priority. Otherwise the line goes to the L2 slice, and so does every line without the stash bit.
 
 The tile rotates among the eligible banks. A scratchpad line takes the first eligible bank after the bank of the previous scratchpad line, and an L2 line goes to set ``handle[7:2]`` in the first way above the previous L2 line's way that neither read takes, or else the lowest such way. One rotation pointer serves all sets, so successive lines of one set tend to land in different ways. Which bank and way a line takes is the RTL's choice within these rules, and the testbench accepts any legal choice and checks data by the index that the descriptor or fill notice names.
 

@@ -139,6 +139,7 @@ package stash_model;
         bit          judged;
         bit          must_stash;
         string       stash_reason;
+        logic [3:0]  sure_banks;
 
         function bit may_drop();
             for (int r = 0; r < route_count; r++)
@@ -256,6 +257,8 @@ package stash_model;
         release_record last_release [SLOTS];
         int          live_bank [4];
         int          pending_bank [4];
+        int          last_scratch_bank;
+        int          last_l2_way;
 
         function new();
             clear();
@@ -288,6 +291,8 @@ package stash_model;
                 live_bank[b] = 0;
                 pending_bank[b] = 0;
             end
+            last_scratch_bank = -1;
+            last_l2_way = -1;
         endfunction
 
         function void l2_write(logic [7:0] index, logic [31:0] handle, longint edge_cycle);
@@ -606,6 +611,7 @@ package stash_model;
             line.handle = handle;
             line.cycle = cycle;
             line.route_count = 0;
+            line.sure_banks = 4'b0000;
             for (int v = 0; v < versions.size(); v++) begin
                 // a version applies unless its write began after the line or the next write ended before it
                 if (versions[v].start > cycle_end)
@@ -702,6 +708,47 @@ package stash_model;
                                 tile_index, what, bank));
         endfunction
 
+        // The L2 way is the first after the previous L2 line's way that no read takes at the write edge
+        function void way_rotation_check(int tile_index, longint edge_cycle, int way, logic [31:0] handle);
+            tile_state state;
+            int        probe;
+            int        expected;
+            state = tile[tile_index];
+            expected = -1;
+            for (int k = 1; k <= 4 && expected < 0; k++) begin
+                probe = (state.last_l2_way + k) % 4;
+                if (!state.egress_took(edge_cycle, 4 + probe) && !state.core_took(edge_cycle, 4 + probe))
+                    expected = probe;
+            end
+            if (expected >= 0 && way != expected)
+                error($sformatf("tile %0d put L2 line %08h in way %0d, expected way %0d, the first %s that no read takes at edge %0d",
+                                tile_index, handle, way, expected,
+                                state.last_l2_way < 0 ? "since the reset" : $sformatf("after way %0d", state.last_l2_way),
+                                edge_cycle));
+            state.last_l2_way = way;
+        endfunction
+
+        // The scratchpad bank is the first after the previous scratchpad line's bank that was free of
+        // reads and surely had a pre-grant, or a bank that comes before every such bank
+        function void bank_rotation_check(int tile_index, line_record line, int bank);
+            tile_state state;
+            int        probe;
+            state = tile[tile_index];
+            for (int k = 1; k <= 4; k++) begin
+                probe = (state.last_scratch_bank + k) % 4;
+                if (probe == bank)
+                    break;
+                if (line.sure_banks[probe]) begin
+                    error($sformatf("tile %0d put stash line %08h in bank %0d, but bank %0d comes first %s and had a pre-grant and no read at edge %0d",
+                                    tile_index, line.handle, bank, probe,
+                                    state.last_scratch_bank < 0 ? "since the reset" : $sformatf("after bank %0d", state.last_scratch_bank),
+                                    line.cycle + WRITE_EDGE));
+                    break;
+                end
+            end
+            state.last_scratch_bank = bank;
+        endfunction
+
         // L2 fill notice on a core port
         function void fill_notice(int tile_index, logic [7:0] index, logic [31:0] handle);
             line_record line;
@@ -731,6 +778,7 @@ package stash_model;
                 error($sformatf("fill notice of handle %08h in cycle t + %0d instead of t + %0d",
                                 handle, latency, FILL_LATENCY));
             write_bank_check(tile_index, cycle - 1, 4 + int'(index[1:0]), $sformatf("L2 index %02h", index));
+            way_rotation_check(tile_index, cycle - 1, int'(index[1:0]), handle);
             line.filled = 1;
             switch_check(line, tile_index, 0);
             tile[tile_index].l2_write(index, handle, cycle - 1);
@@ -802,6 +850,7 @@ package stash_model;
             state.last_desc_line_cycle = line.cycle;
             write_edge = line.cycle + WRITE_EDGE;
             write_bank_check(tile_index, write_edge, int'(slot[1:0]), $sformatf("slot %0d", slot));
+            bank_rotation_check(tile_index, line, int'(slot[1:0]));
             if (state.live[slot]) begin
                 error($sformatf("tile %0d slot %0d given to handle %08h while it holds %08h",
                                 tile_index, slot, handle, state.live_handle[slot]));
@@ -1164,7 +1213,8 @@ package stash_model;
         // pre-granted slot and the descriptor queue has room. The model counts every earlier line of
         // the tile that may still sit in the queue, and every slot held, being released or possibly
         // allocated, against each bank. A bank granted in the previous cycle has no pre-grant, so
-        // two such banks are needed before the rule surely holds.
+        // two such banks are needed before the rule surely holds. The banks found are kept for the
+        // rotation check when the line's descriptor arrives.
         function void judge_placement(line_record line);
             tile_state state;
             int        tile_index;
@@ -1174,6 +1224,7 @@ package stash_model;
             longint    write_edge;
             line.judged = 1;
             line.must_stash = 0;
+            line.sure_banks = 4'b0000;
             if (line.route_count != 1 || line.route_tile[0] < 0 || !line.route_stash[0])
                 return;
             tile_index = line.route_tile[0];
@@ -1184,8 +1235,6 @@ package stash_model;
                     !lines[handle].described && !lines[handle].filled && !lines[handle].lane0)
                     queued++;
             end
-            if (queued > 13)
-                return;
             write_edge = line.cycle + WRITE_EDGE;
             usable = 0;
             line.stash_reason = "";
@@ -1195,10 +1244,13 @@ package stash_model;
                 free_slots = SLOTS / 4 - state.live_bank[b] - state.pending_bank[b] - queued;
                 if (free_slots >= 2) begin
                     usable++;
+                    line.sure_banks[b] = 1'b1;
                     line.stash_reason = {line.stash_reason, $sformatf(" bank %0d with %0d free slots", b, free_slots)};
                 end
             end
-            if (usable >= 2) begin
+            // A descriptor taken in the cycle before the decision still counts against the
+            // queue's room, so one entry more than the lines still queued may be counted.
+            if (usable >= 2 && queued <= 12) begin
                 line.must_stash = 1;
                 line.stash_reason = $sformatf("at write edge %0d, with %0d lines ahead in the queue, no read took%s",
                                               write_edge, queued, line.stash_reason);

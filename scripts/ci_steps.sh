@@ -63,8 +63,8 @@ last_stage() {
 }
 
 # Function checks of both levels
-step function-tile signoff run signoff/stash_tile.toml --only lock,design,bench --out build/signoff/ci-tile-function
-step function-cluster signoff run signoff/stash_cluster.toml --only lock,design,bench --out build/signoff/ci-cluster-function
+step function-tile signoff run signoff/stash_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-tile-function
+step function-cluster signoff run signoff/stash_cluster.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-cluster-function
 
 # Flow at full size, then its gate and the early sign-off run
 step flow-tile make tile THREADS=$THREADS

@@ -68,3 +68,16 @@ name = "ref_clk"
 modes = ["shift", "capture"]
 period_ns = 6.4
 uncertainty_ns = [0.008, 0.025]
+
+# Modules with indexed field writes, kept as written for the mutant runs
+[[mutants.keep]]
+module = "spine_apb"
+reason = "Verilator ignores a negative base in a part-select wider than its operand (value[-k +: width]), which Yosys writes for this module's writes to an indexed field, so the module as Yosys reads it writes zeros in place of the value into every field above field 0 (the APB descriptor registers)"
+
+[[mutants.keep]]
+module = "spine_translate"
+reason = "Verilator ignores a negative base in a part-select wider than its operand (value[-k +: width]), which Yosys writes for this module's writes to an indexed field, so the module as Yosys reads it writes zeros in place of the value into every field above field 0 (the core-domain descriptor table)"
+
+[[mutants.keep]]
+module = "release_control"
+reason = "Verilator ignores a negative base in a part-select wider than its operand (value[-k +: width]), which Yosys writes for this module's writes to an indexed field, so the module as Yosys reads it writes zeros in place of the value into every field above field 0 (the release pending queue's wait counts, slots and handles)"

@@ -299,10 +299,15 @@ module stash_cluster_tb;
         end
     end
 
+    // test_clk copies apb_clk once a run enters test mode
+    bit test_clock_on = 0;
+
     initial begin
         forever begin
             #(APB_HALF);
             apb_clk = ~apb_clk;
+            if (test_clock_on)
+                test_clk = apb_clk;
         end
     end
 
@@ -430,6 +435,7 @@ module stash_cluster_tb;
     longint      lines_ring [4096];
     longint      ignored_ring [4096];
     bit          unknown_seen = 0;
+    int          search_rows [8][4][$];
 
     // measurement windows
     bit          measure_ingress = 0;
@@ -667,6 +673,7 @@ module stash_cluster_tb;
     // Core port outputs: fill notices, descriptors, responses
     task automatic core_observe(int n);
         int slot;
+        int expected_row;
         if (s_fill_valid[n] === 1'b1) begin
             model.fill_notice(n, s_fill_index[n], s_fill_handle[n]);
             core_fills[n]++;
@@ -691,6 +698,12 @@ module stash_cluster_tb;
                 held_list[n].push_back(slot);
             end
             held_handle[n][slot] = s_desc_handle[n];
+            if (search_rows[n][slot % 4].size() > 0) begin
+                expected_row = search_rows[n][slot % 4].pop_front();
+                if (slot / 4 != expected_row)
+                    fail($sformatf("core%0d got slot %0d, row %0d of bank %0d, expected row %0d, the lowest free row when its pre-grant loaded",
+                                   n, slot, slot / 4, slot % 4, expected_row));
+            end
             held_avail[n][slot] = cycle + 1;
             held_release_at[n][slot] = cycle + 1 + random.range(hold_min[n], hold_max[n]);
             if (release_with_descriptor[n] && !rel_pending[n]) begin
@@ -1877,6 +1890,105 @@ module stash_cluster_tb;
         $display("BENCH lines that met a descriptor write: %0d", model.ambiguous_lines);
     endtask
 
+    // Wait until every release has freed its slot and its credit is back
+    task automatic wait_releases();
+        bit busy;
+        do begin
+            wait_cycles(1);
+            busy = model.lane1_outstanding != 0;
+            for (int n = 0; n < tiles; n++)
+                busy = busy || release_script[n].size() != 0 || rel_pending[n];
+        end while (busy);
+        wait_cycles(8);
+    endtask
+
+    // Send stash lines until every core holds all 256 slots of its tile
+    task automatic fill_scratchpads();
+        int missing;
+        dist_permille = 0;
+        for (int n = 0; n < CORES; n++) begin
+            release_enable[n] = 0;
+            read_permille[n] = 0;
+            desc_ready_permille[n] = 1000;
+        end
+        for (int attempt = 0; attempt < 6; attempt++) begin
+            missing = 0;
+            for (int k = 0; k < SLOTS; k++)
+                for (int n = 0; n < tiles; n++)
+                    if (held_list[n].size() + k < SLOTS) begin
+                        dist_script.push_back(make_handle(n, 8'(random.below(256))));
+                        missing++;
+                    end
+            if (missing == 0)
+                break;
+            while (dist_script.size() > 0)
+                wait_cycles(1);
+            wait_cycles(30);
+        end
+        for (int n = 0; n < tiles; n++)
+            if (held_list[n].size() != SLOTS)
+                fail($sformatf("core%0d holds %0d slots after filling its scratchpad", n, held_list[n].size()));
+    endtask
+
+    // Every pair of the eight row groups of a bank lies next to each other in one of these patterns
+    function automatic logic [7:0] hole_groups(int index);
+        logic [7:0] patterns [16] = '{8'hFF, 8'h55, 8'hAA, 8'h49, 8'h92, 8'h24, 8'h11, 8'h22,
+                                      8'h44, 8'h88, 8'h21, 8'h42, 8'h84, 8'h41, 8'h82, 8'h81};
+        return patterns[index % 16];
+    endfunction
+
+    // On full scratchpads free row 63 of every bank, whose pre-grant then holds it, and then one row
+    // in each group of the bank's pattern and a second row in its lowest group. The refill must take
+    // row 63 first and then the free rows from the lowest up, because each pre-grant takes the
+    // lowest free row.
+    task automatic search_round(int round);
+        logic [7:0] groups;
+        int         rows [$];
+        int         offset;
+        int         lines;
+        for (int n = 0; n < tiles; n++)
+            for (int bank = 0; bank < 4; bank++)
+                release_script[n].push_back(8'(63 * 4 + bank));
+        wait_releases();
+        for (int n = 0; n < tiles; n++) begin
+            for (int bank = 0; bank < 4; bank++) begin
+                groups = hole_groups(round + 4 * bank + n);
+                offset = (round + bank + n) % 8;
+                rows.delete();
+                for (int group = 0; group < 8; group++)
+                    if (groups[group])
+                        rows.push_back(8 * group + (8 * group + offset == 63 ? 6 : offset));
+                rows.push_back(rows[0] - offset + (offset + 1 + round % 7) % 8);
+                rows.sort();
+                search_rows[n][bank].delete();
+                search_rows[n][bank].push_back(63);
+                foreach (rows[k]) begin
+                    search_rows[n][bank].push_back(rows[k]);
+                    release_script[n].push_back(8'(4 * rows[k] + bank));
+                end
+            end
+        end
+        wait_releases();
+        lines = 0;
+        for (int n = 0; n < tiles; n++)
+            if (SLOTS - held_list[n].size() > lines)
+                lines = SLOTS - held_list[n].size();
+        for (int k = 0; k < lines; k++)
+            for (int n = 0; n < tiles; n++)
+                if (held_list[n].size() + k < SLOTS)
+                    dist_script.push_back(make_handle(n, 8'(random.below(256))));
+        while (dist_script.size() > 0)
+            wait_cycles(1);
+        wait_cycles(30);
+        for (int n = 0; n < tiles; n++)
+            for (int bank = 0; bank < 4; bank++)
+                if (search_rows[n][bank].size() != 0) begin
+                    fail($sformatf("search round %0d: core%0d never got row %0d of bank %0d", round, n,
+                                   search_rows[n][bank][0], bank));
+                    search_rows[n][bank].delete();
+                end
+    endtask
+
     // Scratchpad exhaustion and L2 spill
     task automatic test_spill();
         longint first_fill;
@@ -1964,6 +2076,46 @@ module stash_cluster_tb;
         for (int w = 0; w < 4; w++)
             ways[w] = model.tile[2].l2_count[{6'h09, 2'(w)}];
         $display("BENCH set 9 of tile 2, fills per way: %0d %0d %0d %0d", ways[0], ways[1], ways[2], ways[3]);
+
+        // Fill every descriptor queue, then let it drain with the core taking at random, so that its head
+        // stalls at each entry. Lines keep arriving at half rate while a queue drains, so that a line
+        // is decided in the cycle after a take.
+        $display("BENCH every descriptor queue filled while held, then drained at random");
+        dist_permille = 0;
+        wait_cycles(20);
+        program_default_table();
+        dist_regions = 16'h00FF;
+        for (int round = 0; round < 4; round++) begin
+            for (int n = 0; n < CORES; n++)
+                desc_ready_permille[n] = 0;
+            dist_permille = 1000;
+            wait_cycles(150);
+            dist_permille = 500;
+            wait_cycles(12);
+            for (int n = 0; n < CORES; n++)
+                desc_ready_permille[n] = 300;
+            wait_cycles(120);
+            dist_permille = 0;
+        end
+        for (int n = 0; n < CORES; n++)
+            desc_ready_permille[n] = 1000;
+        wait_cycles(40);
+
+        $display("BENCH every scratchpad full, then holes in row groups that the search must skip");
+        fill_scratchpads();
+        for (int round = 0; round < 16; round++)
+            search_round(round);
+
+        $display("BENCH every slot of every tile released twice in successive cycles");
+        ignored_before = model.count_ignored;
+        for (int n = 0; n < tiles; n++)
+            for (int slot = 0; slot < SLOTS; slot++) begin
+                release_script[n].push_back(8'(slot));
+                release_script[n].push_back(8'(slot));
+            end
+        wait_releases();
+        if (model.count_ignored - ignored_before != SLOTS * tiles)
+            fail($sformatf("%0d of %0d second releases were ignored", model.count_ignored - ignored_before, SLOTS * tiles));
         drain("spill");
         check_counters("after the spill");
     endtask
@@ -2290,22 +2442,27 @@ module stash_cluster_tb;
             release_enable[n] = 1;
         wait_cycles(100);
 
-        $display("BENCH random releases with repeats, reads of held slots");
+        $display("BENCH random releases with repeats on every core, reads of held slots");
         for (int n = 0; n < CORES; n++) begin
             hold_min[n] = 0;
             hold_max[n] = 30;
             read_permille[n] = 600;
         end
+        dist_regions = 16'h00FF;
+        dist_permille = 400;
         for (int k = 0; k < 300; k++) begin
-            if (random.chance(100) && held_list[2].size() > 0) begin
-                slot = held_list[2][random.below(held_list[2].size())];
-                release_script[2].push_back(8'(slot));
-                release_script[2].push_back(8'(slot));
+            for (int n = 0; n < tiles; n++) begin
+                if (random.chance(60) && held_list[n].size() > 0) begin
+                    slot = held_list[n][random.below(held_list[n].size())];
+                    release_script[n].push_back(8'(slot));
+                    release_script[n].push_back(8'(slot));
+                end
+                if (random.chance(20))
+                    release_script[n].push_back(8'(random.below(256)));
             end
-            if (random.chance(30))
-                release_script[3].push_back(8'(random.below(256)));
             wait_cycles(1);
         end
+        dist_permille = 0;
         drain("releases");
         check_counters("after the releases");
     endtask
@@ -2468,6 +2625,29 @@ module stash_cluster_tb;
         wait_cycles(400);
         drain("pll");
         check_counters("after the PLL cases");
+
+        // Enter test mode with the core domain in reset and with the core, APB and test clocks low, so
+        // that neither clock mux makes a short pulse. The core-domain access latencies and the rise
+        // within 200 APB cycles follow from the function mode's clock ratio and are not judged here.
+        $display("BENCH test mode: test_clk on both clock roots, resets passed straight through");
+        core_reset_assert();
+        @(negedge apb_clk);
+        test_clock_on = 1;
+        @(negedge fwd_clk_south);
+        #(0.1);
+        scan_mode = 1'b1;
+        apb_reset_pulse(60.0, 0, REG_PLL_CTRL, PLL_CTRL_RESET);
+        expect_read(REG_ID, 32'h5354_0000 + 32'(tiles), "ID in test mode");
+        apb_steady = 0;
+        core_reset_release();
+        wait_links(1, 4000, "test mode");
+        links_must_stay = 1;
+        copy_done("test mode");
+        program_default_table();
+        traffic_mixed(800);
+        wait_cycles(300);
+        drain("test mode");
+        check_counters("in test mode");
     endtask
 
     // Egress and core reads of an L2 index racing a fill of the same index
