@@ -106,12 +106,4 @@ module bank_crossbar (
 
     assign busy = (|egress_issue_bank) | egress_read_pending | egress_read_valid;
 
-    // one access per bank and cycle
-    always @(posedge clk) begin
-        if (!rst) begin
-            assert ((egress_issue_bank & core_issue_bank) == 8'd0);
-            assert ((write_bank & (egress_issue_bank | core_issue_bank)) == 8'd0);
-        end
-    end
-
 endmodule

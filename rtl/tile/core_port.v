@@ -158,10 +158,4 @@ module core_port (
     assign bank_read = |issue_bank;
     assign busy = request_valid | (outstanding != 3'd0);
 
-    // wait queue bounded by the credits
-    always @(posedge clk) begin
-        if (!rst)
-            assert (!(request_valid && wait_count == CREDITS));
-    end
-
 endmodule

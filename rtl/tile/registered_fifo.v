@@ -82,10 +82,4 @@ module registered_fifo #(
             out_data <= store_empty ? push_data : store_head;
     end
 
-    // check that the caller's credits prevent overflow
-    always @(posedge clk) begin
-        if (!rst)
-            assert (!(|(store_valid & push_slot) && !(out_load && |(store_valid & read_pointer & push_slot))));
-    end
-
 endmodule

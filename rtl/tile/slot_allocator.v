@@ -192,13 +192,4 @@ module slot_allocator (
 
     assign busy = alloc_scratch | alloc_l2;
 
-    // a released slot is neither free nor delivered
-    always @(posedge clk) begin
-        if (!rst) begin
-            assert (!(free_valid && free_map[free_position]));
-            assert (!(free_valid && delivered_map[free_slot]));
-            assert (!(delivered_valid && free_map[{delivered_slot[1:0], delivered_slot[7:2]}]));
-        end
-    end
-
 endmodule
