@@ -1,0 +1,21 @@
+# Router options beyond OpenROAD's
+
+# Bound the skew of a tree that the router builds, which it otherwise spends
+# on timing
+proc pnr_tree_options {skew} {
+  return [list -max_skew $skew]
+}
+
+# Pad only the hold ends under the margin, as OpenROAD's repair does. The
+# router also keeps slack in hand at ends that meet the margin, which took
+# some 15,000 buffers at the top's core output ports.
+proc pnr_hold_options {} {
+  return -hold_missed_only
+}
+
+# Have the router's wire estimates foretell extraction by the kit's rules.
+# Without them its estimates put the top's clock latency 50 to 65 ps above
+# the extracted one, on the trunks and the spine's tree unequally.
+proc pnr_estimate_rules {rules} {
+  set_extraction_rules_file $rules
+}
