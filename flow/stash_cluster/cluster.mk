@@ -6,46 +6,48 @@ CLUSTER_SDC := $(wildcard constraints/stash_cluster/*.sdc)
 CLUSTER_PLL := $(sort $(wildcard views/cluster_pll/cluster_pll.lef views/cluster_pll/cluster_pll_*.lib))
 CLUSTER_NETLIST := $(CLUSTER_BUILD)/synth/stash_cluster.v
 
-# The tile stands in the top as a box: its RTL gives the ports to synthesis,
-# and the abstract of its latest floorplan gives the layout its LEF, until
-# the tile flow writes views of its own (TILE_LEF, TILE_SLOW_LIB).
+# The tile stands in the top as a box: its RTL gives the ports, and the
+# tile flow's views give the layout its LEF and every step its timing, with
+# synthesis at the slow corner. Each view is an input of synthesis, so a new
+# tile view reruns the top from there. The tile's views stage writes the
+# Liberty files with the LEF, which stands for all of them as a target.
+# setup.tcl finds the same files beside the top's build folder.
 CLUSTER_TILE_PORTS := rtl/tile/stash_tile.v
-CLUSTER_TILE_DB ?= $(BUILD)/stash_tile/floorplan/stash_tile.odb
-CLUSTER_TILE_LEF ?= $(CLUSTER_BUILD)/views/stash_tile.lef
-CLUSTER_TILE_SLOW_LIB ?=
+CLUSTER_TILE_LEF := $(TILE_BUILD)/views/stash_tile.lef
+CLUSTER_TILE_LIBS := $(foreach corner,slow typical fast,$(TILE_BUILD)/views/stash_tile_$(corner).lib)
+CLUSTER_TILE_GDS := $(TILE_BUILD)/final/stash_tile.gds
+CLUSTER_TILE_VIEWS := $(CLUSTER_TILE_LEF) $(CLUSTER_TILE_LIBS)
 
 CLUSTER_ENV := BLOCK_DIR=flow/stash_cluster BUILD_DIR=$(CLUSTER_BUILD) NETLIST=$(CLUSTER_NETLIST) \
-  TILE_LEF=$(CLUSTER_TILE_LEF) TILE_SLOW_LIB=$(CLUSTER_TILE_SLOW_LIB)
-CLUSTER_LIB_TCL := flow/lib/views.tcl flow/lib/common.tcl
+  PNR_OPTIONS=tools/pnr_options.tcl
+CLUSTER_LIB_TCL := flow/lib/views.tcl flow/lib/common.tcl tools/pnr_options.tcl
+CLUSTER_DRAW_ENV := BLOCK_LEFS="$(CLUSTER_TILE_LEF) views/cluster_pll/cluster_pll.lef"
 
-.PHONY: cluster cluster-synth cluster-floorplan cluster-place
+.PHONY: cluster cluster-synth cluster-floorplan cluster-place cluster-cts cluster-route cluster-final
 
-cluster: cluster-place
+cluster: cluster-final
 cluster-synth: $(CLUSTER_NETLIST)
 cluster-floorplan: $(CLUSTER_BUILD)/floorplan/stash_cluster.odb
 cluster-place: $(CLUSTER_BUILD)/place/stash_cluster.odb $(CLUSTER_BUILD)/place/stash_cluster.png
+cluster-cts: $(CLUSTER_BUILD)/cts/stash_cluster.odb $(CLUSTER_BUILD)/cts/stash_cluster.png
+cluster-route: $(CLUSTER_BUILD)/route/stash_cluster.odb $(CLUSTER_BUILD)/route/stash_cluster.png
+cluster-final: $(CLUSTER_BUILD)/final/stash_cluster.gds
 
-# Synthesis of the spine, with the tile and the PLL as boxes. Each stamp
-# holds the hash of its inputs (content_stamp of the tile's include), so a
-# stage is redone only when their content changes.
-$(CLUSTER_BUILD)/synth.sha: FORCE
-	$(call content_stamp,$(CLUSTER_RTL) $(CLUSTER_TILE_PORTS) $(CLUSTER_SDC) $(CLUSTER_PLL) tools/synth.tcl flow/lib/views.tcl,$(SYNTH_VERSION))
+# Synthesis of the spine, with the tile and the PLL as boxes timed by their
+# slow views. Each stamp holds the hash of its inputs (content_stamp of the
+# tile's include), so a stage is redone only when their content changes.
+$(CLUSTER_BUILD)/synth.sha: $(CLUSTER_TILE_LEF) FORCE
+	$(call content_stamp,$(CLUSTER_RTL) $(CLUSTER_TILE_PORTS) $(CLUSTER_TILE_VIEWS) $(CLUSTER_SDC) $(CLUSTER_PLL) \
+	  tools/synth.tcl flow/lib/views.tcl,$(SYNTH_VERSION))
 
 $(CLUSTER_NETLIST): export SYNTH_BLACKBOXES := stash_tile
-$(CLUSTER_NETLIST): export SYNTH_EXTRA_LIBS := views/cluster_pll/cluster_pll_ss.lib
+$(CLUSTER_NETLIST): export SYNTH_EXTRA_LIBS := views/cluster_pll/cluster_pll_ss.lib $(word 1,$(CLUSTER_TILE_LIBS))
 $(CLUSTER_NETLIST): $(CLUSTER_BUILD)/synth.sha
-	$(call SYNTHESIZE,stash_cluster,$(CLUSTER_BUILD)/synth,constraints/stash_cluster/func.sdc,$(CLUSTER_RTL) $(CLUSTER_TILE_PORTS))
-
-# Tile abstract from its floorplan database
-$(CLUSTER_BUILD)/views.sha: $(CLUSTER_TILE_DB) FORCE
-	$(call content_stamp,$< flow/stash_cluster/abstract.tcl flow/lib/views.tcl,$(PNR_VERSION))
-
-$(CLUSTER_BUILD)/views/stash_tile.lef: $(CLUSTER_BUILD)/views.sha
-	$(call PNR_STAGE,flow/stash_cluster/abstract.tcl,$(CLUSTER_BUILD)/views,TILE_DB=$(CLUSTER_TILE_DB) ABSTRACT_LEF=$@)
+	$(call SYNTHESIZE,stash_cluster,$(CLUSTER_BUILD)/synth,constraints/stash_cluster/flow.sdc,$(CLUSTER_RTL) $(CLUSTER_TILE_PORTS))
 
 # Floorplan, pins and power grid
-$(CLUSTER_BUILD)/floorplan.sha: $(CLUSTER_NETLIST) $(CLUSTER_TILE_LEF) FORCE
-	$(call content_stamp,$(CLUSTER_NETLIST) $(CLUSTER_TILE_LEF) $(CLUSTER_TILE_SLOW_LIB) $(CLUSTER_SDC) $(CLUSTER_PLL) \
+$(CLUSTER_BUILD)/floorplan.sha: $(CLUSTER_NETLIST) FORCE
+	$(call content_stamp,$(CLUSTER_NETLIST) $(CLUSTER_TILE_VIEWS) $(CLUSTER_SDC) $(CLUSTER_PLL) \
 	  flow/stash_cluster/setup.tcl flow/stash_cluster/floorplan.tcl flow/stash_cluster/pdn.tcl \
 	  $(CLUSTER_LIB_TCL) flow/lib/scan.tcl,$(PNR_VERSION))
 
@@ -54,11 +56,44 @@ $(CLUSTER_BUILD)/floorplan/stash_cluster.odb: $(CLUSTER_BUILD)/floorplan.sha
 
 # Placement by the common stage
 $(CLUSTER_BUILD)/place.sha: $(CLUSTER_BUILD)/floorplan/stash_cluster.odb FORCE
-	$(call content_stamp,$< $(CLUSTER_TILE_LEF) $(CLUSTER_TILE_SLOW_LIB) $(CLUSTER_SDC) $(CLUSTER_PLL) \
-	  flow/stash_cluster/setup.tcl $(CLUSTER_LIB_TCL) flow/lib/place.tcl,$(PNR_VERSION))
+	$(call content_stamp,$< $(CLUSTER_TILE_VIEWS) $(CLUSTER_SDC) $(CLUSTER_PLL) \
+	  flow/stash_cluster/setup.tcl $(CLUSTER_LIB_TCL) flow/lib/scan.tcl flow/lib/place.tcl,$(PNR_VERSION))
 
 $(CLUSTER_BUILD)/place/stash_cluster.odb: $(CLUSTER_BUILD)/place.sha
 	$(call PNR_STAGE,flow/lib/place.tcl,$(CLUSTER_BUILD)/place,$(CLUSTER_ENV))
 
 $(CLUSTER_BUILD)/place/stash_cluster.png: $(CLUSTER_BUILD)/place/stash_cluster.odb
-	$(call DRAW,$(CLUSTER_BUILD)/place/stash_cluster.def,$@,BLOCK_LEFS="$(CLUSTER_TILE_LEF) views/cluster_pll/cluster_pll.lef")
+	$(call DRAW,$(CLUSTER_BUILD)/place/stash_cluster.def,$@,$(CLUSTER_DRAW_ENV))
+
+# Clock plan, trees and repair after them
+$(CLUSTER_BUILD)/cts.sha: $(CLUSTER_BUILD)/place/stash_cluster.odb FORCE
+	$(call content_stamp,$< $(CLUSTER_TILE_VIEWS) $(CLUSTER_SDC) $(CLUSTER_PLL) \
+	  flow/stash_cluster/setup.tcl flow/stash_cluster/clock.tcl flow/stash_cluster/clock_report.tcl \
+	  flow/stash_cluster/cts.tcl $(CLUSTER_LIB_TCL),$(PNR_VERSION))
+
+$(CLUSTER_BUILD)/cts/stash_cluster.odb: $(CLUSTER_BUILD)/cts.sha
+	$(call PNR_STAGE,flow/stash_cluster/cts.tcl,$(CLUSTER_BUILD)/cts,$(CLUSTER_ENV))
+
+$(CLUSTER_BUILD)/cts/stash_cluster.png: $(CLUSTER_BUILD)/cts/stash_cluster.odb
+	$(call DRAW,$(CLUSTER_BUILD)/cts/stash_cluster.def,$@,$(CLUSTER_DRAW_ENV))
+
+# Global route, its congestion map, and detailed route
+$(CLUSTER_BUILD)/route.sha: $(CLUSTER_BUILD)/cts/stash_cluster.odb FORCE
+	$(call content_stamp,$< $(CLUSTER_TILE_VIEWS) $(CLUSTER_SDC) $(CLUSTER_PLL) \
+	  flow/stash_cluster/setup.tcl flow/stash_cluster/route.tcl flow/stash_cluster/clock_report.tcl \
+	  flow/stash_cluster/route_usage.py $(CLUSTER_LIB_TCL) flow/lib/congestion_map.py,$(PNR_VERSION))
+
+$(CLUSTER_BUILD)/route/stash_cluster.odb: $(CLUSTER_BUILD)/route.sha
+	$(call PNR_STAGE,flow/stash_cluster/route.tcl,$(CLUSTER_BUILD)/route,$(CLUSTER_ENV))
+
+$(CLUSTER_BUILD)/route/stash_cluster.png: $(CLUSTER_BUILD)/route/stash_cluster.odb
+	$(call DRAW,$(CLUSTER_BUILD)/route/stash_cluster.def,$@,$(CLUSTER_DRAW_ENV))
+
+# Fill, final database, netlist, and the GDS with the tile's merged in
+$(CLUSTER_BUILD)/final.sha: $(CLUSTER_BUILD)/route/stash_cluster.odb $(CLUSTER_TILE_GDS) FORCE
+	$(call content_stamp,$< $(CLUSTER_TILE_VIEWS) $(CLUSTER_TILE_GDS) $(CLUSTER_SDC) $(CLUSTER_PLL) \
+	  flow/stash_cluster/setup.tcl flow/stash_cluster/finish.tcl flow/stash_cluster/clock_report.tcl \
+	  flow/stash_cluster/gds_merge.py $(CLUSTER_LIB_TCL),$(PNR_VERSION))
+
+$(CLUSTER_BUILD)/final/stash_cluster.gds: $(CLUSTER_BUILD)/final.sha
+	$(call PNR_STAGE,flow/stash_cluster/finish.tcl,$(CLUSTER_BUILD)/final,$(CLUSTER_ENV))

@@ -412,6 +412,40 @@ tapcell \
   -halo_width_y [lindex $macro_halo 1] \
   -row_min_width 2.0
 
+# Keep cells out of a band along each tile's spine edge, beyond the halo.
+# The routes into the 1,152 pins of that edge run in the band, and the
+# global route overflowed beside the pins at the tile corners while cells
+# stood there. The blockage is soft, since the row ends in the band hold
+# their end caps and taps.
+set lane [expr {round($tile_pin_lane * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tile_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMax] <= round($spine_center * $dbu)} {
+    set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $lane}] [$box yMax]]
+  } else {
+    set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $lane}] [$box yMin] [$box xMin] [$box yMax]]
+  }
+  $blockage setSoft
+}
+puts [format "floorplan: cells kept %.2f um off the spine edge of every tile" $tile_pin_lane]
+
+# Keep cells out of the two corners where the foot's buses turn up into the
+# spine past the lowest tiles, whose gcells the global route overfilled
+set corner [expr {round($foot_corner_keepout * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tile_master || [[$inst getBBox] yMin] > round($foot_height * $dbu) + $corner} {
+    continue
+  }
+  set box [$inst getBBox]
+  set edge [expr {[$box xMax] <= round($spine_center * $dbu) ? [$box xMax] : [$box xMin]}]
+  set blockage [odb::dbBlockage_create $block [expr {$edge - $corner}] [expr {[$box yMin] - $corner}] \
+    [expr {$edge + $corner}] [expr {[$box yMin] + $corner}]]
+  $blockage setSoft
+}
+
 # Fix a cell at the free sites nearest to x in the row just below y
 proc place_fixed {inst x y} {
   set block [ord::get_db_block]

@@ -1,26 +1,19 @@
 # Cluster settings
 
 set design_name stash_cluster
-set flow_sdc constraints/stash_cluster/func.sdc
+set flow_sdc constraints/stash_cluster/flow.sdc
 set clock_period_ps 800
 set scan_enable_port scan_en
 
-# Tile and PLL views. The tile LEF is the abstract of its latest layout,
-# and its Liberty joins once the tile flow writes one.
+# Tile and PLL views, the tile's from the tile flow's views and final stages
 set tile_master stash_tile
 set pll_master cluster_pll
-set tile_lef [file join $build_dir views stash_tile.lef]
-if {[info exists ::env(TILE_LEF)] && $::env(TILE_LEF) ne ""} {
-  set tile_lef $::env(TILE_LEF)
-}
-set block_lefs [list $tile_lef views/cluster_pll/cluster_pll.lef]
-set block_libs(slow) [list views/cluster_pll/cluster_pll_ss.lib]
-set block_libs(typical) [list views/cluster_pll/cluster_pll_tt.lib]
-set block_libs(fast) [list views/cluster_pll/cluster_pll_ff.lib]
-foreach corner {slow typical fast} variable {TILE_SLOW_LIB TILE_TYPICAL_LIB TILE_FAST_LIB} {
-  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
-    lappend block_libs($corner) $::env($variable)
-  }
+set tile_build [file join [file dirname $build_dir] stash_tile]
+set tile_gds [file join $tile_build final stash_tile.gds]
+set block_lefs [list [file join $tile_build views stash_tile.lef] views/cluster_pll/cluster_pll.lef]
+foreach corner {slow typical fast} pll_corner {ss tt ff} {
+  set block_libs($corner) [list views/cluster_pll/cluster_pll_$pll_corner.lib \
+    [file join $tile_build views stash_tile_$corner.lib]]
 }
 
 # Outline around the tiles, in um
@@ -43,9 +36,13 @@ set side_pin_layers {M4 M6}
 set signal_layers M2-M7
 set clock_layers M4-M7
 
-# Taps and the row-free margin around the tiles, x and y
+# Taps and the row-free margin around the tiles, x and y, the band along
+# each tile's spine edge that holds no cells, and the half width of the
+# cell-free squares at the spine corners of the lowest tiles, in um
 set tap_distance 25
 set macro_halo {1.08 1.08}
+set tile_pin_lane 4.32
+set foot_corner_keepout 6.0
 
 # Top mesh on an assumed 40 um bump lattice for each of VDD and VSS
 set bump_pitch 40.0
@@ -56,18 +53,80 @@ set pll_strap_width 1.6
 set south_register_depth 40.0
 set south_register_band 24.0
 
-# Clock trunks and trees: repeater spacing in um, cells, and the spread of
-# arrivals at the tile clock pins that the trunk padding leaves
+# Clock trunks and trees: repeater spacing in um for the reference, test
+# and APB clocks, hops in um for the tile and forwarded trunks and for the
+# spine's delay, with the least delay in ps that a spine hop is taken to
+# have, the cells, the spread of arrivals at the tile clock pins that the
+# padding leaves and the skew of the spine's own tree, both in ps, within
+# the top's 60 ps
 set clock_repeater_spacing 100.0
+set trunk_hop_spacing 50.0
+set spine_hop_spacing 90.0
+set spine_hop_delay_ps 40.0
+set root_buffer BUFx16f_ASAP7_75t_L
 set reference_buffer BUFx4_ASAP7_75t_L
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set pad_buffer BUFx2_ASAP7_75t_L
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set trunk_tolerance_ps 10.0
+set spine_skew_ps 30.0
 
-# Clock insertion delay inside the tile, from its own tree, in ps
-set tile_clock_insertion_ps 0.0
+# Distance in um of the west and east clock lanes from the spine's centre
+set clock_lane_offset 6.0
 
-# Placement, with repairs that keep slews 40% under Liberty's 320 ps
-set place_density 0.60
+# Most load on the PLL output, in fF
+set pll_output_limit_ff 8.0
+
+# Placement, with repairs that keep slews 40% under Liberty's 320 ps. At a
+# density of 0.6 the placer packed the branch registers and bus logic in
+# bands against the tile edges, where the vertical layers of the global
+# route ran over capacity, and left the middle of the spine nearly empty.
+# The cells take under a tenth of the spine and the foot, so the top places
+# them loosely, which spreads the bands toward the middle.
+set place_density 0.33
 set slew_margin 40
+
+# Repair margins after the tree, in ps. Sign-off has read hold at the fast
+# corner up to 8 ps worse than the flow's own extraction, and a wider
+# margin padded the ends of the handle compare, whose setup has no slack
+# to give.
+set setup_margin 0
+set hold_margin 8
+
+# Options of the router beyond OpenROAD's commands, where the make file
+# names a file of them
+proc pnr_tree_options {skew} {
+  return {}
+}
+proc pnr_hold_options {} {
+  return {}
+}
+proc pnr_estimate_rules {rules} {
+}
+if {[info exists ::env(PNR_OPTIONS)]} {
+  source $::env(PNR_OPTIONS)
+}
+
+# Global routing capacity kept back for detailed routing. M7 carries the
+# vertical buses of the spine and runs free over the tiles, with no pins to
+# reach below it in the spine, so it keeps back less. The spine's buses
+# also fill the other vertical layers, M3 and M5, where 25% kept back left
+# single edges one track over at the spine's edges and the tile corners,
+# with free tracks beside them; these keep back 22%.
+set route_adjustments {M2 0.25 M3 0.22 M4 0.25 M5 0.22 M6 0.25 M7 0.10}
+
+# Least setup slack after global route, in ps, and most gcell edges over
+# the adjusted capacity, with which detailed routing starts. The global
+# route of this top ends with none to five edges one track over the
+# adjusted capacity, all with free tracks beside them, at the spine's edges
+# and the corner of tile 0 where the foot's buses turn up; which edges
+# and how many changes with every small change of the netlist, and no
+# density, lane, keep-out or adjustment cleared them for good. Detailed
+# routing has cleared them every time, with no violation left.
+set route_start_slack -20
+set route_overflow_limit 5
+
+# Scan chains of the spine's own flops. Chains 0 to 31 run through the
+# tiles and are wired in the RTL.
+set scan_chain_inputs [lmap bit {32 33 34 35} {format "scan_in\[%d\]" $bit}]
+set scan_chain_outputs [lmap bit {32 33 34 35} {format "scan_out\[%d\]" $bit}]

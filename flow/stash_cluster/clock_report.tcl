@@ -1,0 +1,130 @@
+# Clock plan figures
+
+# Latest rising arrival of any clock at a pin or port in one scene, in ps
+proc latest_arrival {name scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_pins_or_ports $name]]
+  set latest ""
+  foreach {all early late} [regexp -all -inline {\^\) r (-?[0-9.]+):(-?[0-9.]+)} $text] {
+    set middle [expr {($early + $late) / 2.0}]
+    if {$latest eq "" || $middle > $latest} {
+      set latest $middle
+    }
+  }
+  if {$latest eq ""} {
+    error "clock: no rising clock arrival at $name in $scene"
+  }
+  return $latest
+}
+
+proc get_pins_or_ports {name} {
+  if {[string first / $name] < 0} {
+    return [get_ports $name]
+  }
+  return [get_pins $name]
+}
+
+proc mean_arrival {names scene} {
+  set total 0.0
+  foreach name $names {
+    set total [expr {$total + [latest_arrival $name $scene]}]
+  }
+  return [expr {$total / [llength $names]}]
+}
+
+# The tile's own insertion delay from its Liberty view, at the edge rate
+# that its clock pin sees: the latest register's, max_clock_tree_path
+proc tile_insertion {lib slew} {
+  set handle [open $lib]
+  set text [read $handle]
+  close $handle
+  set start [string first {pin("clk")} $text]
+  set arc [string first {max_clock_tree_path} $text $start]
+  if {$start < 0 || $arc < 0
+      || ![regexp -start $arc {cell_rise\((\w+)\)\s*.\s*values\("([^"]+)"\)} $text -> template values]
+      || [set table [string first "lu_table_template($template)" $text]] < 0
+      || ![regexp -start $table {index_1\("([^"]+)"\)} $text -> index]} {
+    error "clock: no max_clock_tree_path on clk in $lib"
+  }
+  set index [split $index ,]
+  set values [split $values ,]
+  for {set step 1} {$step < [llength $index] - 1 && $slew > [lindex $index $step]} {incr step} {}
+  set low [lindex $index [expr {$step - 1}]]
+  set high [lindex $index $step]
+  set share [expr {double($slew - $low) / ($high - $low)}]
+  set before [lindex $values [expr {$step - 1}]]
+  return [expr {$before + $share * ([lindex $values $step] - $before)}]
+}
+
+proc rise_slew {name scene} {
+  with_output_to_variable text [list report_slews -scene $scene -digits 3 [get_pins_or_ports $name]]
+  if {![regexp {\^\s+(-?[0-9.]+)} $text -> slew] && ![regexp {(-?[0-9.]+)} $text -> slew]} {
+    error "clock: no slew at $name in $scene"
+  }
+  return $slew
+}
+
+proc pll_load {pll_inst} {
+  with_output_to_variable text [list report_net -digits 2 [[[$pll_inst findITerm clk_out] getNet] getName]]
+  if {![regexp {Total capacitance:\s*[0-9.]+-([0-9.]+)} $text -> load]} {
+    error "clock: no load on the PLL output in: $text"
+  }
+  return $load
+}
+
+# Arrivals at the spine registers, the tile clock pins with the tile's own
+# insertion, the forwarded clock ports, the reference edge at the PLL and
+# the PLL load, at both corners, into a file and the log
+proc report_clock_plan {file} {
+  global tile_master block_libs
+  set block [ord::get_db_block]
+  set registers {}
+  foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend registers $name
+    }
+  }
+  set tile_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tile_master} {
+      lappend tile_pins "[$inst getName]/clk"
+    }
+  }
+  set ports [concat fwd_clk_south [lmap index {0 1 2 3 4 5 6 7} {string cat "fwd_clk_core\[" $index "\]"}]]
+  set lines {}
+  foreach scene {slow fast} {
+    set times [lmap name $registers {latest_arrival $name $scene}]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set slew [rise_slew [lindex $tile_pins 0] $scene]
+    set insertion [tile_insertion [lindex $block_libs($scene) end] $slew]
+    lappend lines [format "%s: %d spine registers from %.1f to %.1f ps, mean %.1f ps, spread %.1f ps" $scene \
+      [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean \
+      [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+    set all $times
+    set pins {}
+    foreach name $tile_pins {
+      set time [latest_arrival $name $scene]
+      lappend pins $time
+      lappend all [expr {$time + $insertion}]
+      lappend lines [format "%s: %-20s %.1f ps, its registers at %.1f ps, %+.1f ps against the spine's mean" $scene \
+        $name $time [expr {$time + $insertion}] [expr {$time + $insertion - $mean}]]
+    }
+    lappend lines [format "%s: tile clock pins spread %.1f ps, the tile's own insertion %.1f ps at a %.1f ps edge" $scene \
+      [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}] $insertion $slew]
+    lappend lines [format "%s: spine registers and tile registers spread %.1f ps" $scene \
+      [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+    foreach port $ports {
+      set time [latest_arrival $port $scene]
+      lappend lines [format "%s: %-20s %.1f ps, %+.1f ps against the spine's mean" $scene $port $time [expr {$time - $mean}]]
+    }
+    lappend lines [format "%s: reference clock edge at the PLL %.1f ps" $scene [rise_slew u_pll/ref_clk $scene]]
+  }
+  lappend lines [format "PLL output load %.2f fF" [pll_load [$block findInst u_pll]]]
+  set handle [open $file w]
+  puts $handle [join $lines "\n"]
+  close $handle
+  foreach line $lines {
+    puts "clock: $line"
+  }
+}
