@@ -28,3 +28,18 @@ help:
 .PHONY: ci
 ci:
 	THREADS=$(THREADS) bash scripts/ci_steps.sh
+
+# Every level from its sources to GDS, then the sign-off command on each level
+# and the project's own checks. Each sign-off run gets its own folder.
+SIGNOFF_OUT ?= $(BUILD)/signoff
+.PHONY: signoff signoff-tile signoff-cluster own-checks
+signoff: signoff-tile signoff-cluster own-checks
+
+signoff-tile: tile
+	signoff run signoff/stash_tile.toml --out $(SIGNOFF_OUT)/stash_tile
+
+signoff-cluster: cluster signoff-tile
+	signoff run signoff/stash_cluster.toml --out $(SIGNOFF_OUT)/stash_cluster
+
+own-checks:
+	$(MAKE) check-floorplan check-slvt scan-shift-tile scan-shift-cluster xcheck-tile xcheck-cluster

@@ -316,8 +316,11 @@ module stash_cluster #(
     wire [7:0]    core_rd_valid;
     wire [7:0]    core_rel_valid;
 
-    // scan chains are stitched after synthesis
-    assign scan_out = 36'd0;
+    // Chains 0 to 31 run through the tiles, four to a tile. The spine's own
+    // chains 32 to 35 are stitched after synthesis.
+    wire [31:0]   tile_scan_out;
+
+    assign scan_out = {4'd0, tile_scan_out};
 
     assign core_rd_valid = {core7_rd_valid, core6_rd_valid, core5_rd_valid, core4_rd_valid,
                             core3_rd_valid, core2_rd_valid, core1_rd_valid, core0_rd_valid};
@@ -700,8 +703,8 @@ module stash_cluster #(
         .core_rel_ready   (core0_rel_ready),
         .core_rel_slot    (core0_rel_slot),
         .scan_en          (scan_en),
-        .scan_in          (4'd0),
-        .scan_out         ()
+        .scan_in          (scan_in[3:0]),
+        .scan_out         (tile_scan_out[3:0])
     );
 
     // tile 1
@@ -746,8 +749,8 @@ module stash_cluster #(
         .core_rel_ready   (core1_rel_ready),
         .core_rel_slot    (core1_rel_slot),
         .scan_en          (scan_en),
-        .scan_in          (4'd0),
-        .scan_out         ()
+        .scan_in          (scan_in[7:4]),
+        .scan_out         (tile_scan_out[7:4])
     );
 
     // tile 2
@@ -792,8 +795,8 @@ module stash_cluster #(
         .core_rel_ready   (core2_rel_ready),
         .core_rel_slot    (core2_rel_slot),
         .scan_en          (scan_en),
-        .scan_in          (4'd0),
-        .scan_out         ()
+        .scan_in          (scan_in[11:8]),
+        .scan_out         (tile_scan_out[11:8])
     );
 
     // tile 3
@@ -838,8 +841,8 @@ module stash_cluster #(
         .core_rel_ready   (core3_rel_ready),
         .core_rel_slot    (core3_rel_slot),
         .scan_en          (scan_en),
-        .scan_in          (4'd0),
-        .scan_out         ()
+        .scan_in          (scan_in[15:12]),
+        .scan_out         (tile_scan_out[15:12])
     );
 
     // tile 4, built when TILES is above 4
@@ -885,11 +888,12 @@ module stash_cluster #(
             .core_rel_ready   (core4_rel_ready),
             .core_rel_slot    (core4_rel_slot),
             .scan_en          (scan_en),
-            .scan_in          (4'd0),
-            .scan_out         ()
+            .scan_in          (scan_in[19:16]),
+            .scan_out         (tile_scan_out[19:16])
         );
     end else begin : g_idle4
         assign tile_egr_rsp_valid[4] = 1'b0;
+        assign tile_scan_out[19:16] = 4'd0;
         assign tile_egr_rsp_data[2559:2048] = 512'd0;
         assign tile_lane0_valid[4] = 1'b0;
         assign tile_lane0_handle[159:128] = 32'd0;
@@ -954,11 +958,12 @@ module stash_cluster #(
             .core_rel_ready   (core5_rel_ready),
             .core_rel_slot    (core5_rel_slot),
             .scan_en          (scan_en),
-            .scan_in          (4'd0),
-            .scan_out         ()
+            .scan_in          (scan_in[23:20]),
+            .scan_out         (tile_scan_out[23:20])
         );
     end else begin : g_idle5
         assign tile_egr_rsp_valid[5] = 1'b0;
+        assign tile_scan_out[23:20] = 4'd0;
         assign tile_egr_rsp_data[3071:2560] = 512'd0;
         assign tile_lane0_valid[5] = 1'b0;
         assign tile_lane0_handle[191:160] = 32'd0;
@@ -1023,11 +1028,12 @@ module stash_cluster #(
             .core_rel_ready   (core6_rel_ready),
             .core_rel_slot    (core6_rel_slot),
             .scan_en          (scan_en),
-            .scan_in          (4'd0),
-            .scan_out         ()
+            .scan_in          (scan_in[27:24]),
+            .scan_out         (tile_scan_out[27:24])
         );
     end else begin : g_idle6
         assign tile_egr_rsp_valid[6] = 1'b0;
+        assign tile_scan_out[27:24] = 4'd0;
         assign tile_egr_rsp_data[3583:3072] = 512'd0;
         assign tile_lane0_valid[6] = 1'b0;
         assign tile_lane0_handle[223:192] = 32'd0;
@@ -1092,11 +1098,12 @@ module stash_cluster #(
             .core_rel_ready   (core7_rel_ready),
             .core_rel_slot    (core7_rel_slot),
             .scan_en          (scan_en),
-            .scan_in          (4'd0),
-            .scan_out         ()
+            .scan_in          (scan_in[31:28]),
+            .scan_out         (tile_scan_out[31:28])
         );
     end else begin : g_idle7
         assign tile_egr_rsp_valid[7] = 1'b0;
+        assign tile_scan_out[31:28] = 4'd0;
         assign tile_egr_rsp_data[4095:3584] = 512'd0;
         assign tile_lane0_valid[7] = 1'b0;
         assign tile_lane0_handle[255:224] = 32'd0;

@@ -81,3 +81,29 @@ reason = "Verilator ignores a negative base in a part-select wider than its oper
 [[mutants.keep]]
 module = "release_control"
 reason = "Verilator ignores a negative base in a part-select wider than its operand (value[-k +: width]), which Yosys writes for this module's writes to an indexed field, so the module as Yosys reads it writes zeros in place of the value into every field above field 0 (the release pending queue's wait counts, slots and handles)"
+
+# Clock-domain crossings, as the Specification, section Clocks and resets, gives them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.cg_auto_sleep", "u_apb.cg_force_awake", "u_apb.request", "u_crossing.acknowledge", "u_crossing.copy_needed", "u_pll.lock", "u_reset.link_foot"]
+reason = "single control bits: the handshake's request and acknowledge, the copy request, the link state, the PLL lock, and the clock-gating controls, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_write", "u_apb.hold_target", "u_apb.hold_match", "u_apb.hold_mask", "u_apb.hold_ctrl"]
+reason = "a descriptor held by the APB side from its request until the acknowledge; the core side loads it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.reply_match", "u_crossing.reply_mask", "u_crossing.reply_ctrl"]
+reason = "read-back data held by the core side from its acknowledge until the request falls; the APB side loads it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_rst_n", "scan_mode"]
+reason = "reset ports, each through its reset synchronizer in function mode; scan_mode selects the reset port itself in the test modes and is held for a whole test"
+
+[[crossing]]
+scheme = "static"
+from = ["u_apb.pll_enable"]
+reason = "the PLL enable starts or stops the core clock itself; the link-ups fall before the clock stops, and the core domain is reset before it runs again"
