@@ -52,3 +52,12 @@ Each row is one run of the flow at full size. Slack is at the slow corner with 5
      - 31 to 50 edges, one track each
      - 0
      - 34,410 cells, 51,479 die
+   * - cluster-2
+     - top
+     - routed, GDS (flow figures)
+     - +13.5
+     - 0
+     - +4.3
+     - none left for detailed routing
+     - 0
+     - 55,148 cells, 539,713 die

@@ -2,7 +2,7 @@
 
 BUILD ?= build
 TILES ?= 8
-SCAN_CHAINS_EXPECTED ?= 0
+SCAN_CHAINS_EXPECTED ?= 1
 CHECK_TOOL ?= openroad -threads 2 -no_init -exit
 CHECK_PYTHON ?= python3
 CHECK_BUILD := $(BUILD)/checks
@@ -12,7 +12,7 @@ CHECK_KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 CHECK_CELL_LEFS := $(CHECK_KIT_LEF)/asap7_tech_1x_201209.lef \
   $(foreach flavor,R L SL,$(CHECK_KIT_LEF)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 CHECK_TILE_LEFS := $(CHECK_CELL_LEFS) $(CHECK_KIT_LEF)/fakeram7_64x256.lef $(CHECK_KIT_LEF)/fakeram7_256x34.lef
-CHECK_CLUSTER_TILE_LEF ?= $(BUILD)/stash_cluster/views/stash_tile.lef
+CHECK_CLUSTER_TILE_LEF ?= $(CLUSTER_TILE_LEF)
 CHECK_CLUSTER_LEFS := $(CHECK_CELL_LEFS) $(CHECK_CLUSTER_TILE_LEF) views/cluster_pll/cluster_pll.lef
 
 # Placed layouts

@@ -1,0 +1,22 @@
+name,figure,value
+stash_tile,bench_core_read_permille,1000
+stash_tile,bench_cycles,10605
+stash_tile,bench_egress_latency_cycles,9
+stash_tile,bench_idle_end_ns,5409
+stash_tile,bench_idle_start_ns,4609
+stash_tile,bench_ingress_latency_cycles,6
+stash_tile,bench_ingress_permille,1000
+stash_tile,bench_load_end_ns,7349
+stash_tile,bench_load_start_ns,5649
+stash_tile,cell_area_um2,5272.49
+stash_tile,core_area_um2,50493
+stash_tile,die_area_um2,51480.2
+stash_tile,excepted_endpoints,0
+stash_tile,exceptions,3
+stash_tile,hold_slack_ns,0.010539
+stash_tile,period_ns,0.8
+stash_tile,power_mw,101.065
+stash_tile,setup_slack_ns,0.037535
+stash_tile,synth_cells,23791
+stash_tile,timed_endpoints,56004
+stash_tile,wire_length_um,1.11556e+06

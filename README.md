@@ -2,30 +2,34 @@
 
 The packet stash cache of a network processor cluster. Packet lines of 64 bytes arrive from the cluster's packet distributor at one line per cycle (640 Gb/s at 1.25 GHz). A translation unit matches each line's buffer handle against 16 region descriptors, and the line is written into its core's tile, in the scratchpad when a slot is free and otherwise in the L2 data slice. Each of eight hardened tiles serves one core with a 16 KB scratchpad, a 16 KB L2 data slice, a slot map, a slot allocator and a bank crossbar. The egress engine reads any tile over the spine, and credits return to the distributor as lines are given up. The cluster PLL is a black box at the centre of the spine. The design is built in ASAP7 from Verilog to GDS and is signed off at two levels, the tile (`stash_tile`) and the top (`stash_cluster`).
 
-<img src="doc/images/stash_cluster_placed.png" width="300" alt="Placed top: eight tiles in mirrored rows, spine and PLL at the centre">
+<img src="doc/images/stash_cluster_routed.png" width="300" alt="Routed top: eight tiles in mirrored rows, the spine buses between them">
 
-The picture is the placed top of run cluster-1: eight tiles in mirrored pairs across the spine, the PLL at its centre, and the foot with the port registers at the south edge.
+The picture is the routed top of run cluster-2: eight tiles in mirrored pairs across the spine, whose two 512-bit buses run up its middle past the PLL, and the foot with the port registers at the south edge. doc/images/stash_tile_routed.png shows a routed tile.
 
 ## Status
 
-The design is not signed off. The RTL, the protocol models, the testbench and the flow through placement exist at full size at both levels. Clock trees, routing, GDS, the hand-off views and the whole sign-off run have not been done yet, so most targets below are still open. Figures come from the commit that last changed this table and name the run that made them (runs/runs.rst).
+The design is not signed off. The tile passes every check of the sign-off command on run tile-3 (see runs/signoff.rst for the run and its verdict). The top is routed with no router violation, but its sign-off runs still fail on a few items, each listed with its figure and cause in signoff/pending. The RTL froze at the commit that the last table row of runs/signoff.rst names, with the tile outline 264.816 x 194.4 um and the top outline 629.748 x 877.5 um.
+
+Figures are from the runs that the table names (runs/runs.rst and runs/signoff.rst). Figures that rest on the abstract SRAM and PLL views (SRAM read and hold timing, power, IR drop) are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Clock | 1.25 GHz (0.8 ns) | placed tile WNS +57 ps at 0.8 ns, ideal clocks | tile-2 | open (no clock tree, no routing) |
-| Setup and hold, SS with OCV, hold at FF | no negative slack | not measured on a routed design | | open |
-| Top placed timing | no negative slack | -132 ps with an interim tile model, fixed in the RTL since | cluster-1 | open |
-| Ingress throughput | 1,000 lines per 1,000 cycles | testbench workload, see tb/README.rst | | open |
-| Core read throughput | 1,000 per 1,000 cycles | testbench workload | | open |
-| Ingress latency | at most 8 cycles | 6 cycles by design (specification) | | open until the bench passes |
-| Egress latency | at most 10 cycles | 9 cycles by design (specification) | | open until the bench passes |
-| Tile utilization | 62% | 62.05% at placement | tile-2 | met at placement |
-| Channels between tiles | at most 10 um | 9.888 um | cluster-1 | met at placement |
-| SLVT share | at most 32% of cells | 14.4% tile, 12.9% whole cluster at placement | tile-2, cluster-1 | met at placement |
-| Skew across both levels | at most 120 ps | not measured | | open |
-| Idle power | at most 15% of full load | not measured | | open |
-| Static IR drop | 2.5% core rail, 2% PLL supply | not measured | | open |
-| Cells | about 320,000 placed | about 297,000 placed at TILES = 8 (8 x 31,743 + 43,529) | tile-2, cluster-1 | planned size corrected |
+| Clock | 1.25 GHz (0.8 ns) | tile +37.5 ps setup at SS after extraction; top +13.5 ps in the flow, -11.4 ps at sign-off on one input port | tile-3, cluster-2 | tile met, top open |
+| Hold at SS and FF | no negative slack | tile +10.5 ps at FF; top -10 ps on input ports in func, -155 ps on the APB-to-core crossings in shift and capture | tile-3, cluster-2 | tile met, top open |
+| Ingress throughput | 1,000 lines per 1,000 cycles | 1,000 | bench workload | met |
+| Core read throughput | 1,000 per 1,000 cycles | 1,000 | bench workload | met |
+| Ingress latency | at most 8 cycles | 6 | bench workload | met |
+| Egress latency | at most 10 cycles | 9 | bench workload | met |
+| Tile utilization | 62% | 61% after widening for routing | tile-3 | open (one point under) |
+| Channels between tiles | at most 10 um | 9.888 um | cluster-2 | met |
+| SLVT share | at most 32% of cells | 14.5% tile, 11.3% top | tile-3, cluster-2 | met |
+| Skew across both levels | at most 120 ps | 39.8 ps register spread at SS (flow figure) | cluster-2 | met in the flow, flat check open |
+| Idle power | at most 15% of full load | not measured yet | | open |
+| Static IR drop | 2.5% core rail (1.0% tile), 2% PLL supply | tile within 1.0% (sign-off ir passed); top not run | tile-3 | tile met, top open |
+| Cells | about 320,000 placed | about 330,000 (8 x 34,410 + 55,148) at TILES = 8 | tile-3, cluster-2 | met |
+| Tile power at full load | estimate | 101 mW (sign-off power, estimate) | tile-3 | recorded |
+
+Protocol models (make model): both pass. Testbench: eleven runs pass in Verilator and in the team's simulator, coverage 100% of lines and branches at both levels, mutants 30 of 30 and 20 of 20 at the top, 29 of 30 and 19 of 20 at the tile.
 
 ## Build and test
 
@@ -35,18 +39,20 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks on both levels, the flow at full size as far as it goes, the early sign-off run on each placed database, the floorplan and SLVT checks with their damaged inputs, and the equivalence of the last netlists with the RTL, and ends with a count of passed and failed steps.
+It runs the sign-off command's lock, design, bench, coverage and mutants checks on both levels, the flow of both levels at full size through GDS, the flow gate on each level's last stage, the early sign-off run on each placed database, the floorplan, SLVT, scan shift and four-state checks with their damaged inputs, and the equivalence of the last netlists with the RTL, and ends with a count of passed and failed steps. A check whose miss stands in signoff/pending is reported as open.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
 | `make model` | the two protocol models (outside CI, about three minutes) |
-| `make tile`, `make cluster` | each level's flow through the last stage built, restarting from the first stage whose inputs changed |
+| `make bench` | the eleven testbench runs on the RTL |
+| `make tile`, `make cluster` | each level's flow through the last stage, restarting from the first stage whose inputs changed |
+| `make signoff` | both levels from their sources to GDS, the sign-off command on each level, and the own checks |
 | `make check-floorplan`, `make test-checks` | the floorplan and scan target checks, and their runs on damaged inputs |
 
 Build output goes to build/, which can be a link to a cache folder.
 
 ## Documents
 
-doc/specification.rst is the specification (design, protocols, clocks and resets, pipeline, floorplan, budgets). doc/interface.rst gives every port and register and the outcome wherever requests meet. doc/design_review.rst holds the review findings with their covering tests. doc/integration.rst has the integration notes. runs/ keeps the table of runs and a record of each run that decided something.
+doc/specification.rst is the specification (design, protocols, clocks and resets, pipeline, floorplan, budgets). doc/interface.rst gives every port and register and the outcome wherever requests meet. doc/design_review.rst holds the review findings with their covering tests. doc/integration.rst has the integration notes. runs/ keeps the table of runs and a record of each run that decided something. tb/README.rst lists the testbench runs and its known weaknesses.
