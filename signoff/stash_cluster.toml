@@ -34,6 +34,7 @@ model = ["views/cluster_pll/cluster_pll.v"]
 
 [[macro]]
 name = "stash_tile"
+report = "build/signoff/stash_tile/report.json"
 lef = "build/stash_tile/views/stash_tile.lef"
 gds = "build/stash_tile/final/stash_tile.gds"
 lib = { slow = "build/stash_tile/views/stash_tile_slow.lib", typical = "build/stash_tile/views/stash_tile_typical.lib", fast = "build/stash_tile/views/stash_tile_fast.lib" }
