@@ -14,7 +14,7 @@ Each row is one run of the sign-off command. The figures of the tile's run are r
    * - stash_tile
      - tile
      - SIGNOFF PASS
-     - The whole command with ``--record``, on the routed tile of tile-3 (its netlist unchanged since, as the content stamps showed), with the RTL of commit 2fd8b35. 27 checks passed and none failed.
+     - The whole command with ``--record``, on the routed tile of tile-3 (its netlist unchanged since, as the content stamps showed), with the tile RTL of commit aee8c61, unchanged since. 27 checks passed and none failed.
    * - cluster-timing, cl-a
      - top
      - FAIL
