@@ -19,6 +19,10 @@ Each row is one run of the sign-off command. The figures of the tile's run are r
      - top
      - FAIL
      - Two partial runs on the routed top of cluster-2, before its scan chains were stitched and before the tile RTL's assertions were taken out. Their misses stand in signoff/pending.
+   * - cl-b
+     - top
+     - FAIL
+     - structure, crossings, gatesim and levels on a clean build of commit c0294cc, with the chains stitched. structure (7 items) and gatesim (23 items) passed, and failed only because their pending rows had nothing left under them, so the rows were removed. crossings found only the scan inputs into the tiles without an entry, which was added after the run. levels found no tile run of that build's own GDS.
 
 The tile's run, excerpt:
 
@@ -52,4 +56,4 @@ The top's partial runs, excerpt:
    slack            func SS -11.4 ps (core6_desc_ready into tile 6); shift and capture FF hold -155.2 ps
                     (u_apb.request to u_crossing.u_request_sync.stage1, both on test_clk)
 
-Since those runs, the spine's chains are stitched and the tiles' chains wired to the top's ports, the assertions are out of the tile RTL, and the crossings are listed. A run of structure, crossings, gatesim and levels on a clean build of this commit was started but had not ended when this record was written. Routing, antenna, macros, DRC and LVS have not been judged at the top.
+Since those runs, the spine's chains are stitched and the tiles' chains wired to the top's ports, the assertions are out of the tile RTL, and the crossings are listed. Run cl-b then judged structure, crossings, gatesim and levels on a clean build of the stitched top. Routing, antenna, macros, DRC and LVS have not been judged at the top.

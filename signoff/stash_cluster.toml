@@ -108,3 +108,8 @@ reason = "reset ports, each through its reset synchronizer in function mode; sca
 scheme = "static"
 from = ["u_apb.pll_enable"]
 reason = "the PLL enable starts or stops the core clock itself; the link-ups fall before the clock stops, and the core domain is reset before it runs again"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+reason = "scan inputs, read only while shifting; in function mode scan_en holds every scan flop on its data input, and the SDC removes these paths there"
