@@ -58,7 +58,7 @@ Names of the form test=NAME are runs of the top-level testbench. Each of them is
      - Two 265 um tiles and the 80 um spine exceed a 600 um top and leave no room for the core-port pins and their buffers.
      - medium
      - The top's width is derived from the tile: two tiles, the spine and a 10 um pin strip on each side.
-     - floorplan check script, run cluster-1 (615.06 um die with 10.044 um strips)
+     - floorplan check script, runs cluster-1 and cluster-2 (629.748 um die with 10.044 um strips)
    * - 10
      - A 38 um logic column carries about 1,540 vertical nets past its banks against about 1,800 tracks, 84% before its own muxes and buffers.
      - medium

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The packet stash cluster is delivered to chip integration as one hard block, ``stash_cluster``, 615.06 x 877.5 um at ``TILES`` = 8. It holds eight hardened ``stash_tile`` blocks in four mirrored rows, the spine between them, and the ``cluster_pll`` black box at the spine's centre. The chip carries twelve such clusters. Signals enter and leave on the south, east and west edges, and the north edge has no pins. The block draws ``VDD`` and ``VSS`` from bumps over the whole die and ``VDD_PLL`` from two dedicated bumps. The Specification gives the design and the Interface Specification the behaviour at every port. These notes collect what you need to place, connect, time and test the block.
+The packet stash cluster is delivered to chip integration as one hard block, ``stash_cluster``, 629.748 x 877.5 um at ``TILES`` = 8. It holds eight hardened ``stash_tile`` blocks in four mirrored rows, the spine between them, and the ``cluster_pll`` black box at the spine's centre. The chip carries twelve such clusters. Signals enter and leave on the south, east and west edges, and the north edge has no pins. The block draws ``VDD`` and ``VSS`` from bumps over the whole die and ``VDD_PLL`` from two dedicated bumps. The Specification gives the design and the Interface Specification the behaviour at every port. These notes collect what you need to place, connect, time and test the block.
 
 Hand-off
 --------

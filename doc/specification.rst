@@ -427,7 +427,7 @@ The outlines below are those of the built floorplans (runs tile-1, tile-2 and cl
 Tile
 ~~~~
 
-The tile is drawn in its east orientation (R0), with the spine edge on the west and the outer edge on the east. Its macros stand in four columns of four, one macro row per bank of each array. The outline is 257.472 x 194.4 um with a 1.08 um core margin on every side.
+The tile is drawn in its east orientation (R0), with the spine edge on the west and the outer edge on the east. Its macros stand in four columns of four, one macro row per bank of each array. The outline is 264.816 x 194.4 um (run tile-3) with a 1.08 um core margin on every side.
 
 .. list-table:: Tile columns, west to east
    :header-rows: 1
@@ -466,7 +466,7 @@ The tile is drawn in its east orientation (R0), with the spine edge on the west 
 
 The macros' pins lie on one vertical edge on M4, so the macros west of a logic column are mirrored (MY) to face it, and columns 2 and 3 turn their pinless edges to each other. The two logic columns take what the outline leaves after the zones, the macros and the gap, 42.6 um each. The macro rows start 2.16 um from the south edge at a pitch of 47.52 um (46.8 um of macro and 0.72 um of gap), on a 2.16 um grid that the cell rows and the M4 tracks share. The slot map stands in the spine-edge zone against column 1 at mid-height.
 
-The height is the planned 195 um snapped to that grid, 194.4 um. The width brings the macros and the placed cells to the 62% utilization target, with utilization counted as standard-cell and macro area over the core area.
+The height is the planned 195 um snapped to that grid, 194.4 um. The width was first set to bring the macros and the placed cells to the 62% utilization target (257.472 um), with utilization counted as standard-cell and macro area over the core area. The global-route congestion map of run tile-3 then asked for more vertical tracks in the logic columns, and the tile was widened to 264.816 um, close to the planned 265 um. Utilization is 61% at placement.
 
 .. list-table:: Tile area
    :header-rows: 1
@@ -502,8 +502,8 @@ The tiles stand in four rows of mirrored pairs across a vertical spine. West til
 
    * - Item
      - um
-   * - width: 10.044 (west strip) + 257.472 (tile) + 80.028 (spine) + 257.472 (tile) + 10.044 (east strip)
-     - 615.06
+   * - width: 10.044 (west strip) + 264.816 (tile) + 80.028 (spine) + 264.816 (tile) + 10.044 (east strip)
+     - 629.748
    * - row step: 194.4 (tile) + 9.888 (channel), from 194.4 + 10 snapped down
      - 204.288
    * - height: 60.096 (foot) + 3 x 204.288 + 194.4 (row 3) + 10.14 (north strip)
@@ -511,7 +511,7 @@ The tiles stand in four rows of mirrored pairs across a vertical spine. West til
    * - core margin on each side
      - 0.54
 
-With fewer tiles the northern rows are left out and the width stays 615.06 um. With R = ceil(TILES / 2) rows the die is about 469, 673 and 877.5 um high for 2, 3 and 4 rows.
+With fewer tiles the northern rows are left out and the width stays 629.748 um. With R = ceil(TILES / 2) rows the die is about 469, 673 and 877.5 um high for 2, 3 and 4 rows.
 
 .. list-table:: Tile origins (lower-left corner of the outline, die coordinates)
    :header-rows: 1
@@ -716,27 +716,27 @@ Each level must also fit the sign-off machine, about 110,000 synthesized cells p
    * - ``stash_tile``
      - 36,000
      - 23,474 (6,608 flops)
-     - 31,743 (14.4% SLVT)
-     - tile-1, see below
+     - 34,410 routed (14.5% SLVT)
+     - tile-3
    * - spine at ``TILES`` = 8
      - 32,000
      - 27,320 (7,655 flops)
-     - 43,529
-     - cluster-1
+     - 55,148 routed
+     - cluster-2
    * - cluster at ``TILES`` = 8
      - 320,000
      -
-     - 297,473
-     - 8 x 31,743 + 43,529
+     - 330,428
+     - 8 x 34,410 + 55,148
    * - ``TILES``
      - 8
      -
      - 8
      -
 
-The placed counts include the buffers that placement adds for ports, slew, capacitance and setup. The tile's placed count is that of its placement with the split read mux. The runs table records 30,418 placed cells for tile-1 and 30,457 for tile-2, which would give about 287,000 for the cluster and the same choice of ``TILES``.
+The routed counts include the buffers that placement, the clock tree and repair add for ports, slew, capacitance, setup and hold, and leave out taps and fill. At placement the counts were about 31,700 a tile and 43,500 at the top, about 297,000 in all (runs tile-2 and cluster-1).
 
-``TILES`` is 8. Eight is the top of the range, and the placed total of about 297,000 cells is the nearest to 320,000 that the range allows. The planned size is therefore corrected to what the design needs, and no logic is added to reach 320,000. Both levels are far below the sign-off machine's 110,000 cells.
+``TILES`` is 8. Eight is the top of the range, and the routed total of about 330,000 cells is the nearest to 320,000 that the range allows. No logic was added to reach the planned size. Both levels are far below the sign-off machine's 110,000 cells.
 
 Scan
 ----
