@@ -69,3 +69,95 @@ test-check-floorplan-cluster:
 
 test-slvt-share:
 	@CHECK_PYTHON="$(CHECK_PYTHON)" scripts/test_slvt_share.sh
+
+# Own figures across both levels: flat timing, clock skew, idle power and
+# the PLL supply drop. Each reads the files that a whole sign-off run of
+# each level leaves behind.
+
+FIGURES_TILE_RUN ?= $(BUILD)/signoff/full-tile
+FIGURES_TOP_RUN ?= $(BUILD)/signoff/full-cluster
+# Results go into a folder named by the two runs, so that a change of run
+# never reuses another run's results
+FIGURES_BUILD := $(BUILD)/figures/$(notdir $(FIGURES_TOP_RUN))+$(notdir $(FIGURES_TILE_RUN))
+FIGURES_STA ?= sta -no_init -no_splash -threads 4 -exit
+FIGURES_ENV = FLAT_TOP_RUN=$(FIGURES_TOP_RUN) FLAT_TILE_RUN=$(FIGURES_TILE_RUN) FLAT_TILES=$(TILES)
+
+# Workload activity for the idle power, from the simulator
+include tools/power.mk
+
+# Flat sessions, one for each mode and corner; the functional ones also
+# measure the clock skew
+FLAT_DIR := $(FIGURES_BUILD)/flat
+FLAT_SESSIONS := func_SS shift_SS capture_SS func_FF shift_FF capture_FF
+FLAT_INPUTS := $(FIGURES_TOP_RUN)/layout/final.v $(FIGURES_TILE_RUN)/layout/final.v \
+  $(wildcard constraints/stash_cluster/*.sdc) scripts/flat_session.tcl scripts/flat_timing.tcl scripts/clock_skew.tcl
+
+# Idle power
+IDLE_POWER_DIR := $(FIGURES_BUILD)/idle_power
+IDLE_POWER_NETLISTS := --netlist $(FIGURES_TOP_RUN)/layout/final.v --netlist $(FIGURES_TILE_RUN)/layout/final.v
+
+.PHONY: flat-timing clock-skew idle-power pll-drop test-own-figures
+.PHONY: test-flat-timing test-clock-skew test-idle-power test-pll-drop
+
+# A session fails here only when it could not judge (exit 2 or a crash);
+# its verdicts are read by the targets below
+$(FLAT_DIR)/%.log: $(FLAT_INPUTS) $(FIGURES_TOP_RUN)/parasitics/SS.spef $(FIGURES_TOP_RUN)/parasitics/FF.spef
+	@mkdir -p $(FLAT_DIR)
+	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	echo "flat session: mode $$mode, corner $$corner, log in $@"; \
+	start=$$(date +%s); \
+	env $(FIGURES_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SKEW=$$([ $$mode = func ] && echo 1 || echo 0) \
+	  FLAT_WORK=$(FLAT_DIR)/work_$$corner FLAT_OUT=$(FLAT_DIR) \
+	  $(FIGURES_STA) scripts/flat_timing.tcl > $@.part 2>&1; \
+	status=$$?; \
+	grep -E '^(flat timing|clock skew): ' $@.part | grep -v 'tile parasitics'; \
+	echo "flat session: $* ended with exit $$status after $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -gt 1 ] || ! grep -Eq '^flat timing: (PASS|FAIL) ' $@.part; then \
+	  echo "flat session: ERROR $* did not reach a verdict, see $@.part"; exit 2; \
+	fi; \
+	mv $@.part $@
+
+flat-timing: $(addprefix $(FLAT_DIR)/,$(addsuffix .log,$(FLAT_SESSIONS)))
+	@echo "flat timing: mode, corner, check, WNS (ps), TNS (ps), violating endpoints"
+	@cat $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/summary.tsv) | sed 's/^/    /'
+	@grep -h -E '^flat timing: (PASS|FAIL) ' $^
+	@! grep -q -E '^flat timing: FAIL ' $^
+
+clock-skew: $(FLAT_DIR)/func_SS.log $(FLAT_DIR)/func_FF.log
+	@for log in $^; do \
+	  grep -q -E '^clock skew: (PASS|FAIL) ' $$log || { echo "clock skew: ERROR no skew verdict in $$log"; exit 2; }; \
+	done
+	@grep -h -E '^clock skew: (PASS|FAIL) ' $^
+	@! grep -q -E '^clock skew: FAIL ' $^
+
+idle-power: $(POWER_SIM_DIR)/idle.saif $(POWER_SIM_DIR)/load.saif
+	@mkdir -p $(IDLE_POWER_DIR)
+	@# The tiles sleep through the idle window, so only the top's nets there
+	@# are held to the limit on time at X
+	@for window in idle load; do \
+	  $(CHECK_PYTHON) scripts/saif_pins.py $(IDLE_POWER_NETLISTS) --top stash_cluster --scope $(POWER_SIM_SCOPE) \
+	    --saif $(POWER_SIM_DIR)/$$window.saif --output $(IDLE_POWER_DIR)/$$window.pins.saif \
+	    $$([ $$window = load ] && echo --whole) || exit 2; \
+	done
+	@echo "idle power: log in $(IDLE_POWER_DIR)/power.log"
+	@set -o pipefail; env $(FIGURES_ENV) FLAT_CORNER=TT FLAT_WORK=$(IDLE_POWER_DIR)/work POWER_OUT=$(IDLE_POWER_DIR) \
+	  POWER_SCOPE=$(subst .,/,$(POWER_SIM_SCOPE)) POWER_IDLE_SAIF=$(IDLE_POWER_DIR)/idle.pins.saif \
+	  POWER_LOAD_SAIF=$(IDLE_POWER_DIR)/load.pins.saif \
+	  $(FIGURES_STA) scripts/idle_power.tcl 2>&1 | tee $(IDLE_POWER_DIR)/power.log | grep -v -E '^Warning|tile parasitics'
+
+pll-drop:
+	$(CHECK_PYTHON) scripts/pll_drop.py $(FIGURES_TOP_RUN)/ir --net VDD_PLL --supply 0.7 --limit-pct 2.0
+
+# Each figure's script is seen to fail on a damaged input
+test-own-figures: test-flat-timing test-clock-skew test-idle-power test-pll-drop
+
+test-idle-power: $(POWER_SIM_DIR)/idle.saif $(POWER_SIM_DIR)/load.saif
+
+test-flat-timing test-clock-skew test-idle-power:
+	@env $(FIGURES_ENV) FIGURES_STA="$(FIGURES_STA)" CHECK_PYTHON="$(CHECK_PYTHON)" TEST_DIR=$(FIGURES_BUILD)/$@ \
+	  POWER_SIM_DIR=$(POWER_SIM_DIR) POWER_SIM_SCOPE=$(POWER_SIM_SCOPE) \
+	  scripts/$(subst -,_,$@).sh
+
+test-pll-drop:
+	@CHECK_PYTHON="$(CHECK_PYTHON)" scripts/test_pll_drop.sh
+
