@@ -8,7 +8,7 @@ The picture is the routed top of run cluster-2: eight tiles in mirrored pairs ac
 
 ## Status
 
-The design is not signed off. The tile passes every check of the sign-off command on run tile-3 (see runs/signoff.rst for the run and its verdict). The top is routed with no router violation, but its sign-off runs still fail on a few items, each listed with its figure and cause in signoff/pending. The RTL froze at the commit that the last table row of runs/signoff.rst names, with the tile outline 264.816 x 194.4 um and the top outline 629.748 x 877.5 um.
+The design is not signed off. The tile passes every check of the sign-off command, SIGNOFF PASS on the routed tile of run tile-3 (runs/signoff.rst). The top is routed with no router violation, but its sign-off runs still fail on a few items, each listed with its figure and cause in signoff/pending. RTL freeze: the RTL as of commit 0a4dc23, with the tile outline 264.816 x 194.4 um (51,480 um2 die) and the top outline 629.748 x 877.5 um (552,604 um2 die). Later RTL changes need a reason from a report, a review or a failing test.
 
 Figures are from the runs that the table names (runs/runs.rst and runs/signoff.rst). Figures that rest on the abstract SRAM and PLL views (SRAM read and hold timing, power, IR drop) are estimates.
 
@@ -23,9 +23,9 @@ Figures are from the runs that the table names (runs/runs.rst and runs/signoff.r
 | Tile utilization | 62% | 61% after widening for routing | tile-3 | open (one point under) |
 | Channels between tiles | at most 10 um | 9.888 um | cluster-2 | met |
 | SLVT share | at most 32% of cells | 14.5% tile, 11.3% top | tile-3, cluster-2 | met |
-| Skew across both levels | at most 120 ps | 39.8 ps register spread at SS (flow figure) | cluster-2 | met in the flow, flat check open |
-| Idle power | at most 15% of full load | not measured yet | | open |
-| Static IR drop | 2.5% core rail (1.0% tile), 2% PLL supply | tile within 1.0% (sign-off ir passed); top not run | tile-3 | tile met, top open |
+| Skew across both levels | at most 120 ps | 92.2 ps at SS, flat, macro clock pins included (39.8 ps register spread in the flow) | cluster-2 | met; the script's fault test is open |
+| Idle power | at most 15% of full load | 6.0% (18.1 of 301.3 mW standard-cell power, estimate) | cluster-2 | met |
+| Static IR drop | 2.5% core rail (1.0% tile), 2% PLL supply | tile 0.90% (sign-off); top and PLL supply not run, see signoff/pending | tile-3 | tile met, top open |
 | Cells | about 320,000 placed | about 330,000 (8 x 34,410 + 55,148) at TILES = 8 | tile-3, cluster-2 | met |
 | Tile power at full load | estimate | 101 mW (sign-off power, estimate) | tile-3 | recorded |
 
