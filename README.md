@@ -15,7 +15,7 @@ Figures are from the runs that the table names (runs/runs.rst and runs/signoff.r
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Clock | 1.25 GHz (0.8 ns) | tile +37.5 ps setup at SS after extraction; top +13.5 ps in the flow, -11.4 ps at sign-off on one input port | tile-3, cluster-2 | tile met, top open |
-| Hold at SS and FF | no negative slack | tile +10.5 ps at FF; top -10 ps on input ports in func, -155 ps on the APB-to-core crossings in shift and capture | tile-3, cluster-2 | tile met, top open |
+| Hold at SS and FF | no negative slack | tile +10.5 ps at FF; top -16.7 ps at FF on input ports in func, -652 ps flat (-155 ps at sign-off) on the APB-to-core crossings in shift and capture | tile-3, cluster-2 | tile met, top open |
 | Ingress throughput | 1,000 lines per 1,000 cycles | 1,000 | bench workload | met |
 | Core read throughput | 1,000 per 1,000 cycles | 1,000 | bench workload | met |
 | Ingress latency | at most 8 cycles | 6 | bench workload | met |
@@ -23,7 +23,7 @@ Figures are from the runs that the table names (runs/runs.rst and runs/signoff.r
 | Tile utilization | 62% | 61% after widening for routing | tile-3 | open (one point under) |
 | Channels between tiles | at most 10 um | 9.888 um | cluster-2 | met |
 | SLVT share | at most 32% of cells | 14.5% tile, 11.3% top | tile-3, cluster-2 | met |
-| Skew across both levels | at most 120 ps | 92.2 ps at SS, flat, macro clock pins included (39.8 ps register spread in the flow) | cluster-2 | met; the script's fault test is open |
+| Skew across both levels | at most 120 ps | 92.2 ps at SS, flat, macro clock pins included (39.8 ps register spread in the flow) | cluster-2 | met |
 | Idle power | at most 15% of full load | 6.0% (18.1 of 301.3 mW standard-cell power, estimate) | cluster-2 | met |
 | Static IR drop | 2.5% core rail (1.0% tile), 2% PLL supply | tile 0.90% (sign-off); top and PLL supply not run, see signoff/pending | tile-3 | tile met, top open |
 | Cells | about 320,000 placed | about 330,000 (8 x 34,410 + 55,148) at TILES = 8 | tile-3, cluster-2 | met |
