@@ -19,3 +19,10 @@ proc pnr_hold_options {} {
 proc pnr_estimate_rules {rules} {
   set_extraction_rules_file $rules
 }
+
+# Repair setup and hold on the extracted wires of the routed database, with
+# the router's own command, which routes its changes and extracts again
+proc pnr_routed_repair {setup_margin hold_margin rules} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules]
+}
