@@ -352,10 +352,10 @@ lassign [repeat_along [instance_pin $ref_pin] $corners [expr {round(($pll_keepou
   $reference_buffer reference_clock 1 $clock_repeater_spacing] input length count
 puts [format "clock: reference clock from a port buffer through %d buffers over %.1f um" $count $length]
 
-# Buffer the test clock at its pin for the APB mux in the foot, and on from
-# there up the spine to the core mux in the trunks' short hops. The APB
-# tree is balanced against this chain below, and a chain of small buffers
-# on long hops came out 200 ps slower at sign-off than the estimate had it.
+# Buffer the test clock at its pin, and on from there up the spine to the
+# core mux in the trunks' short hops. The APB mux takes its test input from
+# the end of this chain too, below. A chain of small buffers on long hops
+# came out 200 ps slower at sign-off than the estimate had it.
 set test_port [[$block findBTerm test_clk] getBBox]
 set inst [insert_buffer -buffer_cell $reference_buffer -net test_clk \
   -location [list [expr {[$test_port xMin] / double($dbu)}] 1.0] -buffer_name test_clock_port -net_name test_clock_port]
@@ -536,8 +536,8 @@ pad_to_targets $trunk_loads $latest trunk
 
 # Delay the spine root until the spine registers are clocked with the tile
 # registers, that is at the mean tile pin arrival plus the tile's own
-# insertion delay, so that the paths between branch registers and tiles see
-# no skew. A sample of the registers stands for all while the chain grows.
+# insertion delay, less the lead that setup.tcl gives the spine and argues
+# for. A sample of the registers stands for all while the chain grows.
 foreach scene {slow fast} {
   set pin_mean($scene) [mean_arrival $tile_names $scene]
   set pin_slew($scene) [rise_slew [lindex $tile_names 0] $scene]
@@ -549,7 +549,7 @@ set sample {}
 for {set index 0} {$index < [llength $spine_loads]} {incr index 25} {
   lappend sample [lindex $spine_loads $index]
 }
-set target [expr {$pin_mean(slow) + $insertion(slow)}]
+set target [expr {$pin_mean(slow) + $insertion(slow) - $spine_lead_ps}]
 
 # Most of the spine's delay comes from hops of wire that wander out from
 # the root and back, and the rest from pads. The spine's tree is made of
@@ -585,25 +585,20 @@ if {$target - $before > 2.0 * $spine_hop_delay_ps} {
 }
 pad_to_targets [list [list spine $spine_input $sample]] $target spine
 
-# Delay the APB tree until its registers meet the spine's on the test
-# clock, which drives both trees in shift and capture. The test clock
-# reaches the APB mux at its pin and the core mux at the end of its chain,
-# and the spine's tree is far deeper, so the APB registers would be clocked
-# some 500 ps early and every crossing into the core domain would miss
-# hold by as much. In function mode the APB clock is unrelated to the core
-# clock, and its port budgets are 5 ns. A probe clock on the test clock
-# port, taken away again, gives its arrivals at the two muxes.
-unset_case_analysis [get_ports test_clk]
-create_clock -name test_probe -period 10000 [get_ports test_clk]
-set core_b1 [latest_arrival [instance_pin [$clock_mux findITerm B1]] slow]
-set apb_b1 [latest_arrival [instance_pin [$apb_mux findITerm B1]] slow]
-delete_clock [get_clocks test_probe]
-set_case_analysis 0 [get_ports test_clk]
-foreach iterm [[[$apb_mux findITerm Y] getNet] getITerms] {
-  if {[$iterm isInputSignal]} {
-    set apb_root [$iterm getInst]
-  }
-}
+# Clock the APB registers with the spine's on the test clock, which drives
+# both trees in shift and capture, where the chains and the crossings run
+# between the two domains. The test clock reaches the APB mux in the foot
+# at once and the core mux at the end of its chain up the spine, and the
+# spine's tree is far deeper than the APB tree, so the APB registers would
+# be clocked some 650 ps early. The APB mux's test input therefore takes the
+# test clock from the end of that chain, beside the core mux, so that both
+# domains share the chain and its derates cancel, and comes back down the
+# spine in hops of the chain's own kind, which scale with the spine's wire
+# and cells between corners. Pads at the mux's input make up the rest. The
+# APB clock itself keeps its short way, and function mode is unchanged.
+test_view 1
+set apb_test [$apb_mux findITerm B1]
+set core_test [$clock_mux findITerm B1]
 set apb_sample {}
 set index 0
 foreach pin [all_registers -rise_clock apb_clk -edge_triggered -clock_pins] {
@@ -611,10 +606,45 @@ foreach pin [all_registers -rise_clock apb_clk -edge_triggered -clock_pins] {
     lappend apb_sample [get_full_name $pin]
   }
 }
-set apb_target [expr {[latest_arrival [instance_pin [$apb_mux findITerm Y]] slow] \
-  + [mean_arrival $sample slow] - [latest_arrival [instance_pin [$clock_mux findITerm Y]] slow] + $core_b1 - $apb_b1}]
-puts [format "clock: test clock at the core mux %.1f ps, at the APB mux %.1f ps" $core_b1 $apb_b1]
-pad_to_targets [list [list apb [instance_pin [$apb_root findITerm A]] $apb_sample]] $apb_target apb
+set chain_cells [lsearch -all -inline -regexp $hand_cells {^test_clock_[0-9]}]
+foreach name $chain_cells {
+  set input [[$block findInst $name] findITerm A]
+  if {[[[[$input getNet] getFirstOutput] getInst] getName] ni $chain_cells} {
+    set chain_start [latest_arrival [instance_pin $input] slow]
+  }
+}
+set core_b1 [latest_arrival [instance_pin $core_test] slow]
+set test_hop [expr {($core_b1 - $chain_start) / [llength $chain_cells]}]
+set spine_test [mean_arrival $sample slow]
+set apb_tree [expr {[mean_arrival $apb_sample slow] - [latest_arrival [instance_pin $apb_test] slow]}]
+lassign [pin_center $core_test] from_x from_y
+lassign [pin_center $apb_test] to_x to_y
+set hop_length [expr {round($trunk_hop_spacing * $dbu)}]
+set least [expr {int(ceil((abs($to_x - $from_x) + abs($to_y - $from_y)) / double($hop_length)))}]
+set count [expr {max($least, int(floor(($spine_test - $core_b1 - $apb_tree) / $test_hop)))}]
+puts [format "clock: test view, spine registers at %.1f ps, test clock at the core mux %.1f ps, %.1f ps a hop, APB tree %.1f ps" \
+  $spine_test $core_b1 $test_hop $apb_tree]
+global_route -start_incremental
+$apb_test disconnect
+$apb_test connect [$core_test getNet]
+set apb_box [list [expr {$spine_left + round(3.0 * $dbu)}] [expr {round(2.0 * $dbu)}] \
+  [expr {$spine_right - round(3.0 * $dbu)}] [lindex $spine_box 3]]
+set points [meander [list $from_x $from_y] [list $to_x $to_y] $count [expr {$count * $hop_length}] \
+  $apb_box $keepout_box [expr {$spine_middle - 2 * round($clock_lane_offset * $dbu)}] [expr {round(2.0 * $dbu)}]]
+buffer_chain [instance_pin $apb_test] [lrange $points 0 end-1] $trunk_buffer apb_test_clock
+settle_clock_edit
+puts [format "clock: APB mux's test input from the core mux through %d hops of %.1f um" $count $trunk_hop_spacing]
+
+# The APB tree speeds up less than the spine's toward the fast corner, so
+# the slow corner's target lies below the spine by half that difference,
+# and the two domains miss each other by about as much at both corners
+set gap(slow) [expr {[mean_arrival $apb_sample slow] - [mean_arrival $sample slow]}]
+set gap(fast) [expr {[mean_arrival $apb_sample fast] - [mean_arrival $sample fast]}]
+set apb_lead [expr {max(0.0, ($gap(fast) - $gap(slow)) / 2.0)}]
+puts [format "clock: test view, APB registers %+.1f ps against the spine's at slow, %+.1f ps at fast, aimed %.1f ps early at slow" \
+  $gap(slow) $gap(fast) $apb_lead]
+pad_to_targets [list [list apb [instance_pin $apb_test] $apb_sample]] [expr {[mean_arrival $sample slow] - $apb_lead}] apb
+test_view 0
 
 # Balance the forwarded clocks to the mean arrival at the registers
 pad_to_targets $forward_loads [mean_arrival $spine_loads slow] forwarded

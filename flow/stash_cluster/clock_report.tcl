@@ -71,6 +71,26 @@ proc pll_load {pll_inst} {
   return $load
 }
 
+# The test view: the test clock through both clock muxes, as in shift and
+# capture, by a propagated probe clock on its port in place of the function
+# mode's cases on the muxes' selects and on the port. An ideal probe gives
+# no arrival of its own, only the derated range from zero.
+proc test_view {on} {
+  set selects [get_pins {u_clocks.u_core_clock_mux.u_select_inv/A u_clocks.u_core_clock_mux.u_cell/B2
+    u_clocks.u_apb_clock_mux.u_select_inv/A u_clocks.u_apb_clock_mux.u_cell/B2}]
+  unset_case_analysis $selects
+  unset_case_analysis [get_ports test_clk]
+  if {$on} {
+    set_case_analysis 1 $selects
+    create_clock -name test_probe -period 10000 [get_ports test_clk]
+    set_propagated_clock [get_clocks test_probe]
+  } else {
+    delete_clock [get_clocks test_probe]
+    set_case_analysis 0 $selects
+    set_case_analysis 0 [get_ports test_clk]
+  }
+}
+
 # Arrivals at the spine registers, the tile clock pins with the tile's own
 # insertion, the forwarded clock ports, the reference edge at the PLL and
 # the PLL load, at both corners, into a file and the log
@@ -121,6 +141,27 @@ proc report_clock_plan {file} {
     lappend lines [format "%s: reference clock edge at the PLL %.1f ps" $scene [rise_slew u_pll/ref_clk $scene]]
   }
   lappend lines [format "PLL output load %.2f fF" [pll_load [$block findInst u_pll]]]
+
+  # Both domains on the test clock, from a sample of each
+  set apb_sample {}
+  set index 0
+  foreach pin [all_registers -rise_clock apb_clk -edge_triggered -clock_pins] {
+    if {[incr index] % 10 == 0} {
+      lappend apb_sample [get_full_name $pin]
+    }
+  }
+  set core_sample {}
+  for {set index 0} {$index < [llength $registers]} {incr index 10} {
+    lappend core_sample [lindex $registers $index]
+  }
+  test_view 1
+  foreach scene {slow fast} {
+    set apb [mean_arrival $apb_sample $scene]
+    set core [mean_arrival $core_sample $scene]
+    lappend lines [format "%s: test clock at the APB registers %.1f ps, at the spine registers %.1f ps, %+.1f ps" \
+      $scene $apb $core [expr {$apb - $core}]]
+  }
+  test_view 0
   set handle [open $file w]
   puts $handle [join $lines "\n"]
   close $handle

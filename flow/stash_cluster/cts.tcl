@@ -5,6 +5,7 @@ source [file join $block_dir setup.tcl]
 
 read_views {slow fast}
 load_stage place
+set_mode func
 read_constraints
 pnr_estimate_rules $rcx_rules
 
@@ -16,7 +17,9 @@ report_clock_tree cts before
 # arrival at the registers of the built tree
 set ::clock_tree_built 1
 read_sdc $flow_sdc
+define_test_scenes
 estimate_parasitics -global_routing
+read_test_constraints
 puts "cts: after the tree, before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -36,6 +39,7 @@ global_route -end_incremental
 # register nearest the mean of the repaired tree
 read_sdc $flow_sdc
 estimate_parasitics -global_routing
+read_test_constraints
 report_clock_tree cts after
 report_stage cts
 save_stage cts

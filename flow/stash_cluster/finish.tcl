@@ -6,10 +6,12 @@ source [file join $block_dir clock_report.tcl]
 
 read_views {slow fast}
 load_stage route
+set_mode func
 read_constraints
 pnr_estimate_rules $rcx_rules
 set ::clock_tree_built 1
 read_sdc $flow_sdc
+define_test_scenes
 set dir [stage_dir final]
 file mkdir $dir
 
@@ -66,6 +68,7 @@ puts [exec $::env(PYTHON_EXE) [file join $block_dir gds_merge.py] \
 # Time the extracted wires
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 read_sdc $flow_sdc
+read_test_constraints
 report_stage final
 report_clock_plan [file join $dir clock_plan.txt]
 set out [open [file join $dir report.txt] a]

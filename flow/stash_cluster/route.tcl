@@ -6,10 +6,12 @@ source [file join $block_dir clock_report.tcl]
 
 read_views {slow fast}
 load_stage cts
+set_mode func
 read_constraints
 pnr_estimate_rules $rcx_rules
 set ::clock_tree_built 1
 read_sdc $flow_sdc
+define_test_scenes
 
 # Route globally with the top's capacity adjustments
 foreach {layers adjustment} $route_adjustments {
@@ -20,6 +22,7 @@ file mkdir $dir
 global_route -allow_congestion -congestion_report_file [file join $dir congestion_first.rpt]
 report_overflow [file join $dir congestion_first.rpt]
 estimate_parasitics -global_routing
+read_test_constraints
 puts "route: after global route, before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -42,6 +45,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design -slew_margin $slew_margin
 read_sdc $flow_sdc
+read_test_constraints
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}[pnr_hold_options]
 detailed_placement
@@ -51,6 +55,7 @@ global_route -end_incremental -congestion_report_file [file join $dir congestion
 # Read the constraints again for the register nearest the mean, and report
 read_sdc $flow_sdc
 estimate_parasitics -global_routing
+read_test_constraints
 report_stage route_global
 set overflow [report_overflow [file join $dir congestion.rpt]]
 set worst [worst_slack max]
@@ -107,6 +112,16 @@ detailed_route \
 set violations [count_markers [file join $dir drc.rpt]]
 puts "route: $violations router violations left"
 
+# Repair what the extracted wires leave of hold and setup, above all in
+# the test modes, whose crossings and scan links between the APB and core
+# trees met hold by 8 ps on the global routes and missed it by up to 13 ps
+# on the extracted wires. The repair routes its changes and extracts again,
+# so the wires are checked once more after it.
+pnr_routed_repair $setup_margin 0 $rcx_rules
+detailed_route -check_only -output_drc [file join $dir drc.rpt]
+set violations [count_markers [file join $dir drc.rpt]]
+puts "route: $violations router violations after the repair on extracted wires"
+
 # Count the signal nets with pins to join that have no wire
 set unrouted 0
 foreach net [[ord::get_db_block] getNets] {
@@ -125,6 +140,7 @@ save_stage route
 # Time the extracted wires
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 read_sdc $flow_sdc
+read_test_constraints
 report_stage route
 report_clock_plan [file join $dir clock_plan.txt]
 set out [open [file join $dir report.txt] a]

@@ -71,6 +71,55 @@ set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set trunk_tolerance_ps 10.0
 set spine_skew_ps 30.0
 
+# How far in ps the spine's registers are clocked before the tile's, at the
+# slow corner. The paths that have slack to give run between the branch
+# registers and the tiles (65 to 75 ps either way); those that have none are
+# the inputs that go straight from a core port into its tile, whose budget
+# counts from the spine's mean and whose tile view asks 126 ps of setup
+# behind its clock pin, and the root gates' enables, whose registers are
+# clocked by the spine some 500 ps after the gates. Both go as the tiles
+# lag the spine.
+set spine_lead_ps 20.0
+
+# Test modes that the repairs time beside the function mode, at both
+# corners. In shift and capture every register runs on the test clock, and
+# the function mode's SDC times neither the crossings and scan links
+# between the APB and core domains nor the reset ports, and gives the
+# other ports' hold the 310 ps of the core tree, where the test clock's
+# 500 ps carry 5% derates that no reconvergence takes back. Capture times
+# the same paths as shift. The function mode must be named before its
+# constraints are read, since naming the first mode clears them.
+set test_modes {shift}
+proc define_test_scenes {} {
+  global test_modes sram_libs block_libs
+  foreach mode $test_modes {
+    set_mode $mode
+    foreach corner {slow fast} {
+      define_scene ${mode}_$corner -mode $mode -liberty [concat [set ::${corner}_libs] $sram_libs $block_libs($corner)]
+    }
+  }
+  set_mode func
+}
+
+# Read the test modes' constraints, after the parasitics, since the port
+# budgets count from the register nearest the mean arrival. The forwarded
+# clock ports come off as in flow.sdc. So does the test-mode hold of the
+# core clock's data inputs: it counts from that register with no
+# reconvergence credit on the test clock's 500 ps, and the buffers that it
+# asks take the function mode's setup on the same paths (the tiles' core
+# inputs, the descriptor compare from dist_handle), which has none to give;
+# with them the route stopped at -20.7 ps. Sign-off still times these.
+proc read_test_constraints {} {
+  global test_modes flow_sdc
+  foreach mode $test_modes {
+    read_sdc -mode $mode [file join [file dirname $flow_sdc] $mode.sdc]
+    set_mode $mode
+    set_false_path -to [get_ports {fwd_clk_south fwd_clk_core[*]}]
+    set_false_path -hold -from [get_ports {dist_* egr_req_* core*_*}]
+  }
+  set_mode func
+}
+
 # Distance in um of the west and east clock lanes from the spine's centre
 set clock_lane_offset 6.0
 
@@ -102,6 +151,9 @@ proc pnr_hold_options {} {
   return {}
 }
 proc pnr_estimate_rules {rules} {
+}
+proc pnr_routed_repair {setup_margin hold_margin rules} {
+  puts "route: no repair on extracted wires without the router's options"
 }
 if {[info exists ::env(PNR_OPTIONS)]} {
   source $::env(PNR_OPTIONS)
