@@ -61,3 +61,12 @@ Each row is one run of the flow at full size. Slack is at the slow corner with 5
      - none left for detailed routing
      - 0
      - 55,148 cells, 539,713 die
+   * - cluster-3
+     - top
+     - routed, GDS; sign-off slack group
+     - +8.2 flow; -4.2 sign-off
+     - not read
+     - +8.2 flow; -19.8 sign-off (shift, capture at FF)
+     - one edge one track over
+     - 0 router violations
+     - not read

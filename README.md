@@ -8,7 +8,7 @@ The picture is the routed top of run cluster-2: eight tiles in mirrored pairs ac
 
 ## Status
 
-The design is not signed off. The tile passes every check of the sign-off command, SIGNOFF PASS on the routed tile of run tile-3 (runs/signoff.rst). The top is routed with no router violation, but its sign-off runs still fail on a few items, each listed with its figure and cause in signoff/pending. RTL freeze: the RTL as of commit 0a4dc23, with the tile outline 264.816 x 194.4 um (51,480 um2 die) and the top outline 629.748 x 877.5 um (552,604 um2 die). Later RTL changes need a reason from a report, a review or a failing test.
+The design is not signed off. The tile passes every check of the sign-off command, SIGNOFF PASS on the routed tile of run tile-3 (runs/signoff.rst). The top is routed with no router violation, but its sign-off runs still fail on a few items, each listed with its figure and cause in signoff/pending. The latest top, run cluster-3 at commit 892fc4f, was judged on slack alone: setup -4.2 ps on one input port and hold down to -19.8 ps on the distributor's data ports in shift and capture; function-mode hold and the APB-to-core crossings in the test modes now pass. The table's other top figures are still those of cluster-2. RTL freeze: the RTL as of commit 0a4dc23, with the tile outline 264.816 x 194.4 um (51,480 um2 die) and the top outline 629.748 x 877.5 um (552,604 um2 die). Later RTL changes need a reason from a report, a review or a failing test.
 
 Figures are from the runs that the table names (runs/runs.rst and runs/signoff.rst): tile-3 was built at commit becfa6f, cluster-2 at commit 0e0d2fa, and the bench figures come from commit 6c149cd. Figures that rest on the abstract SRAM and PLL views (SRAM read and hold timing, power, IR drop) are estimates.
 
