@@ -11,3 +11,17 @@ source constraints/stash_cluster/func.sdc
 # ports unchecked, and each stage's clock_plan.txt gives every forwarded
 # clock's arrival against the registers' mean.
 set_false_path -to [get_ports {fwd_clk_south fwd_clk_core[*]}]
+
+# Sign-off extracts the routed wires with another extractor than the
+# router's, which gives the spine's clock nets more capacitance. In run
+# cluster-4 its slow corner put the register nearest the mean clock
+# arrival 16 ps later than the router did (u_translate.mask_table[248],
+# 19 ps later at that register itself), and every input budget counts
+# from that register. A spine register's own clock moves with the mean,
+# but a tile's clock pin, at the end of its trunk of wide hops, came out
+# the same in both, so the core ports' inputs into the tiles lost some
+# 14 ps of setup at sign-off. The layout therefore times the core ports'
+# inputs 20 ps later than sign-off does, for setup only. The outputs gain
+# from the later mean, and the inputs' hold too.
+set port_setup_margin 20
+set_input_delay {*}$core_outside -max [expr {280 + $port_setup_margin}] $core_inputs

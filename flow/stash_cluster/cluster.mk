@@ -23,7 +23,7 @@ CLUSTER_ENV := BLOCK_DIR=flow/stash_cluster BUILD_DIR=$(CLUSTER_BUILD) NETLIST=$
 CLUSTER_LIB_TCL := flow/lib/views.tcl flow/lib/common.tcl tools/pnr_options.tcl
 CLUSTER_DRAW_ENV := BLOCK_LEFS="$(CLUSTER_TILE_LEF) views/cluster_pll/cluster_pll.lef"
 
-.PHONY: cluster cluster-synth cluster-floorplan cluster-place cluster-cts cluster-route cluster-final
+.PHONY: cluster cluster-synth cluster-floorplan cluster-place cluster-cts cluster-route cluster-eco cluster-final
 
 cluster: cluster-final
 cluster-synth: $(CLUSTER_NETLIST)
@@ -31,6 +31,7 @@ cluster-floorplan: $(CLUSTER_BUILD)/floorplan/stash_cluster.odb
 cluster-place: $(CLUSTER_BUILD)/place/stash_cluster.odb $(CLUSTER_BUILD)/place/stash_cluster.png
 cluster-cts: $(CLUSTER_BUILD)/cts/stash_cluster.odb $(CLUSTER_BUILD)/cts/stash_cluster.png
 cluster-route: $(CLUSTER_BUILD)/route/stash_cluster.odb $(CLUSTER_BUILD)/route/stash_cluster.png
+cluster-eco: $(CLUSTER_BUILD)/eco/stash_cluster.odb
 cluster-final: $(CLUSTER_BUILD)/final/stash_cluster.gds
 
 # Synthesis of the spine, with the tile and the PLL as boxes timed by their
@@ -89,8 +90,17 @@ $(CLUSTER_BUILD)/route/stash_cluster.odb: $(CLUSTER_BUILD)/route.sha
 $(CLUSTER_BUILD)/route/stash_cluster.png: $(CLUSTER_BUILD)/route/stash_cluster.odb
 	$(call DRAW,$(CLUSTER_BUILD)/route/stash_cluster.def,$@,$(CLUSTER_DRAW_ENV))
 
+# The last repair, on the routed database and its extracted wires
+$(CLUSTER_BUILD)/eco.sha: $(CLUSTER_BUILD)/route/stash_cluster.odb FORCE
+	$(call content_stamp,$< $(CLUSTER_TILE_VIEWS) $(CLUSTER_SDC) $(CLUSTER_PLL) \
+	  flow/stash_cluster/setup.tcl flow/stash_cluster/eco.tcl flow/stash_cluster/clock_report.tcl \
+	  $(CLUSTER_LIB_TCL),$(PNR_VERSION))
+
+$(CLUSTER_BUILD)/eco/stash_cluster.odb: $(CLUSTER_BUILD)/eco.sha
+	$(call PNR_STAGE,flow/stash_cluster/eco.tcl,$(CLUSTER_BUILD)/eco,$(CLUSTER_ENV))
+
 # Fill, final database, netlist, and the GDS with the tile's merged in
-$(CLUSTER_BUILD)/final.sha: $(CLUSTER_BUILD)/route/stash_cluster.odb $(CLUSTER_TILE_GDS) FORCE
+$(CLUSTER_BUILD)/final.sha: $(CLUSTER_BUILD)/eco/stash_cluster.odb $(CLUSTER_TILE_GDS) FORCE
 	$(call content_stamp,$< $(CLUSTER_TILE_VIEWS) $(CLUSTER_TILE_GDS) $(CLUSTER_SDC) $(CLUSTER_PLL) \
 	  flow/stash_cluster/setup.tcl flow/stash_cluster/finish.tcl flow/stash_cluster/clock_report.tcl \
 	  flow/stash_cluster/gds_merge.py $(CLUSTER_LIB_TCL),$(PNR_VERSION))

@@ -5,7 +5,7 @@ source [file join $block_dir setup.tcl]
 source [file join $block_dir clock_report.tcl]
 
 read_views {slow fast}
-load_stage route
+load_stage eco
 set_mode func
 read_constraints
 pnr_estimate_rules $rcx_rules
@@ -68,7 +68,7 @@ puts [exec $::env(PYTHON_EXE) [file join $block_dir gds_merge.py] \
 # Time the extracted wires
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 read_sdc $flow_sdc
-read_test_constraints
+read_test_constraints 1
 report_stage final
 report_clock_plan [file join $dir clock_plan.txt]
 set out [open [file join $dir report.txt] a]

@@ -103,21 +103,81 @@ proc define_test_scenes {} {
 
 # Read the test modes' constraints, after the parasitics, since the port
 # budgets count from the register nearest the mean arrival. The forwarded
-# clock ports come off as in flow.sdc. So does the test-mode hold of the
-# core clock's data inputs: it counts from that register with no
+# clock ports come off as in flow.sdc. So does the test-mode hold from the
+# core ports into the tiles: it counts from that register with no
 # reconvergence credit on the test clock's 500 ps, and the buffers that it
-# asks take the function mode's setup on the same paths (the tiles' core
-# inputs, the descriptor compare from dist_handle), which has none to give;
-# with them the route stopped at -20.7 ps. Sign-off still times these.
-proc read_test_constraints {} {
-  global test_modes flow_sdc
+# asks take the function mode's setup on the same paths, which the tiles'
+# input setup times leave none of; with them the route stopped at -20.7 ps.
+# Sign-off still times these, and found them met in runs cluster-3 to
+# cluster-5. Every other input's test-mode hold is repaired here: sign-off
+# found the line data short by up to 19.8 ps at the fast corner in
+# cluster-3, the egress requests by 21.0 ps and the handle into the
+# descriptor compare by 10.0 ps in cluster-4, and a core port's request
+# into the spine's wake logic by 19.6 ps in cluster-5.
+proc tile_input_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "stash_tile"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] eq "SIGNAL" && ![$iterm isClocked]} {
+        lappend pins [$iterm getName]
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "tile_input_pins: no input pin of a tile found"
+  }
+  return $pins
+}
+#
+# The handle compare's window is the narrowest of the top, and there the
+# two extractions disagree most: in run cluster-8 sign-off read the
+# compare's hold in shift at the fast corner 7 to 8 ps worse than the flow
+# (hit_register[15]: -3.6 ps against +4.3 ps) and its setup in the
+# function mode at the slow corner 5.3 ps better (hit_register[0]: +5.8 ps
+# against +0.5 ps). The flow times those registers' clock pins with these
+# uncertainties in place of the clocks' 8 ps of hold and 25 ps of setup,
+# so that its repairs place the compare where sign-off wants it.
+set compare_clock_pins {u_translate.hit_register[*]$_DFF_P_/CLK}
+set compare_hold_uncertainty 17
+set compare_setup_uncertainty 21
+proc compare_clock_pins {} {
+  set pins [get_pins $::compare_clock_pins]
+  if {[llength $pins] != 16} {
+    error "compare_clock_pins: [llength $pins] clock pins match $::compare_clock_pins, 16 wanted"
+  }
+  return $pins
+}
+#
+# The ECO stage times that hold too (tile_hold 1): in run cluster-9 sign-off
+# found core7_desc_ready into tile 7 short by 3.9 ps in shift and capture
+# at the fast corner. There the routed wires are final, and the core ports'
+# setup keeps flow.sdc's 20 ps margin, so that the ECO's hold buffers
+# take only the setup that sign-off does not need. In cluster-10 that left
+# core6_desc_ready into tile 6 at 0.0 ps, so the ECO times those inputs
+# with 16 ps of that margin, against the 14.2 ps that cluster-4 measured.
+set eco_port_setup_margin 16
+proc read_test_constraints {{tile_hold 0}} {
+  global test_modes flow_sdc compare_hold_uncertainty compare_setup_uncertainty
+  global core_outside core_inputs eco_port_setup_margin
+  set tile_inputs [get_pins [tile_input_pins]]
+  set compare_pins [compare_clock_pins]
   foreach mode $test_modes {
     read_sdc -mode $mode [file join [file dirname $flow_sdc] $mode.sdc]
     set_mode $mode
     set_false_path -to [get_ports {fwd_clk_south fwd_clk_core[*]}]
-    set_false_path -hold -from [get_ports {dist_* egr_req_* core*_*}]
+    if {!$tile_hold} {
+      set_false_path -hold -from [get_ports -filter "direction == input" {core*_*}] -to $tile_inputs
+    }
+    set_clock_uncertainty -hold $compare_hold_uncertainty $compare_pins
   }
   set_mode func
+  set_clock_uncertainty -setup $compare_setup_uncertainty $compare_pins
+  if {$tile_hold} {
+    set_input_delay {*}$core_outside -max [expr {280 + $eco_port_setup_margin}] $core_inputs
+  }
 }
 
 # Distance in um of the west and east clock lanes from the spine's centre
@@ -138,9 +198,25 @@ set slew_margin 40
 # Repair margins after the tree, in ps. Sign-off has read hold at the fast
 # corner up to 8 ps worse than the flow's own extraction, and a wider
 # margin padded the ends of the handle compare, whose setup has no slack
-# to give.
-set setup_margin 0
+# to give. That compare, from the dist_handle ports into
+# u_translate.hit_register, has the narrowest window: in run cluster-6 the
+# route left it +0.7 ps of setup in the function mode at the slow corner
+# and -0.8 ps of hold in shift at the fast corner, where the test clock's
+# derates take some 20 ps more than the core clock's. The setup margin
+# has the repair speed such paths up beyond zero, so that the hold repair
+# has slack to pad them with. 10 ps (cluster-8) left sign-off 5.8 ps of
+# setup there and -3.6 ps of hold, some 9 ps at the slow corner short of
+# the room that the hold buffers take.
+set setup_margin 20
 set hold_margin 8
+
+# Margins of the ECO stage on the routed top, in ps. On the handle compare
+# in shift at the fast corner sign-off read hold some 4 ps worse than the
+# flow's extraction (run cluster-5: -6.2 ps against -2.5 ps), and setup at
+# the slow corner some 2 ps better, so the ECO pads hold to 5 ps and lets
+# setup go down to zero.
+set eco_setup_margin 0
+set eco_hold_margin 5
 
 # Options of the router beyond OpenROAD's commands, where the make file
 # names a file of them
