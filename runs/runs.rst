@@ -70,3 +70,75 @@ Each row is one run of the flow at full size. Slack is at the slow corner with 5
      - one edge one track over
      - 0 router violations
      - not read
+   * - cluster-4
+     - top
+     - routed, GDS; sign-off slack and layout groups
+     - +6.9 flow; -7.3 sign-off
+     - not read
+     - +8.1 flow; -21.0 sign-off (shift, capture at FF)
+     - two edges over
+     - 0 router violations
+     - not read
+   * - cluster-5
+     - top
+     - routed, GDS; sign-off slack group
+     - -4.2 flow (20 ps input margin); +6.4 sign-off
+     - -25.4 flow
+     - -2.5 flow; -19.6 sign-off (shift, capture at FF)
+     - five edges over
+     - 0 router violations
+     - 57,146 top cells
+   * - cluster-6
+     - top
+     - routed, GDS
+     - +0.7 flow
+     - 0
+     - -0.8 flow
+     - none
+     - 0 router violations
+     - 56,001 top cells
+   * - cluster-7
+     - top
+     - routed, GDS
+     - +13.9 flow
+     - 0
+     - -0.5 flow
+     - four edges over
+     - 0 router violations
+     - not read
+   * - cluster-8
+     - top
+     - ECO stage, GDS; sign-off slack group
+     - +0.5 flow; +5.2 sign-off
+     - 0
+     - +4.3 flow; -3.6 sign-off (shift, capture at FF)
+     - four edges over
+     - 0 router violations
+     - 56,418 top cells
+   * - cluster-9
+     - top
+     - ECO stage, GDS; whole sign-off run
+     - +3.8 flow; +2.6 sign-off
+     - 0
+     - +5.4 flow; -3.9 sign-off (shift, capture at FF, one endpoint)
+     - four edges over
+     - 0 router violations
+     - 55,808 top cells
+   * - cluster-10
+     - top
+     - ECO stage, GDS; sign-off slack group
+     - +1.5 flow
+     - 0
+     - -10.5 flow (tile inputs in the test modes, timed by the ECO only)
+     - four edges over
+     - 0 router violations
+     - 56,376 top cells
+   * - cluster-11
+     - top
+     - ECO stage, GDS; whole sign-off run
+     - +0.5 flow; -0.8 sign-off (one input port into tile 5)
+     - 0
+     - +2.5 sign-off (shift, capture at FF)
+     - four edges over
+     - 0 router violations
+     - 56,378 top cells

@@ -23,6 +23,26 @@ Each row is one run of the sign-off command. The figures of the tile's run are r
      - top
      - FAIL
      - structure, crossings, gatesim and levels on a clean build of commit c0294cc, with the chains stitched. structure (7 items) and gatesim (23 items) passed, and failed only because their pending rows had nothing left under them, so the rows were removed. crossings found only the scan inputs into the tiles without an entry, which was added after the run. levels found no tile run of that build's own GDS.
+   * - stash_tile (rebuilt)
+     - tile
+     - SIGNOFF PASS
+     - The whole command, without ``--record``, on the tile rebuilt from empty build folders on a new machine at commit 617dea1: 28 checks passed, with the figures of the recorded run (setup 37.5 ps, hold 10.5 ps, 101.06 mW). The top's runs below merge this run's GDS.
+   * - top_slack (cluster-4, -5, -8, -10)
+     - top
+     - PARTIAL
+     - The slack group alone on each of those layouts; their figures and what each taught are in runs/cluster-4.rst to runs/cluster-10.rst.
+   * - top_layout (cluster-4)
+     - top
+     - FAIL
+     - placement, macros, grid, routing, antenna, DRC, LVS and levels on cluster-4. Placement and grid passed; routing, antenna, macros and LVS failed only because their pending rows had nothing left under them, so the rows were removed. The run was stopped during DRC, before any DRC or levels verdict, to make room for the next layout.
+   * - full-cluster (cluster-9)
+     - top
+     - killed
+     - The whole command on cluster-9. Lock, size, structure, design, equiv, bench, coverage, rtl, gatesim, mutants, placement and LVS passed; crossings failed only on its own pending row, which was removed; power and IR drop were refused (a 'limits:' row); slack found one hold miss of 3.9 ps (runs/cluster-9.rst). The kernel killed the run for want of memory during DRC, while a slack run and the idle-power session ran beside it.
+   * - full-cluster (cluster-11)
+     - top
+     - see below
+     - The whole command on cluster-11, run alone at -j 12.
 
 The tile's run, excerpt:
 
@@ -57,3 +77,44 @@ The top's partial runs, excerpt:
                     (u_apb.request to u_crossing.u_request_sync.stage1, both on test_clk)
 
 Since those runs, the spine's chains are stitched and the tiles' chains wired to the top's ports, the assertions are out of the tile RTL, and the crossings are listed. Run cl-b then judged structure, crossings, gatesim and levels on a clean build of the stitched top. Routing, antenna, macros, DRC and LVS have not been judged at the top.
+
+The top's whole run on cluster-11, excerpt of the verdicts that it had
+printed when this record was written, and the worst paths of its timing
+reports. DRC had checked 73 of its 1,109 windows at about nine a minute;
+LVS, DRC, routing, macros, clocks, sdc, constrained, exceptions, levels and
+record had given no verdict, so none is claimed here:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 86 s
+   PASS  structure    6 of 6 items passed, 89 s
+   PASS  design       14 of 14 items passed, 100 s
+   PASS  equiv        6 of 6 items passed, 123 s
+   PASS  bench        16 of 16 items passed, 140 s
+   PASS  coverage     3 of 3 items passed, 140 s
+   PASS  rtl          6 of 6 items passed, 207 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  gatesim      22 of 22 items passed, 227 s
+   PASS  mutants      5 of 5 items passed, 389 s
+   OPEN  power        0 of 1 items passed, 1750 s
+           error run: power.macro_mw: fakeram7_64x256 must be a macro of the layout, with a power above zero [ope
+   OPEN  ir           0 of 1 items passed, 1750 s
+           error run: power.macro_mw: fakeram7_64x256 must be a macro of the layout, with a power above zero [ope
+   PASS  placement    4 of 4 items passed, 2420 s
+   PASS  grid         9 of 9 items passed, 3102 s
+   PASS  parasitics   3 of 3 items passed, 3334 s
+   PASS  electrical   19 of 19 items passed, 3336 s
+   OPEN  slack        53 of 54 items passed, 3338 s
+           fail setup/func/SS: -0.000786 ns (at least 0), core5_desc_ready to g_tile5.u_tile5/core_desc_ready; 1 of 20302 endpoints miss
+   PASS  corners      14 of 14 items passed, 3343 s
+   PASS  crossings    10 of 10 items passed, 3381 s
+
+   setup    func SS -0.8 ps, core5_desc_ready into g_tile5.u_tile5 (the only miss in the reports);
+            shift and capture SS +271.7 ps
+   hold     func FF +9.7 ps; shift and capture FF +2.5 ps, TT +18.5 ps, SS +33.4 ps
+
+LVS at the top (runs on cluster-4 and cluster-9) traced the tiles to their pins and the PLL to its LEF pins,
+since the kit has no LVS deck and the PLL is a black box.
