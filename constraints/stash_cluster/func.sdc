@@ -76,8 +76,14 @@ set_max_delay 800 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_cloc
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks {core_clk apb_clk}]
 
 # The scan flops' library checks SI whatever SE holds, so with the scan
-# enable at 0 it would time scan_in paths that carry nothing in this mode
-set_false_path -from $scan_inputs
+# enable at 0 it would time scan_in paths that carry nothing in this mode:
+# a scan flop takes SI only with SE at 1, and the case analysis above holds
+# SE at 0. The scan ports' budgets count from core_clk, so this covers the
+# chain heads in the core domain; a chain that the stitching by location
+# begins on an APB register crosses into apb_clk, and that path keeps the
+# crossings' bound and hold exception above instead.
+set_false_path -from $scan_inputs -to [get_clocks core_clk]
 
-# scan_out is read only by the tester while shifting
-set_false_path -to $scan_outputs
+# scan_out is read only by the tester while shifting. A chain that ends on
+# an APB register keeps the crossings' bound, as for the chain heads.
+set_false_path -from [get_clocks core_clk] -to $scan_outputs
