@@ -158,7 +158,10 @@ proc compare_clock_pins {} {
 # take only the setup that sign-off does not need. In cluster-10 that left
 # core6_desc_ready into tile 6 at 0.0 ps, so the ECO times those inputs
 # with 16 ps of that margin, against the 14.2 ps that cluster-4 measured.
-set eco_port_setup_margin 16
+# In cluster-11 sign-off read 16.8 ps there (core5_desc_ready into tile 5,
+# -0.8 ps of setup at the slow corner, with +2.5 ps of hold left in the
+# test modes at the fast corner), so the ECO takes 18 ps.
+set eco_port_setup_margin 18
 proc read_test_constraints {{tile_hold 0}} {
   global test_modes flow_sdc compare_hold_uncertainty compare_setup_uncertainty
   global core_outside core_inputs eco_port_setup_margin
