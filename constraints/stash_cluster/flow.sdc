@@ -3,6 +3,18 @@
 # The function mode, as sign-off reads it
 source constraints/stash_cluster/func.sdc
 
+# Sign-off's function mode ends its false paths on the scan ports at the
+# core_clk registers, so that a chain that begins or ends on an APB
+# register keeps the crossings' bound of one core period. The layout
+# leaves every scan port path out of this mode, as it did before that
+# change: those paths carry nothing with scan_en at 0, and the stitching
+# that decides where a chain begins comes only after global placement.
+# With the few APB paths timed, run cluster-12's placement and tree came
+# out otherwise, with one handle compare register clocked 57 ps after the
+# mean and its hold 39 ps short.
+set_false_path -from $scan_inputs
+set_false_path -to $scan_outputs
+
 # The output delays of the forwarded clock ports also time each forwarded
 # clock's falling edge as data at its port, against the next rising edge
 # of core_clk. Synthesis and the router find that path and no tree can meet
