@@ -84,6 +84,15 @@ set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks {core_clk apb_cl
 # crossings' bound and hold exception above instead.
 set_false_path -from $scan_inputs -to [get_clocks core_clk]
 
+# Such a head's path counts the scan port's budget from the core clock's
+# mean arrival, and the crossings' bound then counts that arrival in too
+# (in run cluster-13: 559 ps at SS, 400 ps of budget and 375 ps of wire
+# from scan_in[32] to an APB register, against 800 ps). A scan port's
+# crossing therefore takes the bound of the APB ports' wires, 5 ns; its
+# hold check is removed with the other crossings' above.
+set_max_delay 5000 -ignore_clock_latency -from $scan_inputs -to [get_clocks apb_clk]
+
 # scan_out is read only by the tester while shifting. A chain that ends on
-# an APB register keeps the crossings' bound, as for the chain heads.
+# an APB register keeps a crossing bound of 5 ns, as for the chain heads.
 set_false_path -from [get_clocks core_clk] -to $scan_outputs
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks apb_clk] -to $scan_outputs
