@@ -9,6 +9,17 @@ create_clock -name core_clk -period 800 [get_ports clk]
 set scan_budget 400
 source constraints/stash_tile/interfaces.sdc
 
+# The ready inputs from the cores reach the heads of the tile's queues
+# through some 300 ps of logic, and the setup that the tile then asks at
+# those pins falls on the top's side of the budget, where the port buffer
+# and the test modes' hold buffers share it: in runs cluster-10 and
+# cluster-11 the top met setup or the test modes' hold at the fast corner
+# on core_desc_ready within a ps of zero. The tile had 118 ps (flow) of
+# setup on it and 88 ps on core_rsp_ready, so the layout times them
+# 140 ps later, and speeds up those paths for the top.
+set ready_setup_margin 140
+set_input_delay {*}$outside -max [expr {320 + $ready_setup_margin}] [get_ports {core_desc_ready core_rsp_ready}]
+
 # The scan enable switches only between shift and capture at the 10 ns test
 # clock, and both scan modes hold it by case analysis, so its setup at the
 # functional clock is no requirement. Its hold stays timed.
