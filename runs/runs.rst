@@ -142,3 +142,48 @@ Each row is one run of the flow at full size. Slack is at the slow corner with 5
      - four edges over
      - 0 router violations
      - 56,378 top cells
+   * - cluster-12
+     - top
+     - ECO stage, GDS
+     - +1.3 flow
+     - 0
+     - -39.2 flow (handle compare in the test modes; its clock 57 ps after the mean)
+     - not read
+     - 0 router violations
+     - 59,905 top cells
+   * - cluster-13
+     - top
+     - ECO stage, GDS; whole sign-off run
+     - +0.5 flow; one scan port path into an APB register -576.5 at sign-off under an 800 ps bound, later 5 ns
+     - 0
+     - -10.5 flow; -0.004 sign-off (core6_desc_ready, shift and capture at FF)
+     - four edges over
+     - 0 router violations
+     - 56,376 top cells
+   * - tile-4
+     - tile
+     - GDS, views (not kept)
+     - +44.4
+     - 0
+     - +10.1
+     - not read
+     - 0 router violations
+     - 34,383 cells
+   * - tile-5
+     - tile
+     - GDS, views
+     - +21.2 (ready inputs with their 140 ps margin)
+     - 0
+     - +11.2
+     - not read
+     - 0 router violations
+     - 34,805 cells
+   * - cluster-14
+     - top
+     - ECO stage, GDS; sign-off slack group
+     - +0.9 flow; -2.7 sign-off (dist_valid into u_ingress.line_data)
+     - 0
+     - -6.6 flow; -1.7 sign-off (handle compare, shift and capture at FF)
+     - not read
+     - 0 router violations
+     - 57,124 top cells
