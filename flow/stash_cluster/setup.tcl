@@ -162,11 +162,28 @@ proc compare_clock_pins {} {
 # -0.8 ps of setup at the slow corner, with +2.5 ps of hold left in the
 # test modes at the fast corner), so the ECO takes 18 ps.
 set eco_port_setup_margin 18
+#
+# The ECO's hold margin (eco_hold_margin below) came from the handle
+# compare's offset in cluster-5, before the compare had an uncertainty of
+# its own, so in the ECO the two together asked 14 ps more hold there than
+# the clocks' 8 ps, against the 4.3 to 7.9 ps by which sign-off read that
+# hold worse than the flow (cluster-14 and cluster-8). In cluster-14 the
+# ECO then left hit_register[7] and [10] untouched at -6.6 and -6.4 ps in
+# its view, since one buffer took more setup than they had, and sign-off
+# read -1.7 ps on [10]. The ECO therefore takes the hold margin off the
+# compare's uncertainty.
+#
+# dist_valid, which enables all of u_ingress.line_data, read 5.1 ps less
+# setup at sign-off than in the flow in cluster-14 (-2.7 ps against
+# +2.4 ps at u_ingress.line_data[351] and its neighbours), so the ECO
+# times it with that margin.
+set eco_valid_setup_margin 5
 proc read_test_constraints {{tile_hold 0}} {
   global test_modes flow_sdc compare_hold_uncertainty compare_setup_uncertainty
-  global core_outside core_inputs eco_port_setup_margin
+  global core_outside core_inputs eco_port_setup_margin eco_hold_margin eco_valid_setup_margin
   set tile_inputs [get_pins [tile_input_pins]]
   set compare_pins [compare_clock_pins]
+  set compare_hold [expr {$tile_hold ? $compare_hold_uncertainty - $eco_hold_margin : $compare_hold_uncertainty}]
   foreach mode $test_modes {
     read_sdc -mode $mode [file join [file dirname $flow_sdc] $mode.sdc]
     set_mode $mode
@@ -174,12 +191,13 @@ proc read_test_constraints {{tile_hold 0}} {
     if {!$tile_hold} {
       set_false_path -hold -from [get_ports -filter "direction == input" {core*_*}] -to $tile_inputs
     }
-    set_clock_uncertainty -hold $compare_hold_uncertainty $compare_pins
+    set_clock_uncertainty -hold $compare_hold $compare_pins
   }
   set_mode func
   set_clock_uncertainty -setup $compare_setup_uncertainty $compare_pins
   if {$tile_hold} {
     set_input_delay {*}$core_outside -max [expr {280 + $eco_port_setup_margin}] $core_inputs
+    set_input_delay {*}$core_outside -max [expr {360 + $eco_valid_setup_margin}] [get_ports dist_valid]
   }
 }
 
