@@ -129,7 +129,7 @@ Budgets are the external delays of each level's SDC, at 0.8 ns for ``core_clk`` 
      - 5 ns
      - 5 ns
 
-``rst_n`` and ``scan_mode`` are asynchronous inputs whose wires are bounded to one core period, and ``apb_rst_n`` to 5 ns. In function mode the scan inputs and outputs carry nothing and are not timed, except where the stitching by location begins or ends a spine chain on an APB register: that path crosses between ``core_clk``, which the scan ports' budgets count from, and ``apb_clk``, and keeps a crossing bound of 5 ns, the bound of the APB ports' wires, since the scan port's budget already counts from the core clock's mean arrival.
+``rst_n`` and ``scan_mode`` are asynchronous inputs whose wires are bounded to one core period, and ``apb_rst_n`` to 5 ns. In function mode the scan inputs and outputs carry nothing and are not timed, except where the stitching by location begins a spine chain on an APB register: that path crosses from ``core_clk``, which the scan ports' budgets count from, into ``apb_clk``, and keeps the 5 ns bound of ``apb_rst_n``, since the crossings' one core period would count the scan port's budget from the core clock's mean arrival as well. A chain that ended on an APB register would take the crossings' 800 ps at its ``scan_out``; no layout so far ends one there.
 
 .. list-table:: Tile budgets (outside the tile, at its pins)
    :header-rows: 1

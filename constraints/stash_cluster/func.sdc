@@ -47,8 +47,11 @@ set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n scan_mode}]
 # Hold has no meaning for an asynchronous input
 set_false_path -hold -from [get_ports {rst_n scan_mode}]
 
-# Bound the wire of apb_rst_n to the APB budget
-set_max_delay 5000 -ignore_clock_latency -from [get_ports apb_rst_n]
+# Bound the wire of apb_rst_n to the APB budget. The same bound serves a
+# scan input whose chain the stitching by location begins on an APB
+# register (see the scan paragraph below), a crossing from core_clk, which
+# the scan ports' budgets count from, into apb_clk.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports {apb_rst_n scan_in[*]}]
 
 # Hold has no meaning for an asynchronous input
 set_false_path -hold -from [get_ports apb_rst_n]
@@ -79,20 +82,17 @@ set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks {core_clk apb_cl
 # enable at 0 it would time scan_in paths that carry nothing in this mode:
 # a scan flop takes SI only with SE at 1, and the case analysis above holds
 # SE at 0. The scan ports' budgets count from core_clk, so this covers the
-# chain heads in the core domain; a chain that the stitching by location
-# begins on an APB register crosses into apb_clk, and that path keeps the
-# crossings' bound and hold exception above instead.
+# chain heads in the core domain. A chain that the stitching by location
+# begins on an APB register (run cluster-13: scan_in[32] into
+# u_apb.copy_mask[177]) crosses into apb_clk, and that path keeps the
+# bound of apb_rst_n above, 5 ns, and the crossings' hold exception. The
+# crossings' own 800 ps would count the port's budget from the core
+# clock's mean arrival as well: 559 ps at SS, 400 ps of budget and 375 ps
+# of wire there.
 set_false_path -from $scan_inputs -to [get_clocks core_clk]
 
-# Such a head's path counts the scan port's budget from the core clock's
-# mean arrival, and the crossings' bound then counts that arrival in too
-# (in run cluster-13: 559 ps at SS, 400 ps of budget and 375 ps of wire
-# from scan_in[32] to an APB register, against 800 ps). A scan port's
-# crossing therefore takes the bound of the APB ports' wires, 5 ns; its
-# hold check is removed with the other crossings' above.
-set_max_delay 5000 -ignore_clock_latency -from $scan_inputs -to [get_clocks apb_clk]
-
-# scan_out is read only by the tester while shifting. A chain that ends on
-# an APB register keeps a crossing bound of 5 ns, as for the chain heads.
+# scan_out is read only by the tester while shifting. No layout so far
+# (cluster-13 to cluster-15) ends a chain on an APB register; such a
+# chain's scan_out would take the crossings' 800 ps bound, and with it the
+# same late count as a chain head.
 set_false_path -from [get_clocks core_clk] -to $scan_outputs
-set_max_delay 5000 -ignore_clock_latency -from [get_clocks apb_clk] -to $scan_outputs
