@@ -187,3 +187,12 @@ Each row is one run of the flow at full size. Slack is at the slow corner with 5
      - not read
      - 0 router violations
      - 57,124 top cells
+   * - cluster-15
+     - top
+     - ECO stage, GDS; sign-off slack group
+     - +1.1 flow; -5.3 sign-off (dist_valid into u_ingress.line_data)
+     - 0
+     - +5.1 flow; +3.9 sign-off
+     - not read
+     - 0 router violations
+     - 57,123 top cells

@@ -41,8 +41,20 @@ Each row is one run of the sign-off command. The figures of the tile's run are r
      - The whole command on cluster-9. Lock, size, structure, design, equiv, bench, coverage, rtl, gatesim, mutants, placement and LVS passed; crossings failed only on its own pending row, which was removed; power and IR drop were refused (a 'limits:' row); slack found one hold miss of 3.9 ps (runs/cluster-9.rst). The kernel killed the run for want of memory during DRC, while a slack run and the idle-power session ran beside it.
    * - full-cluster (cluster-11)
      - top
+     - unfinished
+     - The whole command on cluster-11, run alone at -j 12; left in DRC when the session landed. Excerpt below.
+   * - stash_tile (second rebuild)
+     - tile
+     - SIGNOFF PASS
+     - The whole command, without ``--record``, on the tile rebuilt once more from the same sources on another machine, in the build folder whose GDS the top of cluster-13 merges: 28 checks passed, with the same figures.
+   * - top_slack13, top_slack14, top_slack15
+     - top
+     - PARTIAL
+     - The slack group alone on cluster-13, cluster-14 and cluster-15; their figures are in runs/cluster-13.rst to runs/cluster-15.rst.
+   * - full-cluster (cluster-13)
+     - top
      - see below
-     - The whole command on cluster-11, run alone at -j 12.
+     - The whole command on cluster-13 with the constraints of commit a770418, at -j 12, with the CI and a slack run of another layout beside it for part of the time.
 
 The tile's run, excerpt:
 
@@ -118,3 +130,43 @@ record had given no verdict, so none is claimed here:
 
 LVS at the top (runs on cluster-4 and cluster-9) traced the tiles to their pins and the PLL to its LEF pins,
 since the kit has no LVS deck and the PLL is a black box.
+
+The top's whole run on cluster-13 (out build/signoff/full-cluster), excerpt of the verdicts
+that it had printed when this record was written; routing, clocks, sdc,
+constrained, exceptions, levels and record had given no verdict, so none is claimed here:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 195 s
+   PASS  structure    6 of 6 items passed, 212 s
+   PASS  design       14 of 14 items passed, 213 s
+   PASS  equiv        6 of 6 items passed, 310 s
+   PASS  bench        16 of 16 items passed, 318 s
+   PASS  coverage     3 of 3 items passed, 321 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  rtl          6 of 6 items passed, 534 s
+   PASS  gatesim      22 of 22 items passed, 590 s
+   PASS  mutants      5 of 5 items passed, 818 s
+   PASS  crossings    10 of 10 items passed, 932 s
+   PASS  placement    4 of 4 items passed, 2608 s
+   PASS  grid         9 of 9 items passed, 5591 s
+   PASS  lvs          7 of 7 items passed, 6836 s
+   PASS  parasitics   3 of 3 items passed, 7343 s
+   PASS  electrical   19 of 19 items passed, 7345 s
+   OPEN  slack        52 of 54 items passed, 7350 s
+           fail hold/shift/FF: -4e-06 ns (at least 0), core6_desc_ready to g_tile6.u_tile6/core_desc_ready; 1 of 20335 endpoints miss, by 4e-06 ns in all [open: wh
+           fail hold/capture/FF: -4e-06 ns (at least 0), core6_desc_ready to g_tile6.u_tile6/core_desc_ready; 1 of 20335 endpoints miss, by 4e-06 ns in all [open: 
+   PASS  corners      14 of 14 items passed, 7350 s
+   OPEN  drc          3 of 6 items passed, 9982 s
+           fail rule/M6.W.2: 717 of 'Max. vertical width of M6 : 640nm' at (351.84, 42.93) in stash_cluster, (357.24, 42.93) in stash_cluster, (341.04, 42.93) in s
+           fail rule/M7.W.2: 191 of 'Max. horizontal width of M7 : 640nm' at (614.03, 324.86) in stash_cluster, (614.03, 152.98) in stash_cluster, (614.03, 507.55)
+           fail rule/V6.S.1-2-3: 2220 of 'Min. spacing between V6 : 45nm' at (613.55, 324.98) in stash_cluster, (614.19, 324.86) in stash_cluster, (613.87, 324.86)
+   OPEN  power        0 of 1 items passed, 10565 s
+   OPEN  ir           0 of 1 items passed, 10565 s
+   PASS  macros       11 of 11 items passed, 11841 s
+
+   worst slack by mode at sign-off: func SS setup +2.4 ps, func FF hold +9.7 ps;
+   shift and capture FF hold -0.004 ps (core6_desc_ready), SS +33.4 ps, TT +18.4 ps
