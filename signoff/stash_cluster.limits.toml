@@ -10,8 +10,6 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-macro_mw.fakeram7_64x256 = 3.5
-macro_mw.fakeram7_256x34 = 1.2
 macro_mw.cluster_pll = 3.0
 
 [[timing.clock]]
@@ -85,3 +83,7 @@ max = 8
 [[goal]]
 figure = "bench_egress_latency_cycles"
 max = 10
+
+[[goal]]
+figure = "die_area_um2"
+max = 541500
