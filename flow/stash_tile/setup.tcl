@@ -8,14 +8,13 @@ set scan_chain_inputs [bus_bits scan_in 4]
 set scan_chain_outputs [bus_bits scan_out 4]
 
 # Outline in um. The height holds four 46.8 um macro rows on a 2.16 um grid
-# (rows and M4 tracks), 195 um as planned once snapped. The 62% utilization
-# target gives 257.472 um of width, but the logic columns then lack vertical
-# tracks for the read and write buses, whose routes climb onto M5 over the
-# macro edges and overflow M6 there. The width is 264.816 um instead (613
-# times 0.432 um, common to the site and the M5 pitch), 3.7 um more for each
-# logic column.
+# (rows and M4 tracks), 195 um as planned once snapped. The width, 257.472 um
+# (596 times 0.432 um, common to the site and the M5 pitch), gives the 62%
+# utilization target. With the read-mux bands and the M6 adjustment the
+# global route leaves a few dozen edges one track over in the logic
+# columns, which detailed routing clears.
 set utilization_target 62
-set die_width 264.816
+set die_width 257.472
 set die_height 194.4
 set core_margin 1.08
 set die_area [list 0 0 $die_width $die_height]
