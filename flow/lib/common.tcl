@@ -376,7 +376,9 @@ proc place_edge_pins {side names low high layers {blocked {}} {length 0.5}} {
 }
 
 # The registers next to the ports: those whose D pin a port reaches, and
-# those that drive a port, through buffers and inverters only
+# those that drive a port, through buffers and inverters only. Macros and
+# hardened blocks are never taken, since a fence would hold no cell of theirs
+# and only tie them to a region.
 proc port_registers {bterm} {
   set net [$bterm getNet]
   set found {}
@@ -390,7 +392,7 @@ proc port_registers {bterm} {
         set master [[$iterm getInst] getMaster]
         if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
           set next [[[$iterm getInst] getFirstOutput] getNet]
-        } elseif {[[$iterm getMTerm] getName] eq "D" && [$master isSequential]} {
+        } elseif {[[$iterm getMTerm] getName] eq "D" && [$master isSequential] && ![$master isBlock]} {
           lappend found [$iterm getInst]
         }
       }
@@ -399,7 +401,9 @@ proc port_registers {bterm} {
       if {$driver ne "NULL"} {
         set inst [$driver getInst]
         set master [$inst getMaster]
-        if {[$master isSequential]} {
+        if {[$master isBlock]} {
+          break
+        } elseif {[$master isSequential]} {
           lappend found $inst
         } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
           set next [[$inst getFirstInput] getNet]
