@@ -61,7 +61,7 @@ handoff: tile-spef cluster-spef
 	  $(foreach name,$(HANDOFF_SDC),constraints/stash_tile/$(name).sdc) $(HANDOFF)/stash_tile/
 	cp $(CLUSTER_BUILD)/final/stash_cluster.gds $(CLUSTER_BUILD)/final/stash_cluster.v \
 	  $(CLUSTER_BUILD)/spef/stash_cluster.spef \
-	  $(foreach name,$(HANDOFF_SDC),constraints/stash_cluster/$(name).sdc) $(HANDOFF)/stash_cluster/
+	  $(foreach name,$(HANDOFF_SDC) tester,constraints/stash_cluster/$(name).sdc) $(HANDOFF)/stash_cluster/
 	cp views/cluster_pll/cluster_pll.lef views/cluster_pll/cluster_pll_*.lib views/cluster_pll/cluster_pll.v \
 	  $(HANDOFF)/cluster_pll/
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS

@@ -53,13 +53,13 @@ modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# In the test modes every port keeps at least its functional budget, against
-# the 10 ns test clock
+# In the test modes the tester drives every input 1.0 to 2.0 ns after the
+# test clock's edge and strobes every output at 7.5 ns, with 0.5 ns of hold
 [[timing.port]]
 name = "*"
 modes = ["shift", "capture"]
-input_ns = [0.0, 0.28]
-output_ns = [0.0, 0.28]
+input_ns = [1.0, 2.0]
+output_ns = [2.0, 2.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

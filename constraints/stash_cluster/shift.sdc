@@ -27,10 +27,8 @@ set apb_clock test_clk
 set slow_budget 5000
 source constraints/stash_cluster/interfaces.sdc
 
-# The tester drives both reset ports on the test clock, through the bypass
-set outside [at_mean_arrival test_clk]
-set_input_delay {*}$outside -max 5000 [get_ports {rst_n apb_rst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n apb_rst_n}]
+# The tester drives every port, both resets too through the bypass
+source constraints/stash_cluster/tester.sdc
 
 # The PLL's lock still reaches its synchronizers, now on the test clock.
 # Bound that wire to one core period, as in functional mode.
