@@ -106,4 +106,22 @@ module bank_crossbar (
 
     assign busy = (|egress_issue_bank) | egress_read_pending | egress_read_valid;
 
+    // The checks wait for the first reset, because the top's simulation
+    // starts the tile from a random state. Nothing else reads reset_seen,
+    // so synthesis removes it.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (rst)
+            reset_seen <= 1'b1;
+    end
+
+    // one access per bank and cycle
+    always @(posedge clk) begin
+        if (reset_seen && !rst) begin
+            assert ((egress_issue_bank & core_issue_bank) == 8'd0);
+            assert ((write_bank & (egress_issue_bank | core_issue_bank)) == 8'd0);
+        end
+    end
+
 endmodule

@@ -158,4 +158,20 @@ module core_port (
     assign bank_read = |issue_bank;
     assign busy = request_valid | (outstanding != 3'd0);
 
+    // The checks wait for the first reset, because the top's simulation
+    // starts the tile from a random state. Nothing else reads reset_seen,
+    // so synthesis removes it.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (rst)
+            reset_seen <= 1'b1;
+    end
+
+    // wait queue bounded by the credits
+    always @(posedge clk) begin
+        if (reset_seen && !rst)
+            assert (!(request_valid && wait_count == CREDITS));
+    end
+
 endmodule

@@ -82,4 +82,20 @@ module registered_fifo #(
             out_data <= store_empty ? push_data : store_head;
     end
 
+    // The checks wait for the first reset, because the top's simulation
+    // starts the tile from a random state. Nothing else reads reset_seen,
+    // so synthesis removes it.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (rst)
+            reset_seen <= 1'b1;
+    end
+
+    // check that the caller's credits prevent overflow
+    always @(posedge clk) begin
+        if (reset_seen && !rst)
+            assert (!(|(store_valid & push_slot) && !(out_load && |(store_valid & read_pointer & push_slot))));
+    end
+
 endmodule

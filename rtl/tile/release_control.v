@@ -64,6 +64,7 @@ module release_control (
     wire [2:0]   count_bound;
 
     integer entry;
+    integer check_entry;
 
     // release input register and lookup stage
     always @(posedge clk) begin
@@ -169,5 +170,29 @@ module release_control (
     end
 
     assign busy = check_valid | lookup_valid | stat_rel_ignored | read_pending | (|entry_valid) | apply_valid;
+
+    // The checks wait for the first reset, because the top's simulation
+    // starts the tile from a random state. Nothing else reads reset_seen,
+    // so synthesis removes it.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (rst)
+            reset_seen <= 1'b1;
+    end
+
+    // A release reaches the free map only after every core read accepted
+    // before it has read its bank. The second check ties each countdown to
+    // the reads still ahead of their bank.
+    always @(posedge clk) begin
+        if (reset_seen && !rst) begin
+            assert (!(head_done && !entry_ignored[head] && head_wait != 3'd0));
+            for (check_entry = 0; check_entry < 4; check_entry = check_entry + 1)
+                assert (!(entry_valid[check_entry] && ({1'b0, entry_wait[check_entry*3 +: 3]} > ({1'b0, prebank_reads} + {3'd0, bank_read}))));
+            assert (!(read_pending && !entry_ignored[read_entry] && !read_queued));
+            assert (!(check_valid && entry_valid[tail]));
+            assert (!(head_done && lookup_valid && lookup_entry == head));
+        end
+    end
 
 endmodule

@@ -192,4 +192,23 @@ module slot_allocator (
 
     assign busy = alloc_scratch | alloc_l2;
 
+    // The checks wait for the first reset, because the top's simulation
+    // starts the tile from a random state. Nothing else reads reset_seen,
+    // so synthesis removes it.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (rst)
+            reset_seen <= 1'b1;
+    end
+
+    // a released slot is neither free nor delivered
+    always @(posedge clk) begin
+        if (reset_seen && !rst) begin
+            assert (!(free_valid && free_map[free_position]));
+            assert (!(free_valid && delivered_map[free_slot]));
+            assert (!(delivered_valid && free_map[{delivered_slot[1:0], delivered_slot[7:2]}]));
+        end
+    end
+
 endmodule
