@@ -137,6 +137,8 @@ The slot map is one ``fakeram7_256x34`` per tile, addressed by slot. Bits 31:0 h
 
 The macros have one port and no write mask. Read data is registered in the macro and is valid after the clock edge of the access, with a clock-to-output time of 218 ps (estimate, 240 ps with the 10% derate for a typical-only view). With ``ce_in`` low the output holds. On a write the macro returns the word that was there before the write. The project's own simulation models of the two macros follow this behaviour. No macro is reset, so a core reset leaves every line in place, and a read of an index that was never written returns whatever the SRAM holds.
 
+A bank stores the 512 bits of ``dist_data`` as the distributor sent them. The cluster adds no handle, tag or check bits to a line, so a line carries its handle only where the distributor's line format puts it there. The handle of a scratchpad line is kept in the slot map and offered in the descriptor, and the handle of an L2 line travels only in the fill notice.
+
 Protocols
 ---------
 
@@ -173,7 +175,7 @@ A line whose descriptor has the stash bit goes to the scratchpad when the tile h
 
 The tile rotates among the eligible banks. A scratchpad line takes the first eligible bank after the bank of the previous scratchpad line, and an L2 line goes to set ``handle[7:2]`` in the first way above the previous L2 line's way that neither read takes, or else the lowest such way. One rotation pointer serves all sets, so successive lines of one set tend to land in different ways. Which bank and way a line takes is the RTL's choice within these rules, and the testbench accepts any legal choice and checks data by the index that the descriptor or fill notice names.
 
-The L2 slice is a cache of packet lines whose master copy is the packet buffer named by the handle. A fill overwrites whatever was at its index, whether or not a core has read it. This loss is by design, because the distributor's credit counts cluster buffer space and the line's data stays in the buffer that its handle names. A read of an L2 index returns the line written there last before the read reaches the bank, and the fill notice tells the core which handle now lives at that index.
+The L2 slice is a cache of packet lines whose master copy is the packet buffer named by the handle. A fill overwrites whatever was at its index, whether or not a core has read it. This loss is by design, because the distributor's credit counts cluster buffer space and the line's data stays in the buffer that its handle names. A read of an L2 index returns the line written there last before the read reaches the bank, and the fill notice tells the core which handle now lives at that index. The egress port has no fill notice, so an egress read of an L2 index cannot learn from the cluster which line it returned. The Interface Specification, section Egress port, gives the rule for egress clients.
 
 Under sustained stash traffic to one tile, the scratchpad takes a line whenever a slot is pre-granted in a bank free of reads and the descriptor queue has room. Because a bank reloads its pre-grant a cycle after a grant, each bank can take a line at most every other cycle, and a line that finds no eligible bank goes to L2. Releases wait in the pending queue until a cycle comes without a scratchpad allocation, which at the latest happens when the tile's scratchpad is full and its lines go to L2.
 
@@ -245,7 +247,7 @@ Setup uncertainty is 25 ps (PLL jitter included) and hold uncertainty 8 ps on ev
 
 The PLL output drives one input of the core clock mux ``u_clocks.u_core_clock_mux``, a few micrometres south of the PLL. With ``scan_mode`` high that mux selects ``test_clk``, and so does the APB clock mux ``u_clocks.u_apb_clock_mux``. In the function mode's SDC the case analysis sits on the muxes' select pins, so that ``scan_mode`` stays a timed input of the reset synchronizers. ``scan_mode`` also makes the reset synchronizers pass the reset ports straight through and removes the lock term from the core reset, because the PLL is bypassed in test and need not lock. ``scan_mode`` and ``scan_en`` are held constant within each mode.
 
-**Forwarded clocks.** No other core clock leaves the cluster, so the far side of every synchronous port gets its clock from the cluster. ``fwd_clk_south`` serves the distributor and egress ports at the south edge, and ``fwd_clk_core[N]`` serves core port N beside that core's pins. Each is driven by a ``clock_buffer`` from the ungated spine branch (``u_clocks.u_fwd_south_buffer`` and ``u_clocks.u_fwd_core_buffer0`` to ``7``), and ``fwd_clk_core[N]`` is driven for every N, also for tiles that are not built. The SDC declares each as a generated clock on its port, with an output delay of 0 that only marks the port as constrained. The far side launches and captures its port signals on these clocks. The port budgets count from the mean clock arrival at the cluster's registers, and the trees are balanced so that each forwarded clock reaches its pin at that mean. In shift and capture the forwarded clocks carry ``test_clk``, and no port budget refers to them there.
+**Forwarded clocks.** No other core clock leaves the cluster, so the far side of every synchronous port gets its clock from the cluster. ``fwd_clk_south`` serves the distributor and egress ports at the south edge, and ``fwd_clk_core[N]`` serves core port N beside that core's pins. Each is driven by a ``clock_buffer`` from the ungated spine branch (``u_clocks.u_fwd_south_buffer`` and ``u_clocks.u_fwd_core_buffer0`` to ``7``), and ``fwd_clk_core[N]`` is driven for every N, also for tiles that are not built. The SDC declares each as a generated clock on its port, with an output delay of 0 that only marks the port as constrained. The far side launches and captures its port signals on these clocks. The port budgets count from the mean clock arrival at the cluster's registers, and the trees are balanced so that each forwarded clock reaches its pin at that mean. The SDC bounds each forwarded clock's arrival at its pin to within 60 ps of the mean, early or late, and the far side must allow for that offset (Integration notes, section Forwarded clocks). In shift and capture the forwarded clocks carry ``test_clk`` within the same 60 ps window, and the tester's timing counts from the same mean arrival (section Scan).
 
 **Crossings.** Every crossing between ``core_clk`` and ``apb_clk`` uses a ``synchronizer`` or the descriptor handshake. Each crossing path is bounded with ``set_max_delay -ignore_clock_latency`` of 0.8 ns and has its hold check removed with ``set_false_path -hold``, so that the data of the handshake settles before its request is seen.
 
@@ -422,12 +424,12 @@ The testbench's workload run prints these figures.
 Floorplan
 ---------
 
-The outlines below are those of the built floorplans (runs tile-5 and cluster-17), set by ``flow/stash_tile/setup.tcl`` and derived from the tile's outline in ``flow/stash_cluster/floorplan.tcl``. Figures that rest on the macro sizes come from the abstract SRAM and PLL views and are estimates.
+The outlines below are those that the layout flow builds, and the top's outline is derived from the tile's. Figures that rest on the macro sizes come from the abstract SRAM and PLL views and are estimates.
 
 Tile
 ~~~~
 
-The tile is drawn in its east orientation (R0), with the spine edge on the west and the outer edge on the east. Its macros stand in four columns of four, one macro row per bank of each array. The outline is 264.816 x 194.4 um (run tile-3) with a 1.08 um core margin on every side.
+The tile is drawn in its east orientation (R0), with the spine edge on the west and the outer edge on the east. Its macros stand in four columns of four, one macro row per bank of each array. The outline is 257.472 x 194.4 um (50,052 um\ :sup:`2`) with a 1.08 um core margin on every side.
 
 .. list-table:: Tile columns, west to east
    :header-rows: 1
@@ -466,7 +468,7 @@ The tile is drawn in its east orientation (R0), with the spine edge on the west 
 
 The macros' pins lie on one vertical edge on M4, so the macros west of a logic column are mirrored (MY) to face it, and columns 2 and 3 turn their pinless edges to each other. The two logic columns take what the outline leaves after the zones, the macros and the gap, 42.6 um each. The macro rows start 2.16 um from the south edge at a pitch of 47.52 um (46.8 um of macro and 0.72 um of gap), on a 2.16 um grid that the cell rows and the M4 tracks share. The slot map stands in the spine-edge zone against column 1 at mid-height.
 
-The height is the planned 195 um snapped to that grid, 194.4 um. The width was first set to bring the macros and the placed cells to the 62% utilization target (257.472 um), with utilization counted as standard-cell and macro area over the core area. The global-route congestion map of run tile-3 then asked for more vertical tracks in the logic columns, and the tile was widened to 264.816 um, close to the planned 265 um. Utilization is 61% at placement.
+The height is the planned 195 um snapped to that grid, 194.4 um. The width brings the macros and the placed cells to the 62% utilization target, with utilization counted as standard-cell and macro area over the core area, and is a multiple of 0.432 um, which the placement site and the M5 pitch share. The global-route congestion map of run tile-3 first asked for more vertical tracks in the logic columns, and runs tile-3 to tile-5 used a tile widened to 264.816 um, at 60.52% utilization (run tile-5). With the read-mux bands and the M6 capacity adjustment of run tile-3 in place, the tile is back at 257.472 um and 62.5% at placement. Its global route leaves 25 gcell edges one track over in the logic columns, which detailed routing clears with no violation.
 
 .. list-table:: Tile area
    :header-rows: 1
@@ -486,8 +488,12 @@ The height is the planned 195 um snapped to that grid, 194.4 um. The width was f
      - 30,430.3
    * - standard cells that the outline holds at 62% (30,430.3 - 25,272.7)
      - 5,157.6
+   * - die (257.472 x 194.4)
+     - 50,052.6
 
-Data crosses the macro columns on M5 and M6, which the macros leave free (they block M1 to M4). The tile's M6 straps are twice as far apart as its M5 straps to leave M6 tracks for these buses. Before the read mux was split, about 3,300 nets crossed the two middle macro columns against about 2,800 free M6 tracks, and a trial global route put 49% of the cells over capacity (run tile-1). Each array now has its own read mux (``array_read_mux``) in its logic column, so that one partial result per read crosses the middle columns. That cut the crossing nets to about 1,740, but a trial global route still put 35% of the cells over capacity with a peak of 143%. Routing the tile remains its main risk. Every port is registered within about 15 um of its pin.
+The die-area goal is 50,250 um\ :sup:`2` for the tile and 541,500 um\ :sup:`2` for the top.
+
+Data crosses the macro columns on M5 and M6, which the macros leave free (they block M1 to M4). The tile's M6 straps are twice as far apart as its M5 straps to leave M6 tracks for these buses. Before the read mux was split, about 3,300 nets crossed the two middle macro columns against about 2,800 free M6 tracks, and a trial global route put 49% of the cells over capacity (run tile-1). Each array now has its own read mux (``array_read_mux``) in its logic column, so that one partial result per read crosses the middle columns. That cut the crossing nets to about 1,740, but a trial global route still put 35% of the cells over capacity with a peak of 143%. Run tile-3 then held each bit's read mux, array merge and write-data register in a band at the height of that bit's port pins and let M6 keep back less of its capacity, which brought the global route to a few dozen edges one track over. Every port is registered within about 15 um of its pin.
 
 **Pins.** The tile has pins only on its spine edge and its outer edge, alternately on M4 and M6, from 2.16 um above the south edge to 2.16 um below the north edge, with no M6 pin under a supply strap. Mirroring about the vertical axis (MY) keeps the height of every pin on those two edges, so one pin order serves both orientations, and the spine-edge pins of a mirrored pair meet at equal heights across the spine. On the spine edge, ``ing_data[k]`` and ``egr_rsp_data[k]`` sit side by side in bit order, low halves south and high halves north, with the control, credit, reset, power-manager and scan pins between them around ``clk``. On the outer edge, ``core_rsp_data`` runs in bit order, low half south and high half north, with the other core pins between. The Integration notes, section Pins, give the full order. The spine edge holds 1,152 pins and the outer edge 619.
 
@@ -502,36 +508,51 @@ The tiles stand in four rows of mirrored pairs across a vertical spine. West til
 
    * - Item
      - um
-   * - width: 10.044 (west strip) + 264.816 (tile) + 80.028 (spine) + 264.816 (tile) + 10.044 (east strip)
-     - 629.748
+   * - width: 10.044 (west strip) + 257.472 (tile) + 80.028 (spine) + 257.472 (tile) + 10.044 (east strip)
+     - 615.060
    * - row step: 194.4 (tile) + 9.888 (channel), from 194.4 + 10 snapped down
      - 204.288
    * - height: 60.096 (foot) + 3 x 204.288 + 194.4 (row 3) + 10.14 (north strip)
      - 877.5
+   * - die area
+     - 539,715 um\ :sup:`2`
    * - core margin on each side
      - 0.54
 
-With fewer tiles the northern rows are left out and the width stays 629.748 um. With R = ceil(TILES / 2) rows the die is about 469, 673 and 877.5 um high for 2, 3 and 4 rows.
+Run cluster-17, built on the 264.816 um tile, had a 629.748 um wide die. With fewer tiles the northern rows are left out and the width stays 615.060 um. With R = ceil(TILES / 2) rows the die is about 469, 673 and 877.5 um high for 2, 3 and 4 rows.
 
-.. list-table:: Tile origins (lower-left corner of the outline, die coordinates)
+.. list-table:: Tile outlines at eight tiles (die coordinates, um)
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 10 26 26 38
 
-   * - Tile
-     - x (um)
-     - y (um)
-   * - west, N even (MY)
-     - 10.044
-     - 60.096 + 204.288 x (N / 2)
-   * - east, N odd (R0)
-     - 354.888
-     - 60.096 + 204.288 x (N / 2)
+   * - Row
+     - West tile (MY), x from 10.044 to 267.516
+     - East tile (R0), x from 347.544 to 605.016
+     - y
+   * - 0
+     - ``u_tile0``
+     - ``u_tile1``
+     - 60.096 to 254.496
+   * - 1
+     - ``u_tile2``
+     - ``u_tile3``
+     - 264.384 to 458.784
+   * - 2
+     - ``g_tile4.u_tile4``
+     - ``g_tile5.u_tile5``
+     - 468.672 to 663.072
+   * - 3
+     - ``g_tile6.u_tile6``
+     - ``g_tile7.u_tile7``
+     - 672.960 to 867.360
 
-The channels between rows are 9.888 um, within the specification's 10 um. The spine runs from x = 274.86 to 354.888 um, with its centre line at 314.874 um. The foot is the band under row 0, 60.096 um high across the die, and holds the port registers, translation unit, egress engine, completion tracker and APB registers, with each south port's register held in a box within 40 um of the edge over its pin. The east and west strips, 10.044 um wide, hold the core-port pins and their buffers.
+Row r starts at y = 60.096 + 204.288 r. The channels between rows are 9.888 um, within the specification's 10 um. The spine runs from x = 267.516 to 347.544 um, with its centre line at 307.530 um.
 
-**PLL.** The PLL (24 x 30 um, pins on its south side on M5, ``VDD_PLL`` pins on M7) sits on the spine's centre line at the centre of the rows that are built. At eight tiles its lower-left corner is at (302.832, 448.728) um and its centre at (314.832, 463.728) um, between rows 1 and 2. At five or six tiles it sits at the middle of row 1, and at four tiles between rows 0 and 1. A placement blockage reaches 6 um around it (36 x 42 um), and routing blockages cover M1 to M6 over its outline above its pin band, so that its south pins stay reachable. The spine buses pass it in about 22 um on each side of the blockage and on M7 above it. The core clock mux is fixed just south of the blockage under the PLL's output, and the root clock gates in the row below the mux. No region holds the power manager or the north branch register, so their place is the placer's. At four tiles there is no north branch.
+The foot is the band under row 0, 60.096 um high across the die, and holds the port registers, translation unit, egress engine, completion tracker and APB registers, with each south port's register held in a box within 40 um of the edge over its pin. Only registers are held there. The search for a port's registers stops at a macro or a hardened block, so the tiles, which the scan ports reach, are never put into such a box. The east and west strips, 10.044 um wide, hold the core-port pins and their buffers.
 
-**Pin edges.** The distributor, egress, APB, reset, test and scan ports, ``ref_clk`` and ``fwd_clk_south`` enter on the south edge, on M5 and M7, in bands around the spine's centre line. Core ports leave on the west edge (even cores) and the east edge (odd cores) on M4 and M6, each at the height and on the layer of the tile pin that it connects to, with ``fwd_clk_core[N]`` on a free M4 track near the middle of core N's pins. The pins of a core whose tile is not built go anywhere on their side edge. The north edge has no pins. The Integration notes, section Pins, give the bands.
+**PLL.** The PLL (24 x 30 um, pins on its south side on M5, ``VDD_PLL`` pins on M7) sits on the spine's centre line at the centre of the rows that are built. At eight tiles its lower-left corner is at (295.488, 448.728) um and its centre at (307.488, 463.728) um, between rows 1 and 2. At five or six tiles it sits at the middle of row 1, and at four tiles between rows 0 and 1. A placement blockage reaches 6 um around it (36 x 42 um), and routing blockages cover M1 to M6 over its outline above its pin band, so that its south pins stay reachable. The spine buses pass it in 27.972 um on each side of the PLL, about 22 um beside the blockage, and on M7 above it. The core clock mux is fixed just south of the blockage under the PLL's output, and the root clock gates in the row below the mux. No region holds the power manager or the north branch register, so their place is the placer's. At four tiles there is no north branch.
+
+**Pin edges.** The distributor, egress, APB, reset, test and scan ports, ``ref_clk`` and ``fwd_clk_south`` enter on the south edge, on M5 and M7, in bands around the spine's centre line. Core ports leave on the west edge (even cores) and the east edge (odd cores) on M4 and M6, each at the height and on the layer of the tile pin that it connects to (4,952 pins at eight tiles), with ``fwd_clk_core[N]`` on a free M4 track near the middle of core N's pins. The pins of a core whose tile is not built go anywhere on their side edge. The north edge has no pins. The Integration notes, section Pins, give the bands.
 
 Routing layers
 --------------
@@ -606,12 +627,33 @@ The drops of the two levels add, so the limit is shared out between them.
      - 1.5%
      - 10.5 mV
 
-The analysis uses 3.5 mW per ``fakeram7_64x256`` and 1.2 mW per ``fakeram7_256x34`` at full rate, 57.2 mW of macros per tile, and 3 mW for the PLL (all estimates). Standard-cell power comes from the workload's activity. No IR analysis has run yet at either level.
+The top's sign-off limit of 1.5% applies to every net of the top, so ``VDD_PLL`` is held to 1.5% as well.
+
+Standard-cell power comes from the workload's activity. The tile's analysis counts 3.5 mW per ``fakeram7_64x256`` and 1.2 mW per ``fakeram7_256x34`` at full rate, 57.2 mW of macros per tile. The top's analysis counts each tile with the power of the tile's own sign-off run (101.1 mW in run tile-5) and 3 mW for the PLL. These macro and PLL figures come from the abstract views, so every power and drop figure below is an estimate.
+
+.. list-table:: Static IR drop, last measured
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Net and level
+     - Drop
+     - Run and method
+   * - core rail inside a tile
+     - 0.90% (6.27 mV), estimate
+     - tile-5, sign-off
+   * - ``VDD_PLL``
+     - 0.68% (4.78 mV) at 3 mW, estimate
+     - cluster-17, the router's grid analysis
+   * - core rail at the top
+     - not measured
+     - The sign-off command refused the top's power run on cluster-17, because the locked limits then named the SRAMs as macros of the top. The run with each tile counted at its own power is in progress.
 
 Clock tree and skew
 -------------------
 
-The PLL output drives the core ``clock_mux`` a few micrometres south of the PLL, outside its blockage, for a load of about 3 fF against the PLL's 8 fF limit (estimate). The mux drives the clock root. The root feeds one ``clock_gate`` per built tile, fixed in the row just below the mux, with its enable from the power manager and its test enable tied to ``scan_en``, and an ungated branch for the spine and the forwarded clock buffers. Each gate drives a trunk to its tile's ``clk`` pin at mid-height of the spine edge. The trunks are matched in delay, so that mirrored tiles arrive together by symmetry and the rows near the PLL are padded to match the far rows. The ungated spine tree and the forwarded clocks are balanced to the same mean arrival. The reference clock is buffered from the south edge to the PLL so that its transition at the PLL is under 30 ps. No recorded run has built the clock tree of either level yet, so the skew figures below are a budget, not a result.
+The PLL output drives the core ``clock_mux`` a few micrometres south of the PLL, outside its blockage, for a load of about 3 fF against the PLL's 8 fF limit (estimate). The mux drives the clock root. The root feeds one ``clock_gate`` per built tile, fixed in the row just below the mux, with its enable from the power manager and its test enable tied to ``scan_en``, and an ungated branch for the spine and the forwarded clock buffers. Each gate drives a trunk to its tile's ``clk`` pin at mid-height of the spine edge. The trunks are matched in delay, so that mirrored tiles arrive together by symmetry and the rows near the PLL are padded to match the far rows. The ungated spine tree and the forwarded clocks are balanced to the same mean arrival. The reference clock is buffered from the south edge to the PLL so that its transition at the PLL is under 30 ps. The core clock's insertion counts from the PLL's output pin, whose drive and transition come from the PLL's views, so every insertion figure of the core clock is an estimate.
+
+The table below is the budget. Across both levels, macro clock pins included, the skew measured 66.7 ps at SS and 55.7 ps at FF (run cluster-17 with tile-5).
 
 .. list-table:: Skew budget across both levels
    :header-rows: 1
@@ -628,7 +670,7 @@ The PLL output drives the core ``clock_mux`` a few micrometres south of the PLL,
    * - total (the specification's limit)
      - 120
 
-Hold at the SRAM inputs needs 50 ps (estimate, from a typical-only view) on about 4,200 macro inputs per tile. The macro clock pins are planned in the tile's tree with the registers that drive them, and the write data leaves its registers through a fan-out tree, so that hold is met by structure rather than by thousands of hold buffers.
+Hold at the SRAM inputs needs 50 ps (estimate, from a typical-only view) on about 4,200 macro inputs per tile. The macro clock pins are planned in the tile's tree with the registers that drive them, and the write data leaves its registers through a fan-out tree, so that hold is met by structure rather than by thousands of hold buffers. In run tile-3 the SRAM clock pins arrived 26 to 37 ps ahead of the register mean at SS, and the SRAM inputs needed no hold buffer. That result rests on the typical-only SRAM views and is an estimate.
 
 Port budgets
 ------------
@@ -686,12 +728,12 @@ The tile's budgets follow from the wire and buffer delay between the top pin or 
      - output 400 ps
      - 375 ps
    * - ``scan_in``, ``scan_out`` (``test_clk``)
-     - 5 ns outside, up to 900 um and buffers
-     - 5.0 + 0.5 = 5.5 ns
+     - tester 2.0 ns in and 2.5 ns out (section Scan), up to 900 um and buffers
+     - at most 2.5 + 0.5 = 3.0 ns
      - 6.0 ns
      - 3.975 ns
 
-"Left in the tile" is 800 - 25 - the budget (10,000 - 25 - 6,000 for scan). The tile needs about 60 ps of it on inputs (a buffer, 15 um and setup) and about 130 ps on outputs. The 90 ps that the spine-edge input budget leaves on the top's side covers OCV and the clock offset between a branch register and the tile's registers, which is at most the top's 60 ps share of skew. The minimum delay is 0 on every port of both levels. At the top, ``scan_in``, ``scan_out`` and the reset ports in capture mode take 5 ns of the 10 ns ``test_clk`` period.
+"Left in the tile" is 800 - 25 - the budget (10,000 - 25 - 6,000 for scan). The tile needs about 60 ps of it on inputs (a buffer, 15 um and setup) and about 130 ps on outputs. The 90 ps that the spine-edge input budget leaves on the top's side covers OCV and the clock offset between a branch register and the tile's registers, which is at most the top's 60 ps share of skew. In the function mode the minimum delay is 0 on every port of both levels. In shift and capture the top's ports follow the tester's timing instead (section Scan). The tile's 6.0 ns scan budget was set when the top gave its scan ports 5 ns, and it still covers the tester's timing.
 
 The ready inputs ``core_desc_ready``, ``core_rsp_ready`` and ``cmp_lane1_ready`` take the budget of their edge, but their paths end at the load enable of a queue's head register (512 bits wide for ``core_rsp_ready``) instead of at an input register. In run cluster-1, with an interim timing model of the tile, the 512-bit spine buses met their cycles with slack: foot to north branch +181 ps, north branch to foot +82 ps, branch to tile pins +39 ps and tile pins to branch +61 ps.
 
@@ -716,27 +758,27 @@ Each level must also fit the sign-off machine, about 110,000 synthesized cells p
    * - ``stash_tile``
      - 36,000
      - 23,474 (6,608 flops)
-     - 34,410 routed (14.5% SLVT)
-     - tile-3
+     - 34,805 routed (15.9% SLVT)
+     - tile-1, tile-5
    * - spine at ``TILES`` = 8
      - 32,000
      - 27,320 (7,655 flops)
-     - 55,148 routed
-     - cluster-2
+     - 57,250 routed
+     - cluster-1, cluster-17
    * - cluster at ``TILES`` = 8
      - 320,000
      -
-     - 330,428
-     - 8 x 34,410 + 55,148
+     - 335,690 (14.2% SLVT)
+     - 8 x 34,805 + 57,250
    * - ``TILES``
      - 8
      -
      - 8
      -
 
-The routed counts include the buffers that placement, the clock tree and repair add for ports, slew, capacitance, setup and hold, and leave out taps and fill. At placement the counts were about 31,700 a tile and 43,500 at the top, about 297,000 in all (runs tile-2 and cluster-1).
+The synthesized counts are those of the first synthesis, and the routed counts those of the last recorded runs, at the 264.816 um tile. The routed counts include the buffers that placement, the clock tree and repair add for ports, slew, capacitance, setup and hold, and leave out taps and fill. At placement the counts were about 31,700 a tile and 43,500 at the top, about 297,000 in all (runs tile-2 and cluster-1).
 
-``TILES`` is 8. Eight is the top of the range, and the routed total of about 330,000 cells is the nearest to 320,000 that the range allows. No logic was added to reach the planned size. Both levels are far below the sign-off machine's 110,000 cells.
+``TILES`` is 8. Eight is the top of the range, and the routed total of about 336,000 cells is the nearest to 320,000 that the range allows. No logic was added to reach the planned size. Both levels are far below the sign-off machine's 110,000 cells.
 
 Scan
 ----
@@ -760,7 +802,35 @@ The design has full scan. Every flop is a scan flop on a chain. The SRAM macros 
      - 36
      - tile N on top ``scan_in[4N+3:4N]`` and ``scan_out[4N+3:4N]``
 
-The RTL ties every ``scan_out`` low and leaves the ``scan_in`` ports unused. The layout flow swaps the flops for their scan versions after the floorplan and stitches the chains by location after global placement, so the chains of a level are balanced in length and follow placement order. The spine chains hold both the core-domain and the APB-domain flops, which share ``test_clk`` in test. A synchronizer's first stage may sit inside a chain but never at its end, so that a scan output port never carries a value that may be metastable in functional mode. For a tile that is not built, the top ties its four ``scan_out`` bits low and leaves its ``scan_in`` bits unused. Shift runs at 100 MHz with ``scan_mode`` and ``scan_en`` high, every clock gate open and the resets passed through from the ports. No recorded run has stitched the chains yet, so their lengths are not known.
+The RTL ties every ``scan_out`` low and leaves the ``scan_in`` ports unused. The layout flow swaps the flops for their scan versions after the floorplan and stitches the chains by location after global placement, so the chains of a level are balanced in length and follow placement order. The spine chains hold both the core-domain and the APB-domain flops, which share ``test_clk`` in test. A synchronizer's first stage may sit inside a chain but never at its end, so that a scan output port never carries a value that may be metastable in functional mode. For a tile that is not built, the top ties its four ``scan_out`` bits low and leaves its ``scan_in`` bits unused. Shift runs at 100 MHz with ``scan_mode`` and ``scan_en`` high, every clock gate open and the resets passed through from the ports. While ``scan_en`` is high every scan flop takes its scan input, so its functional input captures nothing. In shift only ``scan_in``, the chains and ``scan_out`` carry data, and the values at the other inputs do not matter, although the SDC times them against the tester's window as in capture. Capture runs with ``scan_en`` low, so the functional inputs are captured at each ``test_clk`` edge.
+
+The chains of both levels are stitched, and the project's scan shift check passed through all 36 chains of the top (run cluster-17). The testbench does not simulate shift.
+
+Tester timing
+~~~~~~~~~~~~~
+
+In shift and capture the tester runs ``test_clk`` at a 10 ns period. It changes every input 1.0 to 2.0 ns after the test clock's edge, and strobes every output 7.5 ns after the edge with 0.5 ns of hold. The edge is counted at the mean clock arrival at the cluster's registers, like every port budget, and the forwarded clocks, which carry ``test_clk`` in these modes, reach their pins within 60 ps of that mean. The SDC of both test modes turns this timing into the external delays below, on every input and output of the distributor, egress, core and APB ports, on ``scan_in`` and ``scan_out`` and on both reset ports. ``scan_mode`` and ``scan_en`` are constant in each mode and are not timed.
+
+.. list-table:: Tester timing in shift and capture (``test_clk`` at 10 ns)
+   :header-rows: 1
+   :widths: 14 34 22 30
+
+   * - Ports
+     - Tester
+     - SDC delay
+     - Derivation
+   * - inputs
+     - change 1.0 to 2.0 ns after the edge
+     - min 1.0 ns, max 2.0 ns
+     - the earliest and the latest change
+   * - outputs
+     - strobed 7.5 ns after the edge, held 0.5 ns
+     - max 2.5 ns, min 2.0 ns
+     - 10 - 7.5 = 2.5 ns, and 10 - (7.5 + 0.5) = 2.0 ns
+
+An input leaves the cluster 10 - 2.0 - 0.025 = 7.975 ns for setup, and its hold counts from its earliest change, 1.0 ns after the edge. An output must be at its pin by the strobe, and the value that the next edge launches must not reach the pin before the end of the hold, 8.0 ns after the earlier edge.
+
+These windows replace the functional budgets, which the top used in the test modes before, with a 0 ps minimum against the test clock. The test clock's tree is deeper than the core clock's, so those minimums asked for hold buffers on the handle and line-data inputs, and the function mode paid for them in setup. The tile keeps its own scan budgets (section Port budgets).
 
 Idle power
 ----------
@@ -771,14 +841,14 @@ When a tile has seen no ingress line, egress read or core request for 16 cycles,
 
 The power manager wakes a tile early enough that no latency changes. It hears of every egress read at edge 1 and of every ingress line at edge 2, and opens the gate before the edge at which the request reaches the tile's input register. A core's read or release valid is registered twice on its way to the power manager: first in a flop without reset that the placer puts between the die edge and the spine, then in the power manager's request flop (run cluster-1). The power manager opens the gate first and lowers ``pm_sleep`` after, and the tile then raises its readies. A core read offered to a sleeping tile is accepted about 6 cycles after it is first offered. The power manager closes a gate only while ``pm_idle`` is high and no wake is pending for that tile. After a core reset every gate is open.
 
-What keeps running at idle is the clock root and muxes, the ungated spine branch with the forwarded clock buffers, the power manager, the APB domain and the leakage of every cell. The spine's wide pipeline registers load only with a valid, so the foot and branch registers do not switch without traffic. Leakage counts in full at idle, so SLVT cells are used only on paths that need them. The idle figure comes from comparing the standard-cell power of an idle stretch (clocks running, every tile asleep, no traffic) with that of the workload, and it has not been measured yet.
+What keeps running at idle is the clock root and muxes, the ungated spine branch with the forwarded clock buffers, the power manager, the APB domain and the leakage of every cell. The spine's wide pipeline registers load only with a valid, so the foot and branch registers do not switch without traffic. Leakage counts in full at idle, so SLVT cells are used only on paths that need them. The idle figure comes from comparing the standard-cell power of an idle stretch (clocks running, every tile asleep, no traffic) with that of the workload, across both levels and without the SRAMs and the PLL. It measured 5.96%, 18.2 of 306.1 mW (run cluster-17 with tile-5, estimate).
 
 What the protocol models found
 ------------------------------
 
 The slot and link protocol is model-checked in Murphi before and beside the RTL, at the smallest size at which requests collide. The link model is the message model of the distributor link, placement, descriptors, releases, both credit lanes, egress reads and the core reset, and its receivers treat every message that their state does not expect as an error. The allocator model is the tile's slot allocator cycle by cycle, with its flop maps, pre-grants, slot map port, release pending queue and the bank choice around the reads. Together they check ownership of slots, the data a read returns, credit balance, order, and freedom from deadlock. The Protocol models notes give their sizes and checks.
 
-Each finding below is a counterexample of a model or of a variant with one rule weakened, and each forced a rule that this specification states. Each trace is kept in ``tests/cases`` under the case name in the table, and the testbench run named beside it carries a directed check of the case. None of these runs is recorded as passing yet.
+Each finding below is a counterexample of a model or of a variant with one rule weakened, and each forced a rule that this specification states. Each trace is kept in ``tests/cases`` under the case name in the table, and the testbench run named beside it carries a directed check of the case. Every one of these runs passes on the RTL (Top-level testbench notes).
 
 .. list-table:: Model findings
    :header-rows: 1
