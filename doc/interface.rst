@@ -497,7 +497,7 @@ Tile ports
 Forwarded clocks
 ----------------
 
-The cluster forwards its core clock, because no other copy of it leaves the cluster. ``fwd_clk_south`` serves the distributor link and the egress port, and ``fwd_clk_core[N]`` serves core port N. Each is a buffer of the ungated spine clock, declared in the SDC as a generated clock on its port (``fwd_clk_south``, ``fwd_clk_core0`` to ``fwd_clk_core7``). Each forwarded clock reaches its pin at the mean clock arrival of the cluster's registers, and every port budget counts from that arrival. The far side launches its inputs to the cluster on the rising edge of the forwarded clock and captures the cluster's outputs on the next rising edge. The Integration notes, section Forwarded clocks, say how the far side times its ports.
+The cluster forwards its core clock, because no other copy of it leaves the cluster. ``fwd_clk_south`` serves the distributor link and the egress port, and ``fwd_clk_core[N]`` serves core port N. Each is a buffer of the ungated spine clock, declared in the SDC as a generated clock on its port (``fwd_clk_south``, ``fwd_clk_core0`` to ``fwd_clk_core7``). Each forwarded clock reaches its pin at the mean clock arrival of the cluster's registers, within 60 ps before or after it, and every port budget counts from that arrival. The far side launches its inputs to the cluster on the rising edge of the forwarded clock and captures the cluster's outputs on the next rising edge. The Integration notes, section Forwarded clocks, say how the far side times its ports.
 
 .. list-table:: Port budgets outside the cluster (``core_clk`` at 0.8 ns)
    :header-rows: 1
@@ -519,7 +519,7 @@ The cluster forwards its core clock, because no other copy of it leaves the clus
      - 5 ns
      - 5 ns
 
-The forwarded clocks stop while the PLL is stopped, and in test they carry ``test_clk``.
+The forwarded clocks stop while the PLL is stopped. In shift and capture they carry ``test_clk``, and every port follows the tester's timing instead of these budgets (Specification, section Scan).
 
 Distributor link
 ----------------
@@ -558,6 +558,10 @@ Egress port
 ``egr_req_ready`` equals ``egr_up``, so the egress engine may offer a read in every cycle while the port is up. A read accepted in cycle t returns its data with ``egr_rsp_valid`` high in cycle t + 9, exactly. Responses come in request order, one per accepted read, with no ready. A read of a tile at or above ``TILES`` returns zeros at the same latency and is counted in ``EGR_MISS_COUNT``. An egress read never waits at a bank, and it wakes a sleeping tile with no change of latency.
 
 The data is the line held at the index when the read reaches its bank, at the end of cycle t + 4 (section Where requests meet).
+
+**Reads of L2 indexes.** A read of an L2 index returns the line written to that index last before the read reaches its bank. Every L2 line of the tile whose handle has the same ``handle[7:2]`` goes to the same set and overwrites one of its four ways. The core learns of each overwrite from its fill notice. The egress port has no fill notice, and the cluster adds no handle to a line's data, so an egress read of an L2 index can return a later line than the one you meant, with nothing at the port to show it.
+
+Read an L2 index from the egress port only when you can tell the line by its own data, for example when your line format carries the handle in a known word. Compare that handle with the one you expect, and treat a mismatch as a miss, to be served from the packet buffer that the handle names, which holds the line's master copy. If your line format carries no such field, the egress port cannot tell you which line an L2 read returned, and you must not rely on such a read. Note that an L2 line's credit returns at once on lane 0, so the distributor can reuse its handle for another line while the old copy stays in the slice. A matching handle then shows only that the line was sent with that handle, and whether it is the packet you want is for your system to know, for example from a sequence field of your own in the line. Reads of scratchpad slots do not have this hazard while the slot is held by its core, because a held slot is never written.
 
 Core port
 ---------
@@ -831,7 +835,7 @@ Where requests meet
    * - a release of a free slot or of a slot whose descriptor is still queued
      - Ignored and counted.
    * - an egress or core read of an L2 index racing a fill of it
-     - The read returns the line written to that index last before the read reaches its bank. A fill whose notice is at the core pins in cycle n was written at the end of cycle n - 1. So an egress read accepted in cycle t returns the last fill of the index whose notice came no later than t + 4, and a core read with bank edge e the last one whose notice came no later than e. A fill never lands on the bank of a read at the same edge.
+     - The read returns the line written to that index last before the read reaches its bank. A fill whose notice is at the core pins in cycle n was written at the end of cycle n - 1. So an egress read accepted in cycle t returns the last fill of the index whose notice came no later than t + 4, and a core read with bank edge e the last one whose notice came no later than e. A fill never lands on the bank of a read at the same edge. The egress port sees no fill notice, so an egress client cannot learn from the port which line it received (section Egress port).
    * - an egress read of a scratchpad slot racing the write of a new line to it
      - Same rule. A line accepted in cycle u is written at the end of cycle u + 5.
    * - successive L2 lines of one set
