@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-The packet stash cluster is delivered to chip integration as one hard block, ``stash_cluster``, 629.748 x 877.5 um at ``TILES`` = 8. It holds eight hardened ``stash_tile`` blocks in four mirrored rows, the spine between them, and the ``cluster_pll`` black box at the spine's centre. The chip carries twelve such clusters. Signals enter and leave on the south, east and west edges, and the north edge has no pins. The block draws ``VDD`` and ``VSS`` from bumps over the whole die and ``VDD_PLL`` from two dedicated bumps. The Specification gives the design and the Interface Specification the behaviour at every port. These notes collect what you need to place, connect, time and test the block.
+The packet stash cluster is delivered to chip integration as one hard block, ``stash_cluster``, 615.060 x 877.500 um (539,715 um\ :sup:`2`) at ``TILES`` = 8. It holds eight hardened ``stash_tile`` blocks in four mirrored rows, the spine between them, and the ``cluster_pll`` black box at the spine's centre. The chip carries twelve such clusters. Signals enter and leave on the south, east and west edges, and the north edge has no pins. The block draws ``VDD`` and ``VSS`` from bumps over the whole die and ``VDD_PLL`` from two dedicated bumps. The Specification gives the design and the Interface Specification the behaviour at every port. These notes collect what you need to place, connect, time and test the block.
 
 Hand-off
 --------
 
-The hand-off consists of the items below. Every item is built from a checkout of the repository with the installed tools, and ``make handoff`` gathers them in ``build/handoff/`` (one folder for each level and one for the PLL, with a SHA256SUMS list). The build output is never committed. The state column gives the runs of the commit that the README names.
+The hand-off consists of the items below. Every item is built from a checkout of the repository with the installed tools, and ``make handoff`` gathers them in ``build/handoff/`` (one folder for each level and one for the PLL, with a SHA256SUMS list). The build output is never committed. The state column names the last recorded runs, which were built on the 264.816 um tile and a 629.748 um top. The same targets build the current outline, and the sign-off runs of those layouts are in progress.
 
 .. list-table:: Hand-off items
    :header-rows: 1
@@ -44,7 +44,7 @@ The hand-off consists of the items below. Every item is built from a checkout of
      - both
      - ``make tile-spef``, ``make cluster-spef``: the router's extraction rules, which hold one corner. The top's file holds the top's nets, with each tile as one instance, so a flat analysis reads the tile's file once for each tile instance.
      - built (tile-5, cluster-17)
-   * - SDC by mode (func, shift, capture, with the shared interfaces.sdc)
+   * - SDC by mode (func, shift, capture, with the shared interfaces.sdc, and at the top tester.sdc for the tester's timing in shift and capture)
      - both
      - ``constraints/stash_tile/`` and ``constraints/stash_cluster/``. Each file sources interfaces.sdc by its repository path and the sign-off command's helper for the mean clock arrival (``/opt/signoff/sdc.tcl``).
      - committed
@@ -55,11 +55,11 @@ The hand-off consists of the items below. Every item is built from a checkout of
    * - flat timing across both levels
      - both
      - ``make flat-timing`` on both levels' sign-off netlists and parasitics
-     - run (cluster-17 with tile-5): one miss of 5.19 ps in the function mode at SS, listed in signoff/pending
+     - run (cluster-17 with tile-5): one miss of 5.19 ps in the function mode at SS, open; the current layout's run in progress
    * - static IR drop
      - both
      - sign-off of each level; ``make pll-drop`` for ``VDD_PLL``
-     - tile by sign-off (0.90%); ``VDD_PLL`` 0.68% by the router's grid analysis, estimate; the top's core rail not run, because the sign-off command refuses the top's power run on the locked limits
+     - tile by sign-off (0.90%, tile-5, estimate); ``VDD_PLL`` 0.68% by the router's grid analysis (cluster-17, estimate); the top's core rail not yet measured, its run with each tile counted at its own power in progress
 
 Forwarded clocks
 ----------------
@@ -80,19 +80,19 @@ No copy of the core clock leaves the cluster other than the forwarded clocks, so
      - core port N
      - west edge (even N) or east edge (odd N), near the middle of core N's pins
 
-Each is driven by a clock buffer from the ungated spine clock (``u_clocks.u_fwd_south_buffer``, ``u_clocks.u_fwd_core_buffer0`` to ``7``), runs whenever the core clock runs, and is driven for every N, also for a core whose tile is not built. The SDC declares each as a generated clock on its port, divided by 1 from ``u_pll/clk_out``. The clock trees are balanced so that each forwarded clock reaches its pin at the mean clock arrival of the cluster's registers, and every port budget counts from that arrival.
+Each is driven by a clock buffer from the ungated spine clock (``u_clocks.u_fwd_south_buffer``, ``u_clocks.u_fwd_core_buffer0`` to ``7``), runs whenever the core clock runs, and is driven for every N, also for a core whose tile is not built. The SDC declares each as a generated clock on its port, divided by 1 from ``u_pll/clk_out``. The clock trees are balanced so that each forwarded clock reaches its pin at the mean clock arrival of the cluster's registers, and every port budget counts from that arrival. The forwarded edge at the pin may lie up to 60 ps before or after that arrival. The SDC bounds this window in every mode, and sign-off's timing of run cluster-17 met it.
 
-You time the far side against the forwarded clock at the cluster's pin:
+You time the far side against the forwarded clock at the cluster's pin, and you plan for an edge anywhere in the window:
 
-* For an input of the cluster, your clock insertion from the forwarded clock pin to your launching register, its clock-to-output time and the wire to the cluster's pin must fit the input delay of the port (table below). The cluster's minimum input delay is 0, so you need not hold the value after the edge.
-* For an output of the cluster, the wire from the cluster's pin and your setup time, less your clock insertion, must fit the output delay of the port. The cluster's minimum output delay is 0, so an output can change as early as the forwarded edge at the pin. Your capturing register must meet hold against that, which means a short clock insertion or added delay on your side.
+* For an input of the cluster, your clock insertion from the forwarded clock pin to your launching register, its clock-to-output time and the wire to the cluster's pin must fit the input delay of the port (table below) less 60 ps. The cluster's minimum input delay is 0 against the mean arrival, so hold your value until 60 ps after the forwarded edge at the pin.
+* For an output of the cluster, the wire from the cluster's pin and your setup time, less your clock insertion, must fit the output delay of the port less 60 ps. The cluster's minimum output delay is 0, so an output can change as early as 60 ps before the forwarded edge at the pin. Your capturing register must meet hold against that, which means a short clock insertion or added delay on your side.
 
-The forwarded clocks stop while the PLL is stopped, and in shift and capture they carry ``test_clk``, where no port budget refers to them.
+The forwarded clocks stop while the PLL is stopped. In shift and capture they carry ``test_clk`` within the same window, and the tester's timing replaces the port budgets (section Scan and test).
 
 Port budgets
 ------------
 
-Budgets are the external delays of each level's SDC, at 0.8 ns for ``core_clk`` with 25 ps of setup and 8 ps of hold uncertainty and 5% OCV. Every minimum is 0.
+Budgets are the external delays of each level's SDC in the function mode, at 0.8 ns for ``core_clk`` with 25 ps of setup and 8 ps of hold uncertainty and 5% OCV. Every minimum is 0.
 
 .. list-table:: Top budgets (outside the cluster)
    :header-rows: 1
@@ -116,10 +116,6 @@ Budgets are the external delays of each level's SDC, at 0.8 ns for ``core_clk`` 
      - 280 ps
    * - ``apb_p*``
      - ``apb_clk`` (10 ns)
-     - 5 ns
-     - 5 ns
-   * - ``scan_in``, ``scan_out`` in shift and capture
-     - ``test_clk`` (10 ns)
      - 5 ns
      - 5 ns
 
@@ -150,7 +146,7 @@ The Specification, section Port budgets, derives these figures. The tile's core 
 Pins
 ----
 
-**Top, south edge.** The south pins stand in bands measured from the spine's centre line at x = 314.874 um, on M5 and M7. Within a band the pin placer orders the pins. Each south port's register is held within 40 um of the edge, above its band.
+**Top, south edge.** The south pins stand in bands measured from the spine's centre line at x = 307.530 um, on M5 and M7. Within a band the pin placer orders the pins. Each south port's register is held within 40 um of the edge, above its band. The bands below are rounded to 0.1 um.
 
 .. list-table:: South edge bands, west to east
    :header-rows: 1
@@ -161,39 +157,39 @@ Pins
      - Pins
      - Reason
    * - ``apb_*`` (with ``apb_clk`` and ``apb_rst_n``)
-     - 14.874 to 114.874
+     - 7.5 to 107.5
      - 83
      - APB registers at the foot's west end
    * - ``dist_data``
-     - 114.874 to 254.874
+     - 107.5 to 247.5
      - 512
      - ingress line bus
    * - ``dist_valid``, ``dist_handle``
-     - 254.874 to 274.874
+     - 247.5 to 267.5
      - 33
      - translation starts here
    * - ``dist_ready``, ``dist_credit_valid``, ``dist_credit_handle``
-     - 274.874 to 308.874
+     - 267.5 to 301.5
      - 67
      - credits come down the spine
    * - ``ref_clk``, ``test_clk``, ``fwd_clk_south``, ``rst_n``
-     - 312.874, 314.874, 316.874, 318.874
+     - 305.530, 307.530, 309.530, 311.530
      - 4
      - under the PLL and the spine's reset synchronizer, on M5
    * - ``egr_up``, ``egr_req_*``
-     - 320.874 to 334.874
+     - 313.5 to 327.5
      - 15
      - egress engine
    * - ``egr_rsp_valid``, ``egr_rsp_data``
-     - 334.874 to 474.874
+     - 327.5 to 467.5
      - 513
      - egress data bus
    * - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 480.874 to 580.874
+     - 473.5 to 573.5
      - 74
      - test
 
-**Top, east and west edges.** Core N's pins leave on the west edge for even N and the east edge for odd N. Each ``coreN_*`` pin sits at the height and on the layer (M4 or M6) of the tile pin that it connects to, so the order along the edge is the tile's outer-edge order below, starting 2.16 um above the lower edge of tile N. ``fwd_clk_core[N]`` sits on a free M4 track near the middle of core N's pins. With ``TILES`` below 8, the pins of a core whose tile is not built go anywhere on their side edge.
+**Top, east and west edges.** Core N's pins leave on the west edge for even N and the east edge for odd N. Each ``coreN_*`` pin sits at the height and on the layer (M4 or M6) of the tile pin that it connects to, so the order along the edge is the tile's outer-edge order below, starting 2.16 um above the lower edge of tile N. At eight tiles 4,952 core-port pins are placed this way. ``fwd_clk_core[N]`` sits on a free M4 track near the middle of core N's pins. With ``TILES`` below 8, the pins of a core whose tile is not built go anywhere on their side edge.
 
 **Tile.** The tile's pins stand on its spine edge (west in R0) and its outer edge (east in R0) only. Along each edge they follow the order below from south to north, spread evenly from 2.16 um above the south edge to 2.16 um below the north edge and placed alternately on M4 and M6. A pin moves up a track where it would come too close to the one before or where an M6 pin would fall under a supply strap. Buses run in bit order. Mirroring a tile about its vertical axis (MY) keeps every pin height, so this order serves both the west and the east tiles.
 
@@ -243,41 +239,91 @@ Pins
 
 The tile's supply pins lie on M6.
 
-Power
------
+Supplies and bumps
+------------------
 
-The top's grid lays 1.6 um ``VDD`` and ``VSS`` straps on M8 and M9 over the whole die, on an assumed bump lattice with a 40 um pitch for each net. The ``VDD`` lattice is laid from the PLL's centre: its sites lie at x = 314.832 + 40i um and y = 483.728 + 40j um at eight tiles. The ``VSS`` lattice is the same shifted by 20 um in x and y. Via stacks join the mesh to the tiles' M6 supply pins and to the spine's M5 straps. Your bump map must put a ``VDD`` and a ``VSS`` bump on every site of these lattices that the die covers, or the grid must be laid again for your map.
+The block has three supplies: ``VDD`` (0.7 V) for the core, ``VSS`` shared by all, and ``VDD_PLL`` (0.7 V) for the PLL alone.
 
-``VDD_PLL`` has two dedicated bumps, on the two ``VDD`` lattice sites just south and north of the PLL, at (314.832, 443.728) and (314.832, 483.728) um at eight tiles. The top's ``VDD_PLL`` port has its pins on M9 there. An M9 strap along the PLL's centre line and M8 straps over the PLL carry the net down to the PLL's M7 pins, and the core mesh is cut around them. ``VSS`` is shared with the core. Keep the ``VDD_PLL`` bumps on a quiet supply of their own at 0.7 V.
+The top's grid lays 1.6 um ``VDD`` and ``VSS`` straps on M8 and M9 over the whole die, on an assumed bump lattice with a 40 um pitch for each net. The ``VDD`` lattice is laid from the PLL's centre. At eight tiles its sites lie at x = 307.488 + 40i um and y = 483.728 + 40j um. The ``VSS`` lattice is the same shifted by half a pitch, 20 um, in x and y. Via stacks join the mesh to the tiles' M6 supply pins and to the spine's M5 straps. Your bump map must put a ``VDD`` and a ``VSS`` bump on every site of these lattices that the die covers, or the grid must be laid again for your map.
 
-The drops of the two levels add, so the specification's limits are shared out between them.
+``VDD_PLL`` has two dedicated bumps, on the two ``VDD`` lattice sites just south and north of the PLL, at (307.488, 443.728) and (307.488, 483.728) um at eight tiles. The top's ``VDD_PLL`` port has its pins on M9 there. An M9 strap along the PLL's centre line and M8 straps over the PLL carry the net down to the PLL's M7 pins, and the core mesh is cut around them. Keep the ``VDD_PLL`` bumps on a quiet supply of their own.
 
-.. list-table:: Static IR drop budget (rail at 0.7 V)
+The lattice and the two ``VDD_PLL`` sites move with the PLL when ``TILES`` changes (section Tile count).
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The drops of the two levels add, so the specification's limits are shared out between them. The top's sign-off limit of 1.5% applies to every net of the top, so ``VDD_PLL`` is held to 1.5% against its own limit of 2%.
+
+.. list-table:: Static IR drop budget and last measured drop (rail at 0.7 V)
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 14 14 32
 
    * - Net and level
      - Share
      - Drop
+     - Last measured
    * - core rail inside a tile (tile pins to cells and macros)
      - 1.0%
      - 7.0 mV
+     - 0.90%, 6.27 mV (tile-5, sign-off, estimate)
    * - core rail at the top (bumps to tile pins and spine cells)
      - 1.5%
      - 10.5 mV
+     - not yet measured, run in progress
    * - core rail in total (the specification's limit)
      - 2.5%
      - 17.5 mV
+     - not yet measured
    * - ``VDD_PLL`` (limit 2%, 14 mV)
      - held to 1.5%
      - 10.5 mV
+     - 0.68%, 4.78 mV at 3 mW (cluster-17, the router's grid analysis, estimate)
 
-The analysis will use 3.5 mW per ``fakeram7_64x256``, 1.2 mW per ``fakeram7_256x34`` and 3 mW for the PLL, with standard-cell power from the workload's activity. No IR analysis has run yet.
+The tile's analysis counts 3.5 mW per ``fakeram7_64x256`` and 1.2 mW per ``fakeram7_256x34``, and standard-cell power from the workload's activity. The top's analysis counts each tile with the power of its own sign-off run (101.1 mW in tile-5) and 3 mW for the PLL. The sign-off command refused the top's power and drop runs on cluster-17, because the locked limits then named the SRAMs, which sit inside the tiles, as macros of the top.
+
+Power
+-----
+
+The figures below are the last measured. Each rests on the abstract SRAM or PLL views, or on both, and is an estimate. No run has measured the whole cluster's power as one figure, and the top's sign-off power run is in progress.
+
+.. list-table:: Power at full load and idle
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - Item
+     - Power
+     - Run
+   * - one tile at full load, sign-off power on the workload (standard cells and its 17 SRAMs)
+     - 101.1 mW
+     - tile-5
+   * - standard cells of both levels (spine and eight tiles), full load
+     - 306.1 mW
+     - cluster-17 with tile-5
+   * - standard cells of both levels, idle (clocks running, tiles asleep, no traffic)
+     - 18.2 mW, 5.96% of full load (limit 15%)
+     - cluster-17 with tile-5
+   * - SRAM macros of one tile at full rate (3.5 mW per ``fakeram7_64x256``, 1.2 mW per ``fakeram7_256x34``)
+     - 57.2 mW
+     - the specification's figures
+   * - PLL
+     - 3 mW
+     - the PLL's views
+
+The idle comparison leaves out the SRAMs and the PLL. At idle the tiles' clocks stop at their root gates, so the SRAMs are not clocked, but no run has measured their idle power.
 
 Resets and link-up
 ------------------
 
 ``rst_n`` (core domain) and ``apb_rst_n`` (APB domain) are asynchronous and active low, and each passes a synchronizer inside the cluster. The core domain is also held in reset while the PLL has no lock. After ``rst_n`` rises with lock high, the link-ups ``dist_ready``, ``egr_up`` and every ``coreN_up`` of a built tile rise together within 200 ``apb_clk`` cycles, once every tile has left reset and the descriptors have been copied back into the core domain. After a core reset you need not program the descriptors again. After an APB reset the APB side reloads its registers from the core domain and holds ``apb_pready`` low until then. The Interface Specification, section Resets at the ports, gives the details.
+
+A bring-up from power-on runs as follows:
+
+#. Run ``ref_clk`` (156.25 MHz) and ``apb_clk`` (100 MHz), hold ``rst_n`` and ``apb_rst_n`` low, and hold ``scan_mode``, ``scan_en`` and ``test_clk`` low.
+#. Raise ``apb_rst_n``. The PLL runs on its reset settings (enabled, multiply 8) and locks 32 ``ref_clk`` cycles after it starts (PLL model, estimate).
+#. Raise ``rst_n``. Once lock is seen the core domain leaves reset, every built tile reports ``rst_done``, and the APB side copies the descriptors into the core domain.
+#. The link-ups rise together within 200 ``apb_clk`` cycles of the end of the core reset, about 1,220 ``core_clk`` cycles as built.
+#. Program the descriptors through the APB port. They are disabled after power-on, so until you enable one every line is dropped, counted and credited on lane 0.
 
 The far sides must follow these rules:
 
@@ -287,6 +333,26 @@ The far sides must follow these rules:
 * A core takes every fill notice in the cycle it is offered. When ``coreN_up`` falls it drops its outstanding reads and responses, the descriptors it has not taken, every slot it holds (it must never release them later), and its L2 tags for the tile.
 
 Writing ``PLL_CTRL`` enable to 0 stops the PLL, with the core clock and the forwarded clocks, and writing a new multiply drops its lock. Either way a full core reset follows once the clock runs and lock returns. The design is timed only at multiply 8, the reset value.
+
+Egress reads of L2 indexes
+--------------------------
+
+A read of an L2 index returns the line written to that index last before the read reaches its bank, and a later L2 line of the same set can overwrite the way at any time. The core learns of every overwrite from its fill notice, but the egress port has no fill notices, and the cluster stores a line's 64 bytes as the distributor sent them, with no handle added. An egress client therefore cannot learn from the cluster which line an L2 read returned.
+
+Read an L2 index over the egress port only when you can tell the line by its own data, for example from a handle that your line format carries in a known word. Compare it with the handle you expect, and serve a mismatch from the packet buffer that the handle names, which holds the master copy. Because an L2 line's credit returns at once, the distributor may reuse a handle while the old copy stays in the slice, so a matching handle shows only that the line was sent with that handle. If your line format carries no such field, do not rely on egress reads of L2 indexes. A scratchpad slot is never written while its core holds it, so egress reads of held slots have no such hazard. The Interface Specification, section Egress port, states the rule.
+
+Tile count
+----------
+
+``TILES`` (4 to 8, default 8) sets how many tiles the top builds. The block is built, timed and signed off only at 8, and every figure and hand-off item in these notes is for 8 tiles. With fewer tiles the following changes:
+
+* The rows that hold no tile are left out. With R = ceil(``TILES`` / 2) rows the die is about 469, 673 and 877.5 um high for 2, 3 and 4 rows, and stays 615.060 um wide. At 5 or 7 tiles the last row holds only its west tile.
+* The PLL sits at the centre of the rows that are built: between rows 0 and 1 at 4 tiles, at the middle of row 1 at 5 or 6. The bump lattice and the two ``VDD_PLL`` sites are laid from the PLL's centre, so they move with it.
+* At 4 tiles there is no north branch register.
+* Core port N of a tile that is not built holds its outputs low and ignores its inputs, its pins go anywhere on their side edge, and ``fwd_clk_core[N]`` still runs. The tile's ``scan_out`` bits are low and its ``scan_in`` bits unused.
+* ``ID`` reads 0x5354_0000 + ``TILES``. A line for a core that is not built is dropped, counted in ``DROP_COUNT`` and credited on lane 0. An egress read of a tile that is not built returns zeros at the usual latency and is counted in ``EGR_MISS_COUNT``.
+
+The port list, the south pin bands, the latencies and the distributor's 2,112 credits do not change. No bench, layout, timing or sign-off run of fewer than 8 tiles is recorded yet, and the floorplan check has judged only the 8-tile layout.
 
 Scan and test
 -------------
@@ -314,7 +380,33 @@ The design has full scan through 36 chains. ``scan_in[4N+3:4N]`` and ``scan_out[
      - 0
      - ``test_clk`` on both roots, clock gates follow their enables, resets passed straight from the ports, lock ignored
 
-Hold ``scan_mode`` and ``scan_en`` constant within each mode. The layout flow swaps every flop for its scan version after the floorplan, and the chains are stitched by location after global placement. The RTL ties every ``scan_out`` low until then. No recorded run has stitched the chains yet, so their lengths are not known and no shift simulation has run.
+Hold ``scan_mode`` and ``scan_en`` constant within each mode, and hold ``apb_clk`` low in shift and capture. The layout flow swaps every flop for its scan version after the floorplan and stitches the chains by location after global placement, and the project's scan shift check passed through all 36 chains of run cluster-17. While ``scan_en`` is high every scan flop takes its scan input, so its functional input captures nothing. In shift only ``scan_in``, the chains and ``scan_out`` carry data, and the values on the other inputs do not matter, although the SDC times them as in capture.
+
+**Tester timing.** Your tester must follow this timing in shift and capture, with ``test_clk`` at a 10 ns period:
+
+* It changes every input 1.0 to 2.0 ns after the test clock's edge.
+* It strobes every output 7.5 ns after the edge, and needs the value held 0.5 ns after the strobe.
+
+The edge is counted at the mean clock arrival at the cluster's registers, like every port budget, which lies one clock insertion after the edge at the ``test_clk`` pin. You can take ``fwd_clk_south`` as the reference instead. It carries ``test_clk`` in these modes and reaches its pin within 60 ps of that mean, so keep 60 ps inside each window when you time from it. The timing covers every input and output of the distributor, egress, core and APB ports, ``scan_in``, ``scan_out`` and both reset ports.
+
+.. list-table:: Tester timing as the SDC of shift and capture sets it
+   :header-rows: 1
+   :widths: 16 34 20 30
+
+   * - Ports
+     - Tester
+     - SDC delay
+     - Derivation
+   * - inputs
+     - change 1.0 to 2.0 ns after the edge
+     - min 1.0 ns, max 2.0 ns
+     - the earliest and the latest change
+   * - outputs
+     - strobe at 7.5 ns, hold 0.5 ns
+     - max 2.5 ns, min 2.0 ns
+     - 10 - 7.5 = 2.5 ns, and 10 - (7.5 + 0.5) = 2.0 ns
+
+These windows replaced the functional budgets with a 0 ps minimum against the test clock, which had asked for hold buffers on the handle and line-data inputs that cost the function mode setup. The Specification, section Scan, gives the derivation.
 
 Estimates
 ---------
@@ -323,13 +415,28 @@ These figures rest on abstract models and are estimates. Every timing, power and
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 26 40 34
 
    * - Model
-     - Figures
+     - Figures of the model
+     - Results that rest on it
    * - SRAM macros (``fakeram7_64x256``, ``fakeram7_256x34``)
      - sizes, pin places, a typical-only timing view (218 ps clock to output, derated by 10% in the SDC), 50 ps hold at the inputs, 3.5 mW and 1.2 mW at full rate
+     - every SRAM read and hold path, the tile's power (101.1 mW) and the tile's IR drop (0.90%)
    * - PLL (``cluster_pll``)
      - views written by this project from the specification's figures: 24 x 30 um, 3 mW, 8 fF on ``clk_out``, 30 ps on ``ref_clk``, lock after 32 reference cycles, corner scaling and output timing derated by 10% in the SDC
+     - the core clock's insertion from the PLL's output pin, the lock time, the ``VDD_PLL`` drop (0.68%) and the top's power and IR drop
    * - bumps
      - the 40 um lattice for ``VDD`` and ``VSS`` and the two ``VDD_PLL`` sites
+     - every IR drop figure of the top
+
+What was not checked
+--------------------
+
+* LVS traces the GDS's metal and vias to the cells' pins, with no device extraction, because the kit has no LVS deck. The SRAMs and the PLL are black boxes taken as their LEF pins.
+* The kit has no antenna rules, so no antenna check runs.
+* SRAM timing comes from typical-only views with a 10% derate, and SRAM and PLL power from the specification's figures.
+* The top's core-rail IR drop and the top's sign-off power have not been measured. Their run, with each tile counted at its own power, is in progress.
+* Flat timing across both levels missed setup by 5.19 ps at SS on the south input ports into the spine's registers on cluster-17, where sign-off's timing of the top alone met. The current layout's flat timing and sign-off runs are in progress.
+* The design is timed only at PLL multiply 8, and the SPEF holds one corner of the router's extraction rules.
+* The recorded bench runs are at 8 tiles, and the bench does not simulate scan shift. Mutants are not placed in ``spine_apb``, ``spine_translate`` and ``release_control``. The Top-level testbench notes list its other weaknesses.
