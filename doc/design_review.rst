@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed by reviewers who had no part in it, and each row below names the test or run that covers its finding. Rows 1 to 10 come from the review of the first plan and rows 11 to 15 from a second review of the revised plan. Rows 16 and 17 are possible faults found by reasoning while the protocol models were written, outside what the models check. Rows 18 and 19 are faults in the RTL that the first top run found.
+The plan was reviewed by reviewers who had no part in it, and each row below names the test or run that covers its finding. Rows 1 to 10 come from the review of the first plan and rows 11 to 15 from a second review of the revised plan. Rows 16 and 17 are possible faults found by reasoning while the protocol models were written, outside what the models check. Rows 18 and 19 are faults in the RTL that the first top run found. Rows 20 to 29 are the items that stood open when the tile was narrowed to 257.472 um, some of them still in progress in this session.
 
-Names of the form test=NAME are runs of the top-level testbench. Each of them is written, and none is recorded as passing on the RTL yet. Run names are rows of the runs table. Sign-off checks and flow stages marked not yet run have not reached that point.
+Names of the form test=NAME are runs of the top-level testbench. Every one of them passes on the RTL at 8 tiles with seeds 1 to 8 in both simulators (Top-level testbench notes), and sign-off's bench group passed in the whole top run on cluster-17. Run names are rows of the runs table. Where a row's check has not been made, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -43,12 +43,12 @@ Names of the form test=NAME are runs of the top-level testbench. Each of them is
      - At four tiles the PLL sits at the north end of the spine. Lines for a core that is not built never return their credits, and an egress read of a missing tile gets no response.
      - medium
      - The PLL, power manager and north branch register sit at the centre of the rows built. A line for a missing core is dropped, counted and credited on lane 0. A read of a missing tile returns zeros and is counted.
-     - test=descriptors with ``TILES`` below 8 (not yet run, because the testbench builds only the default ``TILES``), floorplan check script at each ``TILES`` (placed only at 8 so far)
+     - test=descriptors with ``TILES`` below 8, not yet run, because the recorded bench builds only the default ``TILES`` (row 28). The floorplan check script has judged only the 8-tile layout.
    * - 7
      - An egress spacing rule makes ``egr_req_ready`` depend on the same cycle's request across 400 ps in, 400 ps out and 25 ps of uncertainty.
      - medium
      - No spacing rule. Ready is a register, and an egress issue register lets the allocator see the read a cycle ahead. Egress latency is 9 cycles of the cap of 10.
-     - test=banks, egress port paths in the top's timing sign-off (not yet run)
+     - test=banks, and the egress port's paths in the top's sign-off timing of cluster-17, which met every item. Flat timing across both levels is open (row 22).
    * - 8
      - A core reads slot 8 and releases it in the next cycle while egress holds bank 0. The read waits, the slot is granted again, and the read returns the new line.
      - medium
@@ -58,17 +58,17 @@ Names of the form test=NAME are runs of the top-level testbench. Each of them is
      - Two 265 um tiles and the 80 um spine exceed a 600 um top and leave no room for the core-port pins and their buffers.
      - medium
      - The top's width is derived from the tile: two tiles, the spine and a 10 um pin strip on each side.
-     - floorplan check script, runs cluster-1 and cluster-2 (629.748 um die with 10.044 um strips)
+     - floorplan check script (passed on cluster-5 and cluster-17), runs cluster-1 (615.06 um die on a 257.5 um tile) and cluster-17 (629.748 um die on the 264.816 um tile), both with 10.044 um strips. The 615.060 um top of the narrowed tile awaits its sign-off (row 21).
    * - 10
      - A 38 um logic column carries about 1,540 vertical nets past its banks against about 1,800 tracks, 84% before its own muxes and buffers.
      - medium
      - The buses also use M5 over the neighbouring macro columns, gaps between macro rows add tracks, and the tile is widened if the congestion map asks for it.
-     - run tile-1, trial global routes outside the flow: 49% of the cells over capacity, 35% after the read mux split. Still open, and the flow's own global route is not yet run
+     - run tile-1, trial global routes outside the flow: 49% of the cells over capacity, 35% after the read mux split. Run tile-3: read-mux bands and the M6 adjustment, routed with no violation at 264.816 um, and tile-5 passed sign-off's DRC at that width. At 257.472 um the flow's global route leaves 25 gcell edges one track over, which detailed routing clears, and that layout's sign-off is in progress (row 21).
    * - 11
      - No core clock leaves the cluster, so the synchronous ports have no clock in common with the blocks that use them.
      - high
      - Forwarded clocks ``fwd_clk_south`` and ``fwd_clk_core[7:0]`` from the ungated spine branch, balanced to the mean register arrival.
-     - test=workload, with the far side of every port clocked by the forwarded clocks, and port paths in the top's timing sign-off (not yet run)
+     - test=workload, with the far side of every port clocked by the forwarded clocks, and the port paths and the forwarded clocks' 60 ps window in the top's sign-off timing of cluster-17, which met every item. Flat timing across both levels is open (row 22).
    * - 12
      - An L2 fill overwrites a line that a core has not read yet or is reading.
      - medium
@@ -93,7 +93,7 @@ Names of the form test=NAME are runs of the top-level testbench. Each of them is
      - The core takes a descriptor or a response, or the spine a lane-1 handle, in a cycle with valid and ready high at the pins. If the tile registered those ready inputs before using them, as it does its other inputs, it would pop its queue a cycle late and offer the same entry again, so one entry would be taken twice.
      - high
      - ``core_desc_ready``, ``core_rsp_ready`` and ``cmp_lane1_ready`` act in the cycle they are high, selecting whether the queue's head register loads its next entry. The Interface Specification states it, and their port budgets end at that load enable.
-     - test=workload (``core_read_permille``), test=releases, test=spill
+     - test=workload (``core_read_permille``), test=releases, test=spill, and run tile-5, which times the ready inputs 140 ps later in the tile's layout
    * - 17
      - A core reset pulse too short for the APB side's synchronizer of ``rst_n`` and lock. If the copy after a core reset started only when the APB side saw the core unavailable, the pulse would clear the core copies without a copy, and every line would be dropped while the APB registers still held the old descriptors.
      - medium
@@ -103,9 +103,59 @@ Names of the form test=NAME are runs of the top-level testbench. Each of them is
      - The first top placement with an interim tile timing model: the translation ran 16 masked compares and the priority tree in one cycle after the port register, about 14 gates and 760 ps (slack -109.4 ps).
      - high
      - The compares run on the handle at the distributor's pins into a match register beside the port register, and the priority runs in the next cycle, so the ingress latency is unchanged.
-     - run cluster-1 (record of the fault and fix), next top run not yet made
+     - run cluster-1 (record of the fault and fix). The split met in the top's sign-off timing of cluster-17: setup +0.1 ps at SS on ``dist_handle[26]`` into ``u_translate.hit_register[9]``, hold +3.6 ps at FF in shift and capture. The compare's window stays the narrowest of the top (rows 22 to 24).
    * - 19
      - The same run: the power manager's core request flop joined a core port's valid from the die edge with the reset from the spine, up to 750 um apart (slack -131.6 ps, 15 failing endpoints with row 18).
      - high
      - The valids are taken by a flop of their own with no reset, which the placer puts between the edge and the spine, and the request flop with its reset follows it. A core request reaches the power manager a cycle later, which the 12-cycle wake limit covers.
-     - run cluster-1 (record of the fault and fix), next top run not yet made
+     - run cluster-1 (record of the fault and fix), and the top's sign-off timing of cluster-17, which met every item
+   * - 20
+     - Every whole top sign-off run up to cluster-17 had its power and IR drop runs refused, because the locked limits gave the SRAMs a macro power at the top, where they sit inside the tiles. The top's core-rail drop has never been measured.
+     - high
+     - The locked limits give the top no SRAM macro power. Each tile counts at the top with the power of its own run (101.1 mW in tile-5), and the PLL with 3 mW. The top's drop limit is 1.5% of the supply on every net of the top, the tile's 1.0%, the core rails' combined 2.5% and the PLL supply's 2%.
+     - The top's sign-off power and IR drop runs on the current layout, in progress in this session. Last measured: tile 0.90% (tile-5), ``VDD_PLL`` 0.68% (cluster-17, the router's grid analysis), both estimates.
+   * - 21
+     - The tile, widened to 264.816 um for routing, reached 60.52% utilization at placement against the specification's 62% (tile-5), and its 51,480 um\ :sup:`2` die and the 552,604 um\ :sup:`2` top exceeded the die-area goals of 50,250 and 541,500 um\ :sup:`2`.
+     - medium
+     - The tile is back at 257.472 um (50,052 um\ :sup:`2`), 62.5% at placement, and the top is 615.060 x 877.5 um (539,715 um\ :sup:`2`). With the read-mux bands and the M6 adjustment of run tile-3, global route leaves 25 gcell edges one track over, which detailed routing clears with no violation.
+     - The flow's build of the current outline. Its sign-off runs at both levels (DRC, utilization and the die-area goals) are in progress in this session.
+   * - 22
+     - In shift and capture the top held every port to its functional budget with a 0 ps minimum against the test clock, whose tree is deeper. Hold buffers went onto the handle and line-data inputs, and the function mode paid for them in setup. The flow's timing of cluster-17 against the hand-off SDC files missed setup by 0.4 ps, and flat timing across both levels by 5.19 ps at SS on the south inputs into the spine's registers.
+     - high
+     - The test modes take the tester's own timing: inputs change 1.0 to 2.0 ns after the edge, and outputs are strobed at 7.5 ns with 0.5 ns of hold (Specification, section Scan). In the flow's trial of the current outline the tree stage inserted 1,172 hold buffers instead of 2,200, and the flow's timing of the final top read +19.2 ps setup and +8.3 ps hold (cluster-17: -0.4 and +1.4 ps).
+     - The flow's trial of this session. Sign-off timing and flat timing of the new layout are in progress in this session.
+   * - 23
+     - The spine's clock tree is some 500 ps deep and the test clock's trunk adds some 165 ps at FF, so the 5% derates take about 25 ps from each side of every south input path. The handle compare's longest path may take 313 ps at SS and its shortest must take 94 ps at FF (run cluster-17).
+     - medium
+     - Shallower trees on both sides of these paths: the three ``spine_delay`` buffers, about 100 ps at SS, and the test clock's trunk, about 165 ps at FF.
+     - Open, not tried. Taken up only if the flat timing of the current layout still misses (row 22).
+   * - 24
+     - If flat timing of the current layout still misses on ``dist_handle`` into ``u_translate.hit_register``, the compare cannot meet its window from the distributor's pins.
+     - medium
+     - Register ``dist_handle`` at the port before the compares. This changes the RTL after the freeze and needs the new flat timing report as its reason. The ingress path has two spare cycles (Specification, section Pipeline and latency).
+     - Open, decided once the flat timing of the current layout is known (row 22).
+   * - 25
+     - The south port-register fence took every sequential master that a south port reaches through buffers, and the scan inputs run straight to the tiles, so the final DEF of cluster-17 put all eight tiles into a port-register region. The tiles are fixed, so nothing moved, and sign-off's placement check passed.
+     - low
+     - The search for a port's registers stops at a macro or a hardened block, so only registers are fenced (618 at the top, in 8 boxes).
+     - The flow's trial of this session. The placement check of the new layout's sign-off run is in progress in this session.
+   * - 26
+     - Sign-off simulates ``spine_apb``, ``spine_translate`` and ``release_control`` as written and places no mutant in them, because Verilator ignores the negative base of the wide part-selects that synthesis writes for their indexed field writes. No mutant tests the descriptor tables or the release pending queue.
+     - medium
+     - Recode the indexed field writes so that the modules simulate correctly as sign-off reads them, then drop their keep entries.
+     - In progress in this session.
+   * - 27
+     - At the top the tiles start from a random state, and in the top's gate-level runs on cluster-2 a tile FIFO's immediate assertion fired before the tile's reset arrived, so the tile's assertions were taken out of the RTL.
+     - medium
+     - Each check is armed by a register that is set when ``rst`` is first asserted. Nothing else reads that register, so synthesis removes it and the netlists do not change.
+     - In progress in this session: the bench, coverage and gate-level runs of both levels with the checks in.
+   * - 28
+     - The bench builds only the default ``TILES`` of 8, so drops for a core that is not built, egress reads of a missing tile and the quiet ports of absent cores have never run (row 6).
+     - medium
+     - A bench run at ``TILES`` = 4.
+     - In progress in this session.
+   * - 29
+     - An egress client reads an L2 index that it learned of from the core. A later line of the same set lands in that way before the read reaches its bank, and the read returns the later line. The egress port has no fill notice and the cluster adds no handle to a line, so nothing at the port shows it.
+     - medium
+     - No change to the design, which keeps no L2 tags (row 12). The Interface Specification, section Egress port, and the Integration notes state the rule: read an L2 index over the egress port only when the line can be told by its own data, such as a handle that the line format carries, and compare it.
+     - test=l2_race checks that egress reads of L2 indexes return the line last written before their bank edge, which the bench can see because its lines carry their handle in word 0. The egress client's own check lies outside the cluster, and no test covers it.
