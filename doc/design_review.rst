@@ -112,7 +112,7 @@ Names of the form test=NAME are runs of the top-level testbench. Every one of th
    * - 20
      - Every whole top sign-off run up to cluster-17 had its power and IR drop runs refused, because the locked limits gave the SRAMs a macro power at the top, where they sit inside the tiles. The top's core-rail drop has never been measured.
      - high
-     - The locked limits give the top no SRAM macro power. Each tile counts at the top with the power of its own run (101.1 mW in tile-5), and the PLL with 3 mW. The top's drop limit is 1.5% of the supply on every net of the top, the tile's 1.0%, the core rails' combined 2.5% and the PLL supply's 2%.
+     - The locked limits give the top no SRAM macro power. Each tile counts at the top with the power of its own run (101.1 mW in tile-5, an estimate), and the PLL with 3 mW (estimate). The top's drop limit is 1.5% of the supply on every net of the top, the tile's 1.0%, the core rails' combined 2.5% and the PLL supply's 2%.
      - The top's sign-off power and IR drop runs on the current layout, in progress in this session. Last measured: tile 0.90% (tile-5), ``VDD_PLL`` 0.68% (cluster-17, the router's grid analysis), both estimates.
    * - 21
      - The tile, widened to 264.816 um for routing, reached 60.52% utilization at placement against the specification's 62% (tile-5), and its 51,480 um\ :sup:`2` die and the 552,604 um\ :sup:`2` top exceeded the die-area goals of 50,250 and 541,500 um\ :sup:`2`.
