@@ -80,7 +80,7 @@ No copy of the core clock leaves the cluster other than the forwarded clocks, so
      - core port N
      - west edge (even N) or east edge (odd N), near the middle of core N's pins
 
-Each is driven by a clock buffer from the ungated spine clock (``u_clocks.u_fwd_south_buffer``, ``u_clocks.u_fwd_core_buffer0`` to ``7``), runs whenever the core clock runs, and is driven for every N, also for a core whose tile is not built. The SDC declares each as a generated clock on its port, divided by 1 from ``u_pll/clk_out``. The clock trees are balanced so that each forwarded clock reaches its pin at the mean clock arrival of the cluster's registers, and every port budget counts from that arrival. The forwarded edge at the pin may lie up to 60 ps before or after that arrival. The SDC bounds this window in every mode, and sign-off's timing of run cluster-17 met it.
+Each is driven by a clock buffer from the ungated spine clock (``u_clocks.u_fwd_south_buffer``, ``u_clocks.u_fwd_core_buffer0`` to ``7``), runs whenever the core clock runs, and is driven for every N, also for a core whose tile is not built. The SDC declares each as a generated clock on its port, divided by 1 from ``u_pll/clk_out``. The clock trees are balanced so that each forwarded clock reaches its pin at the mean clock arrival of the cluster's registers, and every port budget counts from that arrival. The forwarded edge at the pin may lie up to 60 ps before or after that arrival. The SDC bounds this window in every mode, and the top's sign-off timing of run cluster-17, which reads those bounds, met every item.
 
 You time the far side against the forwarded clock at the cluster's pin, and you plan for an edge anywhere in the window:
 

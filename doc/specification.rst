@@ -830,7 +830,7 @@ In shift and capture the tester runs ``test_clk`` at a 10 ns period. It changes 
 
 An input leaves the cluster 10 - 2.0 - 0.025 = 7.975 ns for setup, and its hold counts from its earliest change, 1.0 ns after the edge. An output must be at its pin by the strobe, and the value that the next edge launches must not reach the pin before the end of the hold, 8.0 ns after the earlier edge.
 
-These windows replace the functional budgets, which the top used in the test modes before, with a 0 ps minimum against the test clock. The test clock's tree is deeper than the core clock's, so those minimums asked for hold buffers on the handle and line-data inputs, and the function mode paid for them in setup. The tile keeps its own scan budgets (section Port budgets).
+Before these windows the top held every port in the test modes to its functional budget, with a 0 ps minimum against the test clock. The test clock's tree is deeper than the core clock's, so those minimums asked for hold buffers on the handle and line-data inputs, and the function mode paid for them in setup. The tile keeps its own scan budgets (section Port budgets).
 
 Idle power
 ----------
