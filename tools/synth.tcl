@@ -35,6 +35,11 @@ foreach module [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACK
 foreach module [expr {[info exists ::env(SYNTH_KEEP_MODULES)] ? $::env(SYNTH_KEEP_MODULES) : ""}] {
   set_keep_hierarchy $module
 }
+
+# Parameters of the top for a build at another size, such as TILES=4
+foreach parameter [expr {[info exists ::env(SYNTH_PARAMETERS)] ? $::env(SYNTH_PARAMETERS) : ""}] {
+  read_rtl -parameter $parameter
+}
 read_rtl -top $design_top $rtl_files
 link_design $design_top
 
