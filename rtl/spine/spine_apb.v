@@ -100,6 +100,7 @@ module spine_apb #(
     wire         store_access;
     wire         store_reload;
     wire         clear_copies;
+    integer      index;
 
     // synchronize the core domain's state
     synchronizer u_rst_n_sync (
@@ -314,19 +315,28 @@ module spine_apb #(
     assign store_reload = ack_done & (job == JOB_RELOAD);
     assign clear_copies = ack_lost & (job == JOB_RELOAD);
 
+    // Fields are written at constant offsets, because the mutant runs
+    // simulate this module as Yosys writes it, and Verilator misreads the
+    // part-select that Yosys writes for a run-time offset.
     always @(posedge clk) begin
         if (reset | clear_copies) begin
             copy_match <= {16*32{1'b0}};
             copy_mask <= {16*32{1'b0}};
             copy_ctrl <= {16*5{1'b0}};
         end else if (store_access) begin
-            copy_match[hold_target[3:0]*32 +: 32] <= hold_match;
-            copy_mask[hold_target[3:0]*32 +: 32] <= hold_mask;
-            copy_ctrl[hold_target[3:0]*5 +: 5] <= hold_ctrl;
+            for (index = 0; index < 16; index = index + 1)
+                if (hold_target[3:0] == index) begin
+                    copy_match[index*32 +: 32] <= hold_match;
+                    copy_mask[index*32 +: 32] <= hold_mask;
+                    copy_ctrl[index*5 +: 5] <= hold_ctrl;
+                end
         end else if (store_reload) begin
-            copy_match[hold_target[3:0]*32 +: 32] <= reply_match;
-            copy_mask[hold_target[3:0]*32 +: 32] <= reply_mask;
-            copy_ctrl[hold_target[3:0]*5 +: 5] <= reply_ctrl;
+            for (index = 0; index < 16; index = index + 1)
+                if (hold_target[3:0] == index) begin
+                    copy_match[index*32 +: 32] <= reply_match;
+                    copy_mask[index*32 +: 32] <= reply_mask;
+                    copy_ctrl[index*5 +: 5] <= reply_ctrl;
+                end
         end
     end
 

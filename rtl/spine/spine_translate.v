@@ -51,6 +51,7 @@ module spine_translate #(
     wire [7:0]       winner_tile;
     wire             winner_stash;
     genvar           index;
+    integer          entry;
 
     // decode the core field into a tile select
     // A core at or above TILES gives an empty select, so a line that picks it is dropped.
@@ -61,6 +62,9 @@ module spine_translate #(
     end
 
     // descriptor table, cleared by the core reset
+    // Fields are written at constant offsets, because the mutant runs
+    // simulate this module as Yosys writes it, and Verilator misreads the
+    // part-select that Yosys writes for a run-time offset.
     always @(posedge clk) begin
         if (reset) begin
             match_table <= {16*32{1'b0}};
@@ -68,10 +72,13 @@ module spine_translate #(
             ctrl_table <= {16*5{1'b0}};
             tile_table <= {16*8{1'b0}};
         end else if (table_write) begin
-            match_table[table_index*32 +: 32] <= table_match_in;
-            mask_table[table_index*32 +: 32] <= table_mask_in;
-            ctrl_table[table_index*5 +: 5] <= table_ctrl_in;
-            tile_table[table_index*8 +: 8] <= written_tile;
+            for (entry = 0; entry < 16; entry = entry + 1)
+                if (table_index == entry) begin
+                    match_table[entry*32 +: 32] <= table_match_in;
+                    mask_table[entry*32 +: 32] <= table_mask_in;
+                    ctrl_table[entry*5 +: 5] <= table_ctrl_in;
+                    tile_table[entry*8 +: 8] <= written_tile;
+                end
         end
     end
 

@@ -64,6 +64,7 @@ module release_control (
     wire [2:0]   count_bound;
 
     integer entry;
+    integer load_entry;
     integer check_entry;
 
     // release input register and lookup stage
@@ -140,21 +141,28 @@ module release_control (
                 entry_valid[tail] <= 1'b1;
                 entry_sent[tail] <= 1'b0;
                 entry_loaded[tail] <= 1'b0;
-                entry_wait[tail*3 +: 3] <= prebank_reads;
+                for (entry = 0; entry < 4; entry = entry + 1)
+                    if (tail == entry)
+                        entry_wait[entry*3 +: 3] <= prebank_reads;
                 tail <= tail + 2'd1;
             end
         end
     end
 
     // entry payloads
+    // Fields are written at constant offsets, because the mutant runs
+    // simulate this module as Yosys writes it, and Verilator misreads the
+    // part-select that Yosys writes for a run-time offset.
     always @(posedge clk) begin
         read_entry <= read_pointer;
-        if (check_valid)
-            entry_slot[tail*8 +: 8] <= check_slot;
+        for (load_entry = 0; load_entry < 4; load_entry = load_entry + 1)
+            if (check_valid && tail == load_entry)
+                entry_slot[load_entry*8 +: 8] <= check_slot;
         if (lookup_valid)
             entry_ignored[lookup_entry] <= ~check_hit;
-        if (read_pending)
-            entry_handle[read_entry*32 +: 32] <= read_handle;
+        for (load_entry = 0; load_entry < 4; load_entry = load_entry + 1)
+            if (read_pending && read_entry == load_entry)
+                entry_handle[load_entry*32 +: 32] <= read_handle;
     end
 
     // Ready is registered, so it leaves room for the release that may be
