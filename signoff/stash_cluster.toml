@@ -1,4 +1,4 @@
-include = "signoff/stash_cluster.limits.toml"
+include = ["signoff/stash_cluster.limits.toml", "signoff/stash_cluster.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -39,6 +39,12 @@ lef = "build/stash_tile/views/stash_tile.lef"
 gds = "build/stash_tile/final/stash_tile.gds"
 lib = { slow = "build/stash_tile/views/stash_tile_slow.lib", typical = "build/stash_tile/views/stash_tile_typical.lib", fast = "build/stash_tile/views/stash_tile_fast.lib" }
 
+# The bumps that feed the IR analysis, as the top's power grid stage writes
+# them (make cluster-bumps copies them here)
+[[rebuilt]]
+committed = "signoff/stash_cluster.bumps.toml"
+built = "build/stash_cluster/floorplan/bumps.toml"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -69,19 +75,6 @@ name = "ref_clk"
 modes = ["shift", "capture"]
 period_ns = 6.4
 uncertainty_ns = [0.008, 0.025]
-
-# Modules with indexed field writes, kept as written for the mutant runs
-[[mutants.keep]]
-module = "spine_apb"
-reason = "Verilator ignores a negative base in a part-select wider than its operand (value[-k +: width]), which Yosys writes for this module's writes to an indexed field, so the module as Yosys reads it writes zeros in place of the value into every field above field 0 (the APB descriptor registers)"
-
-[[mutants.keep]]
-module = "spine_translate"
-reason = "Verilator ignores a negative base in a part-select wider than its operand (value[-k +: width]), which Yosys writes for this module's writes to an indexed field, so the module as Yosys reads it writes zeros in place of the value into every field above field 0 (the core-domain descriptor table)"
-
-[[mutants.keep]]
-module = "release_control"
-reason = "Verilator ignores a negative base in a part-select wider than its operand (value[-k +: width]), which Yosys writes for this module's writes to an indexed field, so the module as Yosys reads it writes zeros in place of the value into every field above field 0 (the release pending queue's wait counts, slots and handles)"
 
 # Clock-domain crossings, as the Specification, section Clocks and resets, gives them
 [[crossing]]

@@ -23,7 +23,7 @@ CLUSTER_ENV := BLOCK_DIR=flow/stash_cluster BUILD_DIR=$(CLUSTER_BUILD) NETLIST=$
 CLUSTER_LIB_TCL := flow/lib/views.tcl flow/lib/common.tcl tools/pnr_options.tcl
 CLUSTER_DRAW_ENV := BLOCK_LEFS="$(CLUSTER_TILE_LEF) views/cluster_pll/cluster_pll.lef"
 
-.PHONY: cluster cluster-synth cluster-floorplan cluster-place cluster-cts cluster-route cluster-eco cluster-final cluster-timing cluster-pll-supply cluster-spef
+.PHONY: cluster cluster-synth cluster-floorplan cluster-place cluster-cts cluster-route cluster-eco cluster-final cluster-timing cluster-pll-supply cluster-spef cluster-bumps
 
 cluster: cluster-timing
 cluster-synth: $(CLUSTER_NETLIST)
@@ -36,6 +36,11 @@ cluster-final: $(CLUSTER_BUILD)/final/stash_cluster.gds
 cluster-timing: $(CLUSTER_BUILD)/timing/report.txt
 cluster-pll-supply: $(CLUSTER_BUILD)/pll_supply/VDD_PLL.voltage.csv
 cluster-spef: $(CLUSTER_BUILD)/spef/stash_cluster.spef
+
+# Copy the bumps that the power grid stage lays into the sign-off
+# configuration, whose rebuilt check compares the two
+cluster-bumps: $(CLUSTER_BUILD)/floorplan/stash_cluster.odb
+	cp $(CLUSTER_BUILD)/floorplan/bumps.toml signoff/stash_cluster.bumps.toml
 
 # Synthesis of the spine, with the tile and the PLL as boxes timed by their
 # slow views. Each stamp holds the hash of its inputs (content_stamp of the
