@@ -52,7 +52,7 @@ own-checks:
 HANDOFF := $(BUILD)/handoff
 HANDOFF_SDC := func shift capture interfaces
 .PHONY: handoff
-handoff: tile-spef cluster-spef
+handoff: tile-spef cluster-spef cluster-views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/stash_tile $(HANDOFF)/stash_cluster $(HANDOFF)/cluster_pll
 	cp $(TILE_BUILD)/final/stash_tile.gds $(TILE_BUILD)/final/stash_tile.v $(TILE_BUILD)/spef/stash_tile.spef \
@@ -60,9 +60,22 @@ handoff: tile-spef cluster-spef
 	  $(TILE_BUILD)/views/stash_tile_typical.lib $(TILE_BUILD)/views/stash_tile_fast.lib \
 	  $(foreach name,$(HANDOFF_SDC),constraints/stash_tile/$(name).sdc) $(HANDOFF)/stash_tile/
 	cp $(CLUSTER_BUILD)/final/stash_cluster.gds $(CLUSTER_BUILD)/final/stash_cluster.v \
-	  $(CLUSTER_BUILD)/spef/stash_cluster.spef \
+	  $(CLUSTER_BUILD)/spef/stash_cluster.spef $(CLUSTER_BUILD)/views/stash_cluster.lef \
+	  $(CLUSTER_BUILD)/views/stash_cluster_slow.lib $(CLUSTER_BUILD)/views/stash_cluster_typical.lib \
+	  $(CLUSTER_BUILD)/views/stash_cluster_fast.lib \
 	  $(foreach name,$(HANDOFF_SDC) tester,constraints/stash_cluster/$(name).sdc) $(HANDOFF)/stash_cluster/
 	cp views/cluster_pll/cluster_pll.lef views/cluster_pll/cluster_pll_*.lib views/cluster_pll/cluster_pll.v \
 	  $(HANDOFF)/cluster_pll/
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF)"
+
+# The hand-off items against the files that each level's sign-off run read,
+# and the tile's views against the tile in the assembled GDS
+.PHONY: handoff-check test-handoff-check
+handoff-check:
+	$(PYTHON_EXE) scripts/handoff_check.py --handoff $(HANDOFF) \
+	  --tile-run $(SIGNOFF_OUT)/stash_tile --top-run $(SIGNOFF_OUT)/stash_cluster
+
+test-handoff-check:
+	PYTHON_EXE=$(PYTHON_EXE) HANDOFF=$(HANDOFF) TILE_RUN=$(SIGNOFF_OUT)/stash_tile TOP_RUN=$(SIGNOFF_OUT)/stash_cluster \
+	  TEST_DIR=$(BUILD)/checks/test_handoff scripts/test_handoff_check.sh

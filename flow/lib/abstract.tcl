@@ -29,16 +29,20 @@ proc copy_without_drivers {source target replacements} {
   puts -nonewline $handle [join $kept "\n"]
   close $handle
 }
-set view_sdc [file join $dir $design_name.sdc]
-set replacements {}
-foreach line [split [exec cat $flow_sdc] "\n"] {
-  if {[regexp {^\s*source\s+(\S+\.sdc)\s*$} $line -> included]} {
-    set copy [file join $dir [file tail $included]]
-    copy_without_drivers $included $copy {}
-    lappend replacements $included $copy
+# Copy each file that a copy sources too, deepest first
+proc copy_sdc_tree {source target dir} {
+  set replacements {}
+  foreach line [split [exec cat $source] "\n"] {
+    if {[regexp {^\s*source\s+(\S+\.sdc)\s*$} $line -> included]} {
+      set copy [file join $dir [file tail $included]]
+      copy_sdc_tree $included $copy $dir
+      lappend replacements $included $copy
+    }
   }
+  copy_without_drivers $source $target $replacements
 }
-copy_without_drivers $flow_sdc $view_sdc $replacements
+set view_sdc [file join $dir $design_name.sdc]
+copy_sdc_tree $flow_sdc $view_sdc $dir
 set ::clock_tree_built 1
 read_sdc $view_sdc
 source $rc_tcl

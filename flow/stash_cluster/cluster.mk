@@ -23,7 +23,7 @@ CLUSTER_ENV := BLOCK_DIR=flow/stash_cluster BUILD_DIR=$(CLUSTER_BUILD) NETLIST=$
 CLUSTER_LIB_TCL := flow/lib/views.tcl flow/lib/common.tcl tools/pnr_options.tcl
 CLUSTER_DRAW_ENV := BLOCK_LEFS="$(CLUSTER_TILE_LEF) views/cluster_pll/cluster_pll.lef"
 
-.PHONY: cluster cluster-synth cluster-floorplan cluster-place cluster-cts cluster-route cluster-eco cluster-final cluster-timing cluster-pll-supply cluster-spef cluster-bumps
+.PHONY: cluster cluster-synth cluster-floorplan cluster-place cluster-cts cluster-route cluster-eco cluster-final cluster-timing cluster-pll-supply cluster-spef cluster-bumps cluster-views
 
 cluster: cluster-timing
 cluster-synth: $(CLUSTER_NETLIST)
@@ -36,6 +36,7 @@ cluster-final: $(CLUSTER_BUILD)/final/stash_cluster.gds
 cluster-timing: $(CLUSTER_BUILD)/timing/report.txt
 cluster-pll-supply: $(CLUSTER_BUILD)/pll_supply/VDD_PLL.voltage.csv
 cluster-spef: $(CLUSTER_BUILD)/spef/stash_cluster.spef
+cluster-views: $(CLUSTER_BUILD)/views/stash_cluster.lef
 
 # Copy the bumps that the power grid stage lays into the sign-off
 # configuration, whose rebuilt check compares the two
@@ -143,3 +144,14 @@ $(CLUSTER_BUILD)/spef.sha: $(CLUSTER_BUILD)/final/stash_cluster.gds FORCE
 
 $(CLUSTER_BUILD)/spef/stash_cluster.spef: $(CLUSTER_BUILD)/spef.sha
 	$(call PNR_STAGE,flow/lib/spef.tcl,$(CLUSTER_BUILD)/spef,$(CLUSTER_ENV))
+
+# Timing views and abstract of the top for the hand-off, one session a
+# corner; the slow one writes the LEF
+$(CLUSTER_BUILD)/views.sha: $(CLUSTER_BUILD)/final/stash_cluster.gds FORCE
+	$(call content_stamp,$(CLUSTER_BUILD)/final/stash_cluster.odb $(CLUSTER_TILE_VIEWS) $(CLUSTER_PLL) $(CLUSTER_SDC) \
+	  flow/stash_cluster/setup.tcl flow/lib/abstract.tcl $(CLUSTER_LIB_TCL),$(PNR_VERSION))
+
+$(CLUSTER_BUILD)/views/stash_cluster.lef: $(CLUSTER_BUILD)/views.sha
+	$(call PNR_STAGE,flow/lib/abstract.tcl,$(CLUSTER_BUILD)/views/slow,$(CLUSTER_ENV) VIEW_CORNER=slow)
+	$(call PNR_STAGE,flow/lib/abstract.tcl,$(CLUSTER_BUILD)/views/typical,$(CLUSTER_ENV) VIEW_CORNER=typical)
+	$(call PNR_STAGE,flow/lib/abstract.tcl,$(CLUSTER_BUILD)/views/fast,$(CLUSTER_ENV) VIEW_CORNER=fast)
