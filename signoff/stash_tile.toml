@@ -65,7 +65,3 @@ lef = "views/cluster_pll/cluster_pll.lef"
 lib = { slow = "views/cluster_pll/cluster_pll_ss.lib", typical = "views/cluster_pll/cluster_pll_tt.lib", fast = "views/cluster_pll/cluster_pll_ff.lib" }
 model = ["views/cluster_pll/cluster_pll.v"]
 
-# Module with indexed field writes, kept as written for the mutant runs
-[[mutants.keep]]
-module = "release_control"
-reason = "Verilator ignores a negative base in a part-select wider than its operand (value[-k +: width]), which Yosys writes for this module's writes to an indexed field, so the module as Yosys reads it writes zeros in place of the value into every field above field 0 (the release pending queue's wait counts, slots and handles)"
