@@ -10,8 +10,16 @@ module stash_cluster_tb;
     localparam realtime APB_HALF     = 5.0;
     localparam int      APB_TIMEOUT  = 400;
 
-    // run settings; the tile count is read off the link-ups at the first rise
-    int      tiles = 8;
+    // The bench builds the cluster at its default size unless BENCH_TILES is
+    // defined, and expects exactly that many tiles.
+`ifdef BENCH_TILES
+    localparam int BUILT_TILES = `BENCH_TILES;
+`else
+    localparam int BUILT_TILES = 8;
+`endif
+
+    // run settings
+    int      tiles = BUILT_TILES;
     string   test_name;
     int      seed;
     real     period_ns;
@@ -82,7 +90,11 @@ module stash_cluster_tb;
     wire  [7:0]   core_rel_ready_w;
     logic [7:0]   core_rel_slot_d [8];
 
+`ifdef BENCH_TILES
+    stash_cluster #(.TILES(BUILT_TILES)) dut (
+`else
     stash_cluster dut (
+`endif
         .ref_clk            (ref_clk),
         .rst_n              (rst_n),
         .test_clk           (test_clk),
@@ -435,6 +447,12 @@ module stash_cluster_tb;
     longint      lines_ring [4096];
     longint      ignored_ring [4096];
     bit          unknown_seen = 0;
+    bit          absent_scan_seen = 0;
+    int          absent_core_permille = 0;
+    longint      absent_reads = 0;
+    longint      absent_releases = 0;
+    longint      region_lines [16];
+    longint      egress_misses_sent = 0;
     int          search_rows [8][4][$];
 
     // measurement windows
@@ -512,12 +530,9 @@ module stash_cluster_tb;
         bit all_up;
         bit any_up;
         if (links_armed && !links_ever_up && s_dist_ready === 1'b1) begin
-            tiles = 0;
-            while (tiles < 8 && s_up[tiles] === 1'b1)
-                tiles++;
-            if (tiles < 4 || s_up >> tiles != 0)
-                fail($sformatf("core link-ups %b at the first rise, expected tiles 0 to 3 at least, in order", s_up));
-            model.tiles = tiles;
+            if (s_up !== 8'((1 << tiles) - 1))
+                fail($sformatf("core link-ups %b at the first rise, expected cores 0 to %0d of a build with %0d tiles",
+                               s_up, tiles - 1, tiles));
             $display("BENCH %0d tiles built", tiles);
         end
         all_up = s_dist_ready === 1'b1 && s_egr_up === 1'b1;
@@ -612,6 +627,7 @@ module stash_cluster_tb;
         end
         if (send) begin
             model.line_accepted(handle, $realtime + 0.5 * core_period, $realtime + 0.5 * core_period);
+            region_lines[handle[31:28]]++;
             last_line_cycle = cycle;
             credits--;
             dist_lines++;
@@ -658,6 +674,8 @@ module stash_cluster_tb;
         if (send) begin
             model.egress_request(int'(item.tile), int'(item.array), item.index);
             egress_reads++;
+            if (int'(item.tile) >= tiles)
+                egress_misses_sent++;
             egr_req_valid = 1'b1;
             egr_req_tile = item.tile;
             egr_req_array = item.array;
@@ -853,12 +871,34 @@ module stash_cluster_tb;
         for (int n = tiles; n < CORES; n++) begin
             if ({s_up[n], s_desc_valid[n], s_fill_valid[n], s_rd_ready[n], s_rsp_valid[n], s_rel_ready[n]} !== 6'b0)
                 fail($sformatf("core port %0d of a tile that is not built drives an output", n));
+            if (scan_out[4 * n +: 4] !== 4'b0 && !absent_scan_seen) begin
+                absent_scan_seen = 1;
+                fail($sformatf("scan_out[%0d:%0d] of tile %0d, which is not built, reads %b", 4 * n + 3, 4 * n, n,
+                               scan_out[4 * n +: 4]));
+            end
         end
         for (int n = 0; n < tiles; n++) begin
             if (s_up[n] !== 1'b1 && {s_desc_valid[n], s_fill_valid[n], s_rd_ready[n], s_rsp_valid[n], s_rel_ready[n]} !== 5'b0)
                 fail($sformatf("core port %0d not quiet while core%0d_up is low: desc_valid %b fill_valid %b rd_ready %b rsp_valid %b rel_ready %b",
                                n, n, s_desc_valid[n], s_fill_valid[n], s_rd_ready[n], s_rsp_valid[n], s_rel_ready[n]));
         end
+    endtask
+
+    // Inputs of a core port whose tile is not built: random, and never answered
+    task automatic absent_core_drive(int n);
+        bit active;
+        active = absent_core_permille > 0 && random.chance(absent_core_permille);
+        next_desc_ready[n] = active && random.chance(500);
+        next_rsp_ready[n] = active && random.chance(500);
+        next_rd_valid[n] = active && random.chance(500);
+        next_rd_array[n] = active ? 1'(random.below(2)) : 1'b0;
+        next_rd_index[n] = active ? 8'(random.below(256)) : 8'd0;
+        next_rel_valid[n] = active && random.chance(500);
+        next_rel_slot[n] = active ? 8'(random.below(256)) : 8'd0;
+        if (next_rd_valid[n])
+            absent_reads++;
+        if (next_rel_valid[n])
+            absent_releases++;
     endtask
 
     // One core-clock cycle of every agent and the model
@@ -885,6 +925,8 @@ module stash_cluster_tb;
             for (int n = 0; n < CORES; n++)
                 if (n < tiles)
                     core_drive(n);
+                else
+                    absent_core_drive(n);
             model.end_cycle();
             if (measure_core)
                 measured_core_cycles++;
@@ -931,8 +973,17 @@ module stash_cluster_tb;
     end
 
     // Core edges: sample each port on its own forwarded clock, then launch its inputs
+    longint fwd_core_edges [8];
+
     for (genvar n = 0; n < CORES; n++) begin : core_clocking
         int seen = 0;
+        initial begin
+            fwd_core_edges[n] = 0;
+            forever begin
+                @(negedge fwd_clk_core[n]);
+                fwd_core_edges[n]++;
+            end
+        end
         initial begin
             core_rd_index_d[n] = '0;
             core_rel_slot_d[n] = '0;
@@ -1980,6 +2031,9 @@ module stash_cluster_tb;
         while (dist_script.size() > 0)
             wait_cycles(1);
         wait_cycles(30);
+        // With fewer tiles the last lines of one core can come in successive cycles, and a line that
+        // meets the only free bank still reloading its pre-grant goes to L2. Top up such holes.
+        fill_scratchpads();
         for (int n = 0; n < tiles; n++)
             for (int bank = 0; bank < 4; bank++)
                 if (search_rows[n][bank].size() != 0) begin
@@ -2132,12 +2186,16 @@ module stash_cluster_tb;
         int          other;
         int          slot;
         int          bank;
+        int          write_core;
+        int          blocked_core;
         bring_up();
+        write_core = tiles > 5 ? 5 : 2;
+        blocked_core = tiles > 6 ? 6 : 0;
         program_region(0, 0, 1, 0);
         program_region(1, 1, 3, 1);
         program_region(2, 2, 1, 1);
-        program_region(3, 3, 5, 1);
-        program_region(4, 4, 6, 1);
+        program_region(3, 3, write_core, 1);
+        program_region(4, 4, blocked_core, 1);
         for (int n = 0; n < CORES; n++) begin
             desc_ready_permille[n] = 1000;
             rsp_ready_permille[n] = 1000;
@@ -2169,9 +2227,9 @@ module stash_cluster_tb;
         for (int variant = 0; variant < 2; variant++) begin
             egress_bank = variant == 0 ? 0 : 2;
             core_bank = variant == 0 ? 1 : 3;
-            slot = held_in_bank(5, core_bank);
+            slot = held_in_bank(write_core, core_bank);
             if (slot < 0) begin
-                fail($sformatf("core 5 holds no slot in bank %0d for model_write_around_core_read", core_bank));
+                fail($sformatf("core %0d holds no slot in bank %0d for model_write_around_core_read", write_core, core_bank));
                 continue;
             end
             start = cycle + 3;
@@ -2179,17 +2237,17 @@ module stash_cluster_tb;
             handle = make_handle(3, 8'h80);
             dist_script.push_back(handle);
             at_cycle(start + 1);
-            egress_script.push_back('{tile: 3'd5, array: 1'b0, index: {6'(random.below(64)), 2'(egress_bank)}});
+            egress_script.push_back('{tile: 3'(write_core), array: 1'b0, index: {6'(random.below(64)), 2'(egress_bank)}});
             at_cycle(start + 2);
-            egress_script.push_back('{tile: 3'd5, array: 1'b0, index: {6'(random.below(64)), 2'(egress_bank)}});
+            egress_script.push_back('{tile: 3'(write_core), array: 1'b0, index: {6'(random.below(64)), 2'(egress_bank)}});
             at_cycle(start + 3);
-            reads_before = core_reads[5];
-            read_script[5].push_back('{array: 1'b0, index: 8'(slot)});
+            reads_before = core_reads[write_core];
+            read_script[write_core].push_back('{array: 1'b0, index: 8'(slot)});
             wait_cycles(1);
-            if (core_reads[5] != reads_before + 1)
+            if (core_reads[write_core] != reads_before + 1)
                 fail("the core read of model_write_around_core_read was not accepted in its cycle");
             wait_cycles(20);
-            slot = held_slot_of(5, handle);
+            slot = held_slot_of(write_core, handle);
             if (slot < 0)
                 fail($sformatf("line %08h of model_write_around_core_read was not stashed", handle));
             else if (slot % 4 == egress_bank || slot % 4 == core_bank)
@@ -2202,26 +2260,26 @@ module stash_cluster_tb;
             wait_cycles(1);
         end
         wait_cycles(30);
-        slot = held_in_bank(6, 1);
-        other = held_in_bank(6, 0);
+        slot = held_in_bank(blocked_core, 1);
+        other = held_in_bank(blocked_core, 0);
         if (slot < 0 || other < 0) begin
-            fail("core 6 holds no slots in banks 0 and 1 for model_release_behind_blocked_read");
+            fail($sformatf("core %0d holds no slots in banks 0 and 1 for model_release_behind_blocked_read", blocked_core));
         end else begin
             ignored_before = model.count_ignored;
             start = cycle + 6;
             for (longint k = start - 3; k <= start + 40; k++) begin
                 at_cycle(k);
                 if (k <= start + 10)
-                    egress_script.push_back('{tile: 3'd6, array: 1'b0, index: {6'(random.below(64)), 2'd1}});
+                    egress_script.push_back('{tile: 3'(blocked_core), array: 1'b0, index: {6'(random.below(64)), 2'd1}});
                 if (k == start)
-                    read_script[6].push_back('{array: 1'b0, index: 8'(slot)});
+                    read_script[blocked_core].push_back('{array: 1'b0, index: 8'(slot)});
                 if (k == start + 1)
-                    read_script[6].push_back('{array: 1'b0, index: 8'(other)});
+                    read_script[blocked_core].push_back('{array: 1'b0, index: 8'(other)});
                 if (k == start + 2)
-                    release_script[6].push_back(8'(other));
+                    release_script[blocked_core].push_back(8'(other));
                 if (k >= start)
                     dist_script.push_back(make_handle(4, 8'(random.below(256))));
-                if (k == start + 3 && last_release_cycle[6] != start + 2)
+                if (k == start + 3 && last_release_cycle[blocked_core] != start + 2)
                     fail("the release of model_release_behind_blocked_read was not accepted in its cycle");
             end
             wait_cycles(40);
@@ -2321,9 +2379,11 @@ module stash_cluster_tb;
         int     slot;
         int     free_slot;
         longint ignored_before;
+        int     ready_core;
         bring_up();
+        ready_core = 4 % tiles;
         for (int d = 0; d < 8; d++)
-            program_region(d, d, (d + 2) % 8, 1);
+            program_region(d, d, (d + 2) % tiles, 1);
         for (int n = 0; n < CORES; n++) begin
             desc_ready_permille[n] = 1000;
             rsp_ready_permille[n] = 1000;
@@ -2394,24 +2454,24 @@ module stash_cluster_tb;
             wait_cycles(1);
         end
         wait_cycles(30);
-        slot = held_in_bank(4, 0);
-        if (slot < 0 || held_list[4].size() < 6) begin
-            fail("core 4 holds too few slots for model_release_ready");
+        slot = held_in_bank(ready_core, 0);
+        if (slot < 0 || held_list[ready_core].size() < 6) begin
+            fail($sformatf("core %0d holds too few slots for model_release_ready", ready_core));
         end else begin
             ignored_before = model.count_ignored;
             start = cycle + 8;
             for (longint k = start - 5; k <= start + 18; k++) begin
                 at_cycle(k);
-                egress_script.push_back('{tile: 3'd4, array: 1'b0, index: {6'(random.below(64)), 2'd0}});
+                egress_script.push_back('{tile: 3'(ready_core), array: 1'b0, index: {6'(random.below(64)), 2'd0}});
                 if (k == start - 2)
-                    read_script[4].push_back('{array: 1'b0, index: 8'(slot)});
+                    read_script[ready_core].push_back('{array: 1'b0, index: 8'(slot)});
                 if (k == start) begin
-                    for (int j = 0, count = 0; j < held_list[4].size() && count < 5; j++)
-                        if (held_list[4][j] != slot) begin
-                            release_script[4].push_back(8'(held_list[4][j]));
+                    for (int j = 0, count = 0; j < held_list[ready_core].size() && count < 5; j++)
+                        if (held_list[ready_core][j] != slot) begin
+                            release_script[ready_core].push_back(8'(held_list[ready_core][j]));
                             count++;
                         end
-                    release_script[4].push_back(8'(slot));
+                    release_script[ready_core].push_back(8'(slot));
                 end
             end
             wait_cycles(60);
@@ -2721,6 +2781,176 @@ module stash_cluster_tb;
         check_counters("after the L2 races");
     endtask
 
+    // Regions 1 to 4 go to cores 4 to 7 and region 7 matches no descriptor
+    function automatic bit region_drops(int region);
+        return (region >= 1 && region <= 4 && region + 3 >= tiles) || region == 7;
+    endfunction
+
+    function automatic longint drops_since(longint start [16]);
+        longint total;
+        total = 0;
+        for (int r = 0; r < 16; r++)
+            if (region_drops(r))
+                total += region_lines[r] - start[r];
+        return total;
+    endfunction
+
+    task automatic expect_counter(logic [11:0] address, longint expected, string what);
+        expect_read(address, 32'(expected), what);
+        $display("BENCH %s: %0d", what, expected);
+    endtask
+
+    // Cores and tiles above the build: drops, egress misses, quiet ports, credits
+    task automatic test_tiles();
+        longint      edges_before [8];
+        longint      lines_before [16];
+        longint      expected_drops;
+        longint      ignored_before;
+        longint      reads_before;
+        longint      releases_before;
+        logic [31:0] absent_awake;
+        logic [15:0] drop_regions;
+        logic [31:0] data;
+        bit          error;
+        int          tile_index;
+        bring_up();
+        absent_awake = {16'd0, 8'(8'hFF << tiles), 8'h01};
+        drop_regions = '0;
+        for (int r = 0; r < 16; r++)
+            drop_regions[r] = region_drops(r);
+        if (tiles < 8)
+            $display("BENCH %0d tiles built, cores %0d to 7 absent", tiles, tiles);
+        else
+            $display("BENCH all 8 tiles built: only misses drop lines, and no egress read misses");
+        expected_drops = 0;
+
+        // ID, forwarded clocks and scan outputs of every core
+        expect_read(REG_ID, 32'h5354_0000 + 32'(tiles), "ID tile count");
+        for (int n = 0; n < CORES; n++)
+            edges_before[n] = fwd_core_edges[n];
+        wait_cycles(200);
+        for (int n = 0; n < CORES; n++)
+            if (fwd_core_edges[n] - edges_before[n] < 199 || fwd_core_edges[n] - edges_before[n] > 201)
+                fail($sformatf("fwd_clk_core[%0d] fell %0d times in 200 core cycles", n, fwd_core_edges[n] - edges_before[n]));
+        $display("BENCH every forwarded core clock runs, scan_out of absent tiles low");
+
+        $display("BENCH CG_CTRL bits of absent tiles");
+        expect_write(REG_CG_CTRL, 32'h0000_FF01, "force every tile awake");
+        expect_read(REG_CG_CTRL, 32'h0000_FF01, "CG_CTRL with every force bit");
+        expect_write(REG_CG_CTRL, absent_awake, "force only absent tiles awake");
+        expect_read(REG_CG_CTRL, absent_awake, "force bits of absent tiles hold their value");
+        wait_cycles(300);
+        check_asleep("absent tiles forced awake", 1);
+        expect_write(REG_CG_CTRL, CG_CTRL_RESET, "CG_CTRL back");
+
+        $display("BENCH descriptors naming cores 4 to 7, a routed core 0 and 3, and a miss");
+        for (int d = 0; d < 4; d++)
+            program_region(d, d + 1, d + 4, d % 2 == 0);
+        program_region(4, 5, 0, 1);
+        program_region(5, 6, 3, 0);
+        check_descriptors("cores above the build");
+        expect_read(descriptor_address(3, 2), descriptor_control(1, 0, 7), "descriptor 3 keeps core 7");
+        cores_default();
+        lines_before = region_lines;
+        for (int k = 0; k < 210; k++)
+            dist_script.push_back(make_handle(1 + k % 7, 8'(random.below(256))));
+        wait_cycles(240);
+        expected_drops += drops_since(lines_before);
+
+        $display("BENCH a lower descriptor naming core 5 shadows a higher one naming core 1");
+        program_region(8, 9, 5, 1);
+        program_region(12, 9, 1, 1);
+        for (int k = 0; k < 24; k++)
+            dist_script.push_back(make_handle(9, 8'(4 * k)));
+        wait_cycles(60);
+        if (tiles <= 5)
+            expected_drops += 24;
+        program_descriptor(8, 32'h9000_0000, 32'hF000_0000, descriptor_control(0, 1, 5));
+        for (int k = 0; k < 24; k++)
+            dist_script.push_back(make_handle(9, 8'(4 * k + 1)));
+        wait_cycles(60);
+        drain("shadowed descriptor");
+        expect_counter(REG_DROP_COUNT, expected_drops, "DROP_COUNT after directed lines");
+        expect_counter(REG_LINE_COUNT, dist_lines, "LINE_COUNT after directed lines");
+
+        $display("BENCH egress reads of every tile, back to back");
+        for (int k = 0; k < 96; k++)
+            egress_script.push_back('{tile: 3'(k % 8), array: 1'(k / 8 % 2), index: 8'(random.below(256))});
+        wait_cycles(120);
+        expect_counter(REG_EGR_MISS, egress_misses_sent, "EGR_MISS_COUNT after directed reads");
+
+        $display("BENCH inputs of absent core ports under traffic");
+        ignored_before = model.count_ignored;
+        reads_before = absent_reads;
+        releases_before = absent_releases;
+        read_register(REG_REL_IGNORED, data, error);
+        if (error || longint'(data) != ignored_before)
+            fail($sformatf("REL_IGNORED_COUNT read %0d (error %0d) before the absent ports, expected %0d", data, error, ignored_before));
+        traffic_mixed(600);
+        dist_regions = 16'h007E;
+        lines_before = region_lines;
+        absent_core_permille = 700;
+        wait_cycles(400);
+        absent_core_permille = 0;
+        drain("absent ports");
+        expected_drops += drops_since(lines_before);
+        expect_counter(REG_DROP_COUNT, expected_drops, "DROP_COUNT after the absent ports");
+        check_counters("after the absent ports");
+        if (tiles < 8 && (absent_reads == reads_before || absent_releases == releases_before))
+            fail("no read or release was offered on an absent core port");
+        $display("BENCH absent ports offered %0d reads and %0d releases, %0d releases were ignored on built ports",
+                 absent_reads - reads_before, absent_releases - releases_before, model.count_ignored - ignored_before);
+
+        $display("BENCH dropped lines every cycle for longer than the credit count, egress reads of every tile");
+        traffic_quiet();
+        cores_default();
+        dist_regions = drop_regions;
+        dist_permille = 1000;
+        egress_permille = 1000;
+        egress_tiles = 8'hFF;
+        egress_array = -1;
+        lines_before = region_lines;
+        measured_ingress_cycles = 0;
+        measured_ingress_lines = 0;
+        measure_ingress = 1;
+        wait_cycles(CREDITS + 400);
+        measure_ingress = 0;
+        if (measured_ingress_lines != measured_ingress_cycles)
+            fail($sformatf("%0d dropped lines sent in %0d cycles, so their credits did not come back",
+                           measured_ingress_lines, measured_ingress_cycles));
+        $display("BENCH %0d dropped lines in %0d cycles", measured_ingress_lines, measured_ingress_cycles);
+        drain("dropped lines");
+        expected_drops += drops_since(lines_before);
+        expect_counter(REG_DROP_COUNT, expected_drops, "DROP_COUNT after the dropped stream");
+        expect_counter(REG_EGR_MISS, egress_misses_sent, "EGR_MISS_COUNT after the dropped stream");
+        expect_counter(REG_LINE_COUNT, dist_lines, "LINE_COUNT after the dropped stream");
+        check_counters("after the dropped stream");
+
+        $display("BENCH core reset: absent link-ups stay low, counters clear, a drop and a miss in cycle R");
+        core_reset_assert();
+        traffic_quiet();
+        tile_index = tiles < 8 ? 7 : 0;
+        dist_script.push_back(make_handle(1, 8'h20));
+        dist_script.push_back(make_handle(7, 8'h24));
+        egress_script.push_back('{tile: 3'(tile_index), array: 1'b1, index: 8'h08});
+        egress_misses_sent = 0;
+        lines_before = region_lines;
+        first_script_line = -1;
+        first_script_read = -1;
+        #(200.0);
+        core_reset_release();
+        wait_rise("after the core reset");
+        wait_cycles(30);
+        if (first_script_line != rise_cycle || first_script_read != rise_cycle)
+            fail($sformatf("the line and egress read queued for cycle R = %0d went in cycles %0d and %0d",
+                           rise_cycle, first_script_line, first_script_read));
+        expect_counter(REG_DROP_COUNT, drops_since(lines_before), "DROP_COUNT after the core reset");
+        expect_counter(REG_EGR_MISS, tile_index >= tiles ? 1 : 0, "EGR_MISS_COUNT after the core reset");
+        expect_counter(REG_LINE_COUNT, 2, "LINE_COUNT after the core reset");
+        drain("tiles");
+        check_counters("at the end");
+    endtask
+
     // Test selection
     initial begin
         if (!$value$plusargs("test=%s", test_name))
@@ -2731,7 +2961,7 @@ module stash_cluster_tb;
             period_ns = 6.4;
         if (period_ns < 3.0)
             period_ns = 8.0 * period_ns;
-        model = new(8);
+        model = new(tiles);
         random = new(seed);
         void'($value$plusargs("max_errors=%d", model.max_errors));
         for (int n = 0; n < CORES; n++) begin
@@ -2772,6 +3002,7 @@ module stash_cluster_tb;
             "sleep":          test_sleep();
             "pll":            test_pll();
             "l2_race":        test_l2_race();
+            "tiles":          test_tiles();
             default:          fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
