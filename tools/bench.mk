@@ -2,13 +2,18 @@
 #
 # make bench                  every run, fails when one fails
 # make bench-one TEST=name    one run
+# make bench-tiles4           the runs for a cluster of 4 tiles, in $(BENCH_DIR)/tiles4
 # BENCH_SIM=verilator         the build that sign-off uses (default: the team simulator)
+# BENCH_TILES=N               build the cluster with N tiles (default: its own default)
 
 BENCH_DIR ?= $(or $(BUILD),build)/bench
 BENCH_SIM ?= poppy
 BENCH_THREADS ?= 4
 BENCH_PERIOD_NS ?= 6.4
 BENCH_TESTS := workload core_reset apb_reset reset_sequence descriptors spill banks releases sleep pll l2_race
+BENCH_TILES ?=
+BENCH_TILES4_TESTS := tiles $(BENCH_TESTS)
+BENCH_DEFINES := $(if $(BENCH_TILES),+define+BENCH_TILES=$(BENCH_TILES))
 BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 BENCH_FILES := $(wildcard rtl/common/*.v) $(wildcard rtl/tile/*.v) $(wildcard rtl/spine/*.v) rtl/stash_cluster.v \
 	$(wildcard views/sram/*.v) views/cluster_pll/cluster_pll.v \
@@ -16,16 +21,19 @@ BENCH_FILES := $(wildcard rtl/common/*.v) $(wildcard rtl/tile/*.v) $(wildcard rt
 	$(BENCH_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	model/stash_model.sv tb/stash_cluster_tb.sv
 
-.PHONY: bench bench-one bench-build
+.PHONY: bench bench-one bench-build bench-tiles4
 
-$(BENCH_DIR)/files.f: $(BENCH_FILES) | $(BENCH_DIR)
-	@printf '%s\n' $(BENCH_FILES) > $@
+# The file list carries the tile count, so it is rewritten only when its
+# content changes and a new count rebuilds the bench
+$(BENCH_DIR)/files.f: $(BENCH_FILES) FORCE | $(BENCH_DIR)
+	@printf '%s\n' $(BENCH_DEFINES) $(BENCH_FILES) > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
 
 $(BENCH_DIR):
 	@mkdir -p $@
 
 # Verilator as sign-off runs it: one build, then every run from the project's root
-$(BENCH_DIR)/verilator/Vstash_cluster_tb: $(BENCH_DIR)/files.f
+$(BENCH_DIR)/verilator/Vstash_cluster_tb: $(BENCH_DIR)/files.f $(BENCH_FILES)
 	@echo "bench: building with verilator into $(BENCH_DIR)/verilator"
 	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  --timescale 1ns/1ps --top-module stash_cluster_tb -Mdir $(BENCH_DIR)/verilator --output-split 20000 \
@@ -61,3 +69,8 @@ bench-one: bench-build
 
 bench: bench-build
 	@$(call BENCH_SCRIPT,$(BENCH_TESTS))
+
+# The smallest cluster, with its own build folder
+bench-tiles4:
+	@echo "bench: cluster with 4 tiles"
+	@$(MAKE) --no-print-directory bench-one BENCH_TILES=4 BENCH_DIR=$(BENCH_DIR)/tiles4 TEST="$(BENCH_TILES4_TESTS)"
