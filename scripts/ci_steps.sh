@@ -105,6 +105,9 @@ last_stage() {
 lane "function-tile signoff run signoff/stash_tile.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/ci-tile-function" \
      "function-cluster signoff run signoff/stash_cluster.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/ci-cluster-function"
 
+# Testbench on a cluster of 4 tiles, which sign-off's bench never builds
+step bench-tiles4 make bench-tiles4
+
 # Flow at full size, then its gate and the early sign-off run, which goes
 # beside the next steps
 step flow-tile make tile THREADS=$THREADS
