@@ -120,11 +120,15 @@ cluster_stage=$(last_stage stash_cluster)
 step gate-cluster python3 scripts/flow_gate.py --level stash_cluster --report build/stash_cluster/$cluster_stage/report.txt
 lane "early-cluster signoff run signoff/stash_cluster.toml -j 6 --early build/stash_cluster/place/stash_cluster.def --out build/signoff/ci-cluster-early"
 
+# The IR check's committed feed points against those the power grid laid
+step bumps cmp signoff/stash_cluster.bumps.toml build/stash_cluster/floorplan/bumps.toml
+
 # Floorplan and scan targets, and the checks' own damaged inputs
 step floorplan make check-floorplan
 step slvt make check-slvt
 step test-checks make test-checks
 step test-flow-gate bash scripts/test_flow_gate.sh
+step test-combined-drop make test-combined-drop
 
 # Scan chains and unknown control outputs
 listed_step scan_shift_tile scan-shift-tile make scan-shift-tile
