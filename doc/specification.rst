@@ -156,7 +156,7 @@ This section gives the rules. The Interface Specification gives what is seen at 
 
 **Release.** Only a release of a held slot is valid. A release of a slot that is free, or queued (its descriptor not yet taken by the core), or already released, is ignored and counted in ``REL_IGNORED_COUNT``. The check clears the delivered bit in the cycle after the release is accepted, so a second release of the slot in the next cycle is ignored too.
 
-**Release and earlier reads.** A release is applied to the free map only after every core read accepted before it, or in the same cycle, has read its bank, so such a read never returns a line written after the release. When a release is checked it records how many core reads are still waiting for their bank, counting a read accepted in the same cycle as the release. Every core bank read counts each waiting entry down by one, and the head entry is applied only when its count is zero. The allocator model checks this rule, and the banks run of the testbench reaches the case of the review in which a read waits behind an egress read while its slot is released.
+**Release and earlier reads.** A release is applied to the free map only after every core read accepted before it, or in the same cycle, has read its bank, so such a read never returns a line written after the release. When a release is checked it records how many core reads are still waiting for their bank, counting a read accepted in the same cycle as the release. Every core bank read counts each waiting entry down by one, and the head entry is applied only when its count is zero. The RTL carries an assertion of this rule, which is checked from the tile's first reset on. The allocator model also checks it, and the banks run of the testbench reaches the case in which a read waits behind an egress read while its slot is released.
 
 **Slot map port.** Allocation and release are the only users of the slot map port, and allocation has priority. An allocation writes the handle and state of its slot in the cycle of its SRAM write. Every accepted release takes an entry of the release pending queue (4 entries), and one that fails its check is marked ignored and passes through without effect. The queue reads each entry's handle from the slot map, oldest first, in cycles that no allocation uses, and keeps it. The head entry retires when its count is zero, its handle is in and the release queue has room, and in the next cycle the slot's free bit is set and its handle enters the release queue. ``core_rel_ready`` is high only while the entries held, the release in the input register and one more release fit in the four entries, so the queue never overflows and takes one release per cycle. Because allocation comes first, a release can wait for up to 255 allocations under back-to-back stash lines, with ``core_rel_ready`` low meanwhile.
 
