@@ -124,6 +124,47 @@ flat-timing: $(addprefix $(FLAT_DIR)/,$(addsuffix .log,$(FLAT_SESSIONS)))
 	@grep -h -E '^flat timing: (PASS|FAIL) ' $^
 	@! grep -q -E '^flat timing: FAIL ' $^
 
+# Tile boundary: the top's sign-off netlist and parasitics, with each tile
+# as its timing view, against the tile's own port budgets. The functional
+# pins are judged in func and the scan pins in shift, at SS for the latest
+# and at FF for the earliest times.
+TILE_BOUNDARY_VIEWS ?= $(BUILD)/stash_tile/views
+TILE_BOUNDARY_DIR ?= $(FIGURES_BUILD)/tile_boundary
+TILE_BOUNDARY_SESSIONS := func_SS func_FF shift_SS shift_FF
+TILE_BOUNDARY_ENV = BOUNDARY_TOP_RUN=$(FIGURES_TOP_RUN) BOUNDARY_TILE_RUN=$(FIGURES_TILE_RUN) \
+  BOUNDARY_TILE_VIEWS=$(TILE_BOUNDARY_VIEWS) BOUNDARY_TILES=$(TILES)
+TILE_BOUNDARY_INPUTS := $(FIGURES_TOP_RUN)/layout/final.v $(FIGURES_TOP_RUN)/parasitics/SS.spef \
+  $(FIGURES_TOP_RUN)/parasitics/FF.spef $(TILE_BOUNDARY_VIEWS)/stash_tile_slow.lib $(TILE_BOUNDARY_VIEWS)/stash_tile_fast.lib \
+  $(wildcard constraints/stash_cluster/*.sdc constraints/stash_tile/*.sdc) scripts/tile_boundary.tcl
+
+.PHONY: tile-boundary test-tile-boundary
+
+# A session fails here only when it could not judge; the verdicts are read
+# by tile-boundary
+$(TILE_BOUNDARY_DIR)/%.log: $(TILE_BOUNDARY_INPUTS)
+	@mkdir -p $(TILE_BOUNDARY_DIR)
+	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	echo "tile boundary: mode $$mode, corner $$corner, log in $@"; \
+	env $(TILE_BOUNDARY_ENV) BOUNDARY_MODE=$$mode BOUNDARY_CORNER=$$corner \
+	  BOUNDARY_WORK=$(TILE_BOUNDARY_DIR)/work_$$corner BOUNDARY_OUT=$(TILE_BOUNDARY_DIR) \
+	  $(FIGURES_STA) scripts/tile_boundary.tcl > $@.part 2>&1; \
+	status=$$?; \
+	grep -E '^tile boundary: ' $@.part | grep -v '/clk at '; \
+	if [ $$status -gt 1 ] || ! grep -Eq '^tile boundary: (PASS|FAIL) ' $@.part; then \
+	  echo "tile boundary: ERROR $* did not reach a verdict (exit $$status), see $@.part"; exit 2; \
+	fi; \
+	mv $@.part $@
+
+tile-boundary: $(addprefix $(TILE_BOUNDARY_DIR)/,$(addsuffix .log,$(TILE_BOUNDARY_SESSIONS)))
+	@echo "tile boundary: mode, corner, group, direction, side, worst (ps), budget (ps), pin, pins outside, pins, verdict"
+	@cat $(foreach session,$(TILE_BOUNDARY_SESSIONS),$(TILE_BOUNDARY_DIR)/$(session)/summary.tsv) | sed 's/^/    /'
+	@grep -h -E '^tile boundary: (PASS|FAIL) ' $^
+	@! grep -q -E '^tile boundary: FAIL ' $^
+
+test-tile-boundary:
+	@env $(TILE_BOUNDARY_ENV) FIGURES_STA="$(FIGURES_STA)" TEST_DIR=$(TILE_BOUNDARY_DIR)/test \
+	  scripts/test_tile_boundary.sh
+
 clock-skew: $(FLAT_DIR)/func_SS.log $(FLAT_DIR)/func_FF.log
 	@for log in $^; do \
 	  grep -q -E '^clock skew: (PASS|FAIL) ' $$log || { echo "clock skew: ERROR no skew verdict in $$log"; exit 2; }; \
