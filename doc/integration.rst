@@ -121,27 +121,212 @@ Budgets are the external delays of each level's SDC in the function mode, at 0.8
 
 ``rst_n`` and ``scan_mode`` are asynchronous inputs whose wires are bounded to one core period, and ``apb_rst_n`` to 5 ns. In function mode the scan inputs and outputs carry nothing and are not timed, except where the stitching by location begins a spine chain on an APB register: that path crosses from ``core_clk``, which the scan ports' budgets count from, into ``apb_clk``, and keeps the 5 ns bound of ``apb_rst_n``, since the crossings' one core period would count the scan port's budget from the core clock's mean arrival as well. A chain that ended on an APB register would take the crossings' 800 ps at its ``scan_out``; no layout so far ends one there.
 
-.. list-table:: Tile budgets (outside the tile, at its pins)
+Tile budgets
+~~~~~~~~~~~~
+
+Each tile is signed off alone, against budgets at its own pins that count from the mean clock arrival at the tile's registers. That arrival lies one tile insertion after the clock edge at the tile's ``clk`` pin. The insertion is 216.0 ps at SS and 142.4 ps at FF, the mean over the 6,609 register clock pins in the tile's sign-off run tile-6. The tile therefore expects its ``clk`` edge one insertion before the top's mean register arrival, to which the top's clock trees are balanced.
+
+.. list-table:: Clock at the tile's ``clk`` pin (cluster-19 with tile-6)
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 20 16 22 20 22
 
-   * - Ports
-     - Input delay (max)
-     - Output delay (max)
-   * - spine edge: ``ing_*``, ``egr_*``, ``cmp_*``, ``rst``, ``link_up``, ``pm_sleep``, ``pm_idle``, ``rst_done``, ``stat_rel_ignored``
-     - 400 ps
-     - 400 ps
-   * - outer edge: ``core_*``
-     - 320 ps
-     - 320 ps
-   * - ``scan_en``, ``scan_in``, ``scan_out`` in shift and capture (``test_clk``)
-     - 6.0 ns
-     - 6.0 ns
-   * - ``scan_en``, ``scan_in``, ``scan_out`` in function mode
-     - 400 ps
-     - 400 ps
+   * - Mode, corner
+     - Tile insertion
+     - Top's mean register arrival
+     - Expected at ``clk``
+     - Measured at the eight ``clk`` pins
+   * - func, SS
+     - 216.0 ps
+     - 549.0 ps
+     - 333.0 ps
+     - 324.5 to 335.6 ps
+   * - func, FF
+     - 142.4 ps
+     - 333.9 ps
+     - 191.5 ps
+     - 197.0 to 202.5 ps
+   * - shift, SS (``test_clk``)
+     - 216.0 ps
+     - 824.8 ps
+     - 608.8 ps
+     - 607.6 to 618.7 ps
+   * - shift, FF (``test_clk``)
+     - 142.4 ps
+     - 508.0 ps
+     - 365.6 ps
+     - 374.1 to 379.6 ps
 
-The Specification, section Port budgets, derives these figures. The tile's core budget is the top's 280 ps plus 40 ps for the top's port buffer and up to 20 um of wire, so the core pins of a tile must stay beside the top's own pins. The three ready inputs ``core_desc_ready``, ``core_rsp_ready`` and ``cmp_lane1_ready`` use their budget on the path to the load enable of a queue's head register.
+A measured arrival is taken midway between the early and the late arrival at the pin, which lie 51 to 52 ps apart at SS under the 5% OCV derate.
+
+The Specification, section Port budgets, derives the budgets. The tile's core budget is the top's 280 ps plus 40 ps for the top's port buffer and up to 20 um of wire, so the core pins of a tile must stay beside the top's own pins. The three ready inputs ``core_desc_ready``, ``core_rsp_ready`` and ``cmp_lane1_ready`` use their budget on the path to the load enable of a queue's head register.
+
+Tile boundary at the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make tile-boundary`` measures the top's side of every tile pin and compares it with the tile's budget. Set ``FIGURES_TOP_RUN`` and ``FIGURES_TILE_RUN`` to the two levels' sign-off runs and ``TILE_BOUNDARY_VIEWS`` to the tile's views. The check reads the top's sign-off netlist and parasitics in sta with each tile as its Liberty view, one session for each mode and corner. The function mode judges every pin except the scan pins, which carry data only in the test modes and are judged in shift. SS gives the latest times and FF the earliest. Each figure counts from the tile's reference, which is the clock's arrival at that tile's ``clk`` pin plus the tile insertion:
+
+* An input delay is the data arrival at the pin from the top's paths, less the reference. At SS it must be at most the budget, and at FF at least 0.
+* A maximum output delay is 800 ps less 25 ps of setup uncertainty, plus the reference, less the time by which the top needs the data at the pin. It must be at most the budget, so that the top leaves the tile at least the time that the tile was signed off with.
+* A minimum output delay is the reference plus 8 ps of hold uncertainty, less the time after which the top allows the pin to change. It must be at least 0.
+
+The uncertainty is taken off the top's required times once, because the tile's own check already applies it. Each table gives the worst pin over all eight tiles in run cluster-19 (the top's sign-off netlist and parasitics, whose timing run is still in progress) with run tile-6 (the tile's views and sign-off), both built from commit fe5ebe6. The check exits with 1 on a miss and with 2 when it cannot judge, and ``make test-tile-boundary`` shows it failing on a tightened scan budget and on a missing SPEF.
+
+.. list-table:: Ingress (``ing_valid``, ``ing_stash``, ``ing_handle``, ``ing_data``)
+   :header-rows: 1
+   :widths: 12 14 32 28 14
+
+   * - Pins
+     - Budget, max and min
+     - Top at SS (latest)
+     - Top at FF (earliest)
+     - Result
+   * - inputs
+     - 400 ps, 0 ps
+     - 551.7 ps at ``g_tile7.u_tile7/ing_data[67]``, 2,146 of 4,368 pins over
+     - 18.8 ps at ``u_tile2/ing_data[306]``
+     - miss at SS
+
+The worst ingress bit leaves a north branch register whose clock arrives at 586.9 ps, 38 ps after the top's mean because of the late derate. It takes 96.6 ps of clock to output and 413.8 ps of inverter and buffers to tile 7, which it reaches at 1,097.3 ps, 551.7 ps after that tile's registers at 545.6 ps. The budget planned for 100 ps of clock to output and 210 ps of wire. Every tile misses, tiles 6 and 7 by up to 152 ps.
+
+.. list-table:: Egress (``egr_req_*`` in, ``egr_rsp_*`` out)
+   :header-rows: 1
+   :widths: 12 14 32 28 14
+
+   * - Pins
+     - Budget, max and min
+     - Top at SS (latest)
+     - Top at FF (earliest)
+     - Result
+   * - inputs
+     - 400 ps, 0 ps
+     - 471.4 ps at ``g_tile6.u_tile6/egr_req_valid``, 25 of 80 pins over
+     - 39.1 ps at ``u_tile2/egr_req_valid``
+     - miss at SS
+   * - outputs
+     - 400 ps, 0 ps
+     - 485.2 ps at ``g_tile6.u_tile6/egr_rsp_data[342]``, 230 of 4,104 pins over
+     - 17.4 ps at ``u_tile1/egr_rsp_data[495]``
+     - miss at SS
+
+``egr_req_valid`` leaves its north branch register at 587.7 ps and reaches tile 6 at 1,012.9 ps, after 120.6 ps of clock to output and 304.7 ps of wire. From ``egr_rsp_data[342]`` of tile 6 the path on to the north branch register takes 443.0 ps of buffers and the OR merge, so the top needs the data at the pin by 831.4 ps. That leaves the tile 289.8 ps after its registers at 541.5 ps, where the budget promised 375 ps.
+
+.. list-table:: Credit lanes (``cmp_lane1_ready`` in, ``cmp_lane0_*``, ``cmp_lane1_valid`` and ``cmp_lane1_handle`` out)
+   :header-rows: 1
+   :widths: 12 14 32 28 14
+
+   * - Pins
+     - Budget, max and min
+     - Top at SS (latest)
+     - Top at FF (earliest)
+     - Result
+   * - inputs
+     - 400 ps, 0 ps
+     - 351.9 ps at ``g_tile6.u_tile6/cmp_lane1_ready``
+     - 40.7 ps at ``u_tile2/cmp_lane1_ready``
+     - within
+   * - outputs
+     - 400 ps, 0 ps
+     - 476.8 ps at ``u_tile3/cmp_lane1_valid``, 21 of 528 pins over
+     - 5.3 ps at ``u_tile0/cmp_lane1_handle[7]``
+     - miss at SS
+
+``cmp_lane1_valid`` of tile 3 passes 427.7 ps of the south branch's lane 1 logic and two hold buffers on its way to ``u_branch_south.lane1_handle[31]``. The top needs it at the pin by 849.9 ps, 298.2 ps after tile 3's registers at 551.7 ps.
+
+.. list-table:: Core port (``core_*``)
+   :header-rows: 1
+   :widths: 12 14 32 28 14
+
+   * - Pins
+     - Budget, max and min
+     - Top at SS (latest)
+     - Top at FF (earliest)
+     - Result
+   * - inputs
+     - 320 ps, 0 ps
+     - 433.3 ps at ``g_tile6.u_tile6/core_rel_slot[2]``, all 168 pins over
+     - -18.7 ps at ``u_tile3/core_rd_valid``, 64 of 168 pins under
+     - miss at SS and FF
+   * - outputs
+     - 320 ps, 0 ps
+     - 364.7 ps at ``g_tile7.u_tile7/core_rsp_data[205]``, 610 of 4,784 pins over
+     - 50.0 ps at ``u_tile2/core_rsp_data[506]``
+     - miss at SS
+
+The core ports pass straight from the cluster's pins, whose 280 ps count from the late arrival at the top's reference register, 590.6 ps at SS and 41.6 ps after the top's mean. ``core6_rel_slot[2]`` then takes the port buffer and two hold buffers, 104.2 ps, to tile 6. At FF the reference register's early arrival is 310.1 ps, 23.8 ps before the top's mean, and ``core3_rd_valid`` reaches tile 3 through one buffer at 326.2 ps, 18.7 ps before that tile's registers at 344.9 ps. On the output side ``core7_rsp_data[205]`` has 129.8 ps of buffers to its port, against the 40 ps that the budget planned for.
+
+.. list-table:: Power manager (``pm_sleep`` in, ``pm_idle`` out)
+   :header-rows: 1
+   :widths: 12 14 32 28 14
+
+   * - Pins
+     - Budget, max and min
+     - Top at SS (latest)
+     - Top at FF (earliest)
+     - Result
+   * - inputs
+     - 400 ps, 0 ps
+     - 407.0 ps at ``g_tile6.u_tile6/pm_sleep``, 1 of 8 pins over
+     - 48.7 ps at ``u_tile3/pm_sleep``
+     - miss at SS
+   * - outputs
+     - 400 ps, 0 ps
+     - 397.5 ps at ``g_tile6.u_tile6/pm_idle``
+     - 6.9 ps at ``u_tile2/pm_idle``
+     - within
+
+``pm_sleep`` of tile 6 leaves ``u_power.tile_pm_sleep[6]`` with 91.7 ps of clock to output and runs through about 265 ps of buffers up the spine.
+
+.. list-table:: Reset and status (``rst`` and ``link_up`` in, ``rst_done`` and ``stat_rel_ignored`` out)
+   :header-rows: 1
+   :widths: 12 14 32 28 14
+
+   * - Pins
+     - Budget, max and min
+     - Top at SS (latest)
+     - Top at FF (earliest)
+     - Result
+   * - inputs
+     - 400 ps, 0 ps
+     - 286.7 ps at ``u_tile3/link_up``
+     - 26.7 ps at ``u_tile2/link_up``
+     - within
+   * - outputs
+     - 400 ps, 0 ps
+     - 392.5 ps at ``g_tile7.u_tile7/rst_done``
+     - 6.2 ps at ``u_tile2/stat_rel_ignored``
+     - within
+
+.. list-table:: Scan (``scan_in`` in, ``scan_out`` out, in shift on ``test_clk``)
+   :header-rows: 1
+   :widths: 12 14 32 28 14
+
+   * - Pins
+     - Budget, max and min
+     - Top at SS (latest)
+     - Top at FF (earliest)
+     - Result
+   * - inputs
+     - 6.0 ns, 0 ps
+     - 3,242.9 ps at ``g_tile6.u_tile6/scan_in[1]``
+     - 1,088.3 ps at ``u_tile1/scan_in[2]``
+     - within
+   * - outputs
+     - 6.0 ns, 0 ps
+     - 3,450.5 ps at ``g_tile6.u_tile6/scan_out[0]``
+     - 2,153.7 ps at ``u_tile1/scan_out[1]``
+     - within
+
+In the function mode the tile's SDC gives the scan pins 400 ps, which the top never uses, because its function mode carries no data on them. ``scan_en`` is held constant by case analysis in every mode at both levels, so it has no timed arrival at the boundary.
+
+The top as built does not keep within the tile's budgets. At SS the ingress, egress, lane outputs, core port and ``pm_sleep`` pins exceed them by up to 152 ps, and at FF 64 core-port inputs arrive up to 18.7 ps before the tile's registers. Every path through these pins still meets setup and hold in the same sessions against the tile's view, the tightest by 15.8 ps of setup at SS and 19.3 ps of hold at FF, because the tile's own paths behind its pins are shorter than the budgets allow for. A miss therefore means that the tile's sign-off does not cover the top as built, not that a path fails. The misses are open. Either the top's spine-edge wires and core-port buffers are brought back to what the budgets assume, or the budgets are raised and the tile is signed off again against them.
+
+Note the following about these figures:
+
+* The tile's sign-off counts its input delays from the late arrival at its reference register, 232.0 ps at SS, which is 16.0 ps after the mean used here. The top's ports count from the late arrival at the top's reference register in the same way.
+* The tile insertion comes from the tile's sign-off, whose ``clk`` port sees a 51 ps edge from its driving cell. The top's clock reaches the tile's pins with an edge of about 19 ps, at which the tile's view gives about 4 ps less insertion at SS.
+* The top's clock plan counts 217.7 ps and 151.1 ps for the tile, the maximum clock tree path of the tile's view at the edge of its pins, which lies 1.7 ps and 8.7 ps above the mean used here.
+* In sta the tiles' ``clk`` pins count among the top's registers, which the top's sign-off session leaves out as macros. This moves the top's mean arrival by 0.2 ps and can change the register from which the top's ports count.
+* Capture mode is not checked. In shift and capture the tile's SDC keeps 320 ps on its core-port inputs, while the tester's timing brings them to the top's pins 1.0 to 2.0 ns after the edge.
 
 Pins
 ----
