@@ -44,7 +44,7 @@ signoff-cluster: cluster signoff-tile
 
 own-checks:
 	$(MAKE) -k check-floorplan check-slvt scan-shift-tile scan-shift-cluster xcheck-tile xcheck-cluster
-	$(MAKE) -k flat-timing clock-skew idle-power pll-drop combined-drop \
+	$(MAKE) -k flat-timing clock-skew idle-power pll-drop combined-drop tile-boundary \
 	  FIGURES_TILE_RUN=$(SIGNOFF_OUT)/stash_tile FIGURES_TOP_RUN=$(SIGNOFF_OUT)/stash_cluster
 
 # Hand-off items of both levels and the PLL's views, gathered in one folder
