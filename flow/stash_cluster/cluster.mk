@@ -46,9 +46,11 @@ cluster-bumps: $(CLUSTER_BUILD)/floorplan/stash_cluster.odb
 # Synthesis of the spine, with the tile and the PLL as boxes timed by their
 # slow views. Each stamp holds the hash of its inputs (content_stamp of the
 # tile's include), so a stage is redone only when their content changes.
+# Parameters of the top count among synthesis inputs only when set, so the
+# default build keeps its stamp
 $(CLUSTER_BUILD)/synth.sha: $(CLUSTER_TILE_LEF) FORCE
 	$(call content_stamp,$(CLUSTER_RTL) $(CLUSTER_TILE_PORTS) $(CLUSTER_TILE_VIEWS) $(CLUSTER_SDC) $(CLUSTER_PLL) \
-	  tools/synth.tcl flow/lib/views.tcl,$(SYNTH_VERSION))
+	  tools/synth.tcl flow/lib/views.tcl,$(SYNTH_VERSION)$(if $(SYNTH_PARAMETERS), $(SYNTH_PARAMETERS)))
 
 $(CLUSTER_NETLIST): export SYNTH_BLACKBOXES := stash_tile
 $(CLUSTER_NETLIST): export SYNTH_EXTRA_LIBS := views/cluster_pll/cluster_pll_ss.lib $(word 1,$(CLUSTER_TILE_LIBS))
