@@ -2541,8 +2541,21 @@ module stash_cluster_tb;
         $display("BENCH %s: %0d of %0d tiles awake", what, awake, tiles);
     endtask
 
+    // Send tile one line to L2, one egress read or one core read of L2
+    task automatic sleep_probe(int tile_index, int kind);
+        logic [7:0] index;
+        index = l2_list[tile_index].size() > 0 ? 8'(l2_list[tile_index][random.below(l2_list[tile_index].size())])
+                                               : 8'(random.below(256));
+        case (kind)
+            0: dist_script.push_back(make_handle(tile_index + 8, 8'(random.below(256))));
+            1: egress_script.push_back('{tile: 3'(tile_index), array: 1'b1, index: index});
+            default: read_script[tile_index].push_back('{array: 1'b1, index: index});
+        endcase
+    endtask
+
     task automatic test_sleep();
         int tile_index;
+        int asked;
         bring_up();
         program_default_table();
         cores_default();
@@ -2568,6 +2581,30 @@ module stash_cluster_tb;
                 release_script[tile_index].push_back(8'(held_list[tile_index][0]));
             wait_cycles(60);
         end
+
+        // A second request follows the first after 12 to 30 idle cycles, so
+        // across the gaps it meets every step from the sleep request to the
+        // closed gate, and the model holds it to the usual latencies. Tiles 0
+        // and TILES - 1 sit on different branches.
+        $display("BENCH requests at every step of the sleep handshake");
+        drain("single accesses");
+        asked = 0;
+        for (int gap = 12; gap <= 30; gap++) begin
+            for (int kind = 0; kind < 3; kind++) begin
+                sleep_probe(0, kind);
+                sleep_probe(tiles - 1, kind);
+                wait_cycles(gap);
+                for (int n = 0; n < tiles; n += tiles - 1)
+                    if (s_rd_ready[n] !== 1'b1)
+                        asked++;
+                sleep_probe(0, kind);
+                sleep_probe(tiles - 1, kind);
+                wait_cycles(50);
+            end
+        end
+        $display("BENCH handshake sweep: %0d of %0d second requests met the readies low", asked, 2 * 3 * 19);
+        if (asked == 0)
+            fail("no second request of the handshake sweep reached a tile that was going to sleep");
 
         $display("BENCH bursts with idle gaps");
         for (int burst = 0; burst < 10; burst++) begin
