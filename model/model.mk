@@ -51,3 +51,41 @@ $(MODEL_NAMES:%=model-%): model-%: $(MODEL_BUILD)/%-verifier
 	else \
 	  echo "model: $* passed, $$summary"; \
 	fi
+
+# Equivalence proofs of surviving mutants
+PROOF_DIR := model/proofs
+PROOF_BUILD := $(or $(BUILD),build)/proofs
+PROOF_TIMEOUT := 600
+PROOF_RTL := rtl/common/synchronizer.v rtl/spine/spine_power.v rtl/spine/spine_branch.v \
+	rtl/tile/tile_input_register.v rtl/tile/sleep_control.v rtl/tile/release_control.v \
+	rtl/tile/release_queue.v rtl/tile/registered_fifo.v
+# Each proof runs once as written, which must pass, and once on a bad input,
+# which must fail, so a proof that holds for any design is caught.
+PROOF_RUNS := sleep_handshake:prove:PASS sleep_handshake:no_line_wake:FAIL \
+	release_reset:prove:PASS release_reset:unmasked_handle:FAIL
+
+.PHONY: proofs
+
+proofs:
+	@command -v sby >/dev/null 2>&1 || { echo "proofs: sby not found"; exit 1; }
+	@rm -rf $(PROOF_BUILD) && mkdir -p $(PROOF_BUILD)
+	@cp $(PROOF_RTL) $(PROOF_DIR)/*.v $(PROOF_DIR)/*.sv $(PROOF_DIR)/*.sby $(PROOF_BUILD)/
+	@sed -e 's/^module release_control (/module release_control_mutant (/' \
+	  -e "s/read_pending <= 1'b0;/read_pending <= 1'b1;/" rtl/tile/release_control.v > $(PROOF_BUILD)/release_control_mutant.v
+	@sed -e 's/(read_tile | route_tile | core_request)/(read_tile | core_request)/' \
+	  rtl/spine/spine_power.v > $(PROOF_BUILD)/spine_power_no_line_wake.v
+	@test $$(diff rtl/tile/release_control.v $(PROOF_BUILD)/release_control_mutant.v | grep -c '^>') = 2 \
+	  || { echo "proofs: mutant 102 no longer applies to release_control.v"; exit 1; }
+	@test $$(diff rtl/spine/spine_power.v $(PROOF_BUILD)/spine_power_no_line_wake.v | grep -c '^>') = 1 \
+	  || { echo "proofs: the wake term no longer applies to spine_power.v"; exit 1; }
+	@failed=""; \
+	for run in $(PROOF_RUNS); do \
+	  name=$${run%%:*}; rest=$${run#*:}; task=$${rest%%:*}; expected=$${rest#*:}; \
+	  echo "proofs: $$name $$task, expected $$expected"; \
+	  (cd $(PROOF_BUILD) && timeout $(PROOF_TIMEOUT) sby -f $$name.sby $$task > $${name}_$$task.log 2>&1); \
+	  verdict=$$(sed -n 's/.*DONE (\([A-Z]*\), rc=.*/\1/p' $(PROOF_BUILD)/$${name}_$$task.log | tail -1); \
+	  echo "proofs: $$name $$task ended $${verdict:-without a verdict}"; \
+	  if [ "$$verdict" != "$$expected" ]; then failed="$$failed $$name:$$task"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "proofs: failed:$$failed"; exit 1; fi; \
+	echo "proofs: every proof held and every bad input failed"
