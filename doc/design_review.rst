@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed by reviewers who had no part in it, and each row below names the test or run that covers its finding. Rows 1 to 10 come from the review of the first plan and rows 11 to 15 from a second review of the revised plan. Rows 16 and 17 are possible faults found by reasoning while the protocol models were written, outside what the models check. Rows 18 and 19 are faults in the RTL that the first top run found. Rows 20 to 29 are the items that stood open when the tile was narrowed to 257.472 um, some of them still in progress in this session.
+The plan was reviewed by reviewers who had no part in it, and each row below names the test or run that covers its finding. Rows 1 to 10 come from the review of the first plan and rows 11 to 15 from a second review of the revised plan. Rows 16 and 17 are possible faults found by reasoning while the protocol models were written, outside what the models check. Rows 18 and 19 are faults in the RTL that the first top run found. Rows 20 to 29 are the items of the closure plan that followed the first whole top runs.
 
 Names of the form test=NAME are runs of the top-level testbench. Every one of them passes on the RTL at 8 tiles with seeds 1 to 8 in both simulators (Top-level testbench notes), and sign-off's bench group passed in the whole top run on cluster-17. Run names are rows of the runs table. Where a row's check has not been made, the row says so.
 
@@ -113,47 +113,47 @@ Names of the form test=NAME are runs of the top-level testbench. Every one of th
      - Every whole top sign-off run up to cluster-17 had its power and IR drop runs refused, because the locked limits gave the SRAMs a macro power at the top, where they sit inside the tiles. The top's core-rail drop has never been measured.
      - high
      - The locked limits give the top no SRAM macro power. Each tile counts at the top with the power of its own run (101.1 mW in tile-5, an estimate), and the PLL with 3 mW (estimate). The top's drop limit is 1.5% of the supply on every net of the top, the tile's 1.0%, the core rails' combined 2.5% and the PLL supply's 2%.
-     - The top's sign-off power and IR drop runs on the current layout, in progress in this session. Last measured: tile 0.90% (tile-5), ``VDD_PLL`` 0.68% (cluster-17, the router's grid analysis), both estimates.
+     - Open. The top's whole sign-off run on cluster-19 passed power (843.6 mW, estimate) and read IR drop of 13.90% on VDD and 15.54% on VSS at the tiles against 1.5%, where the command draws each tile's power at one point on each of its M6 supply straps, and up to 4.3% at the die's side strips; ``VDD_PLL`` 1.30%. Combined with the tile's own drop (0.90%, tile-6): 14.80% and 16.35% against 2.5% (make combined-drop). All estimates.
    * - 21
      - The tile, widened to 264.816 um for routing, reached 60.52% utilization at placement against the specification's 62% (tile-5), and its 51,480 um\ :sup:`2` die and the 552,604 um\ :sup:`2` top exceeded the die-area goals of 50,250 and 541,500 um\ :sup:`2`.
      - medium
      - The tile is back at 257.472 um (50,052 um\ :sup:`2`), 62.5% at placement, and the top is 615.060 x 877.5 um (539,715 um\ :sup:`2`). With the read-mux bands and the M6 adjustment of run tile-3, global route leaves 25 gcell edges one track over, which detailed routing clears with no violation.
-     - The flow's build of the current outline. Its sign-off runs at both levels (DRC, utilization and the die-area goals) are in progress in this session.
+     - tile-6 (SIGNOFF PASS, 50,053 um\ :sup:`2`, 62.31% of the core in the final layout) and cluster-19 (DRC and the die-area goal passed, 539,715 um\ :sup:`2`).
    * - 22
      - In shift and capture the top held every port to its functional budget with a 0 ps minimum against the test clock, whose tree is deeper. Hold buffers went onto the handle and line-data inputs, and the function mode paid for them in setup. The flow's timing of cluster-17 against the hand-off SDC files missed setup by 0.4 ps, and flat timing across both levels by 5.19 ps at SS on the south inputs into the spine's registers.
      - high
      - The test modes take the tester's own timing: inputs change 1.0 to 2.0 ns after the edge, and outputs are strobed at 7.5 ns with 0.5 ns of hold (Specification, section Scan). In the flow's trial of the current outline the tree stage inserted 1,172 hold buffers instead of 2,200, and the flow's timing of the final top read +19.2 ps setup and +8.3 ps hold (cluster-17: -0.4 and +1.4 ps).
-     - The flow's trial of this session. Sign-off timing and flat timing of the new layout are in progress in this session.
+     - cluster-19: sign-off setup +15.8 ps at SS and hold +9.8 ps at FF in every mode; flat timing across both levels passes every mode at both corners (func setup +15.29 ps at SS, hold +5.23 ps at SS and +7.78 ps at FF, shift and capture hold +9.83 ps at FF).
    * - 23
      - The spine's clock tree is some 500 ps deep and the test clock's trunk adds some 165 ps at FF, so the 5% derates take about 25 ps from each side of every south input path. The handle compare's longest path may take 313 ps at SS and its shortest must take 94 ps at FF (run cluster-17).
      - medium
      - Shallower trees on both sides of these paths: the three ``spine_delay`` buffers, about 100 ps at SS, and the test clock's trunk, about 165 ps at FF.
-     - Open, not tried. Taken up only if the flat timing of the current layout still misses (row 22).
+     - Not needed: flat timing passes on cluster-19 with the fix of row 22 alone. The insertion delays stayed as they were (spine registers 541.1 ps at SS, tile's own insertion 217.7 ps; runs/cluster-19.rst).
    * - 24
      - If flat timing of the current layout still misses on ``dist_handle`` into ``u_translate.hit_register``, the compare cannot meet its window from the distributor's pins.
      - medium
      - Register ``dist_handle`` at the port before the compares. This changes the RTL after the freeze and needs the new flat timing report as its reason. The ingress path has two spare cycles (Specification, section Pipeline and latency).
-     - Open, decided once the flat timing of the current layout is known (row 22).
+     - Not needed: flat timing passes on cluster-19 (row 22), so the RTL keeps its ingress latency of 6.
    * - 25
      - The south port-register fence took every sequential master that a south port reaches through buffers, and the scan inputs run straight to the tiles, so the final DEF of cluster-17 put all eight tiles into a port-register region. The tiles are fixed, so nothing moved, and sign-off's placement check passed.
      - low
      - The search for a port's registers stops at a macro or a hardened block, so only registers are fenced (618 at the top, in 8 boxes).
-     - The flow's trial of this session. The placement check of the new layout's sign-off run is in progress in this session.
+     - cluster-19: 618 registers fenced in 8 boxes, no tile in a region; sign-off's placement check passed.
    * - 26
      - Sign-off simulates ``spine_apb``, ``spine_translate`` and ``release_control`` as written and places no mutant in them, because Verilator ignores the negative base of the wide part-selects that synthesis writes for their indexed field writes. No mutant tests the descriptor tables or the release pending queue.
      - medium
      - Recode the indexed field writes so that the modules simulate correctly as sign-off reads them, then drop their keep entries.
-     - In progress in this session.
+     - Sign-off's mutants check at the top: 30 of 30 and 20 of 20 with both spine modules mutated; at the tile 29 of 30 and 19 of 20 with release_control mutated. The equivalence checker proved each recoded module equal to the frozen one, and both netlists are unchanged. The tile's survivors 13 and 102 are proved equivalent at the cluster's ports (make proofs).
    * - 27
      - At the top the tiles start from a random state, and in the top's gate-level runs on cluster-2 a tile FIFO's immediate assertion fired before the tile's reset arrived, so the tile's assertions were taken out of the RTL.
      - medium
      - Each check is armed by a register that is set when ``rst`` is first asserted. Nothing else reads that register, so synthesis removes it and the netlists do not change.
-     - In progress in this session: the bench, coverage and gate-level runs of both levels with the checks in.
+     - tile-6's second whole sign-off run and cluster-19's (bench, coverage and gate-level simulation from random start states passed with the checks in); both netlists byte for byte unchanged.
    * - 28
      - The bench builds only the default ``TILES`` of 8, so drops for a core that is not built, egress reads of a missing tile and the quiet ports of absent cores have never run (row 6).
      - medium
      - A bench run at ``TILES`` = 4.
-     - In progress in this session.
+     - ``make bench-tiles4`` (test=tiles and every other run at 4 tiles, in CI), and the top's synthesis at 4 tiles (25,113 cells).
    * - 29
      - An egress client reads an L2 index that it learned of from the core. A later line of the same set lands in that way before the read reaches its bank, and the read returns the later line. The egress port has no fill notice and the cluster adds no handle to a line, so nothing at the port shows it.
      - medium

@@ -6,7 +6,7 @@ The packet stash cluster is delivered to chip integration as one hard block, ``s
 Hand-off
 --------
 
-The hand-off consists of the items below. Every item is built from a checkout of the repository with the installed tools, and ``make handoff`` gathers them in ``build/handoff/`` (one folder for each level and one for the PLL, with a SHA256SUMS list). The build output is never committed. The state column names the last recorded runs, which were built on the 264.816 um tile and a 629.748 um top. The same targets build the current outline, and the sign-off runs of those layouts are in progress.
+The hand-off consists of the items below. Every item is built from a checkout of the repository with the installed tools, and ``make handoff`` gathers them in ``build/handoff/`` (one folder for each level and one for the PLL, with a SHA256SUMS list). The build output is never committed. ``make handoff-check`` then compares every item that a sign-off run read with the file that it read (the run's ``report.json`` lists each input with its checksum), and the tile's LEF and Liberty with the tile cell inside the assembled GDS (outline and pins). The state column names the runs of the current outline, tile-6 and cluster-19.
 
 .. list-table:: Hand-off items
    :header-rows: 1
@@ -19,19 +19,23 @@ The hand-off consists of the items below. Every item is built from a checkout of
    * - assembled GDS (top with its tiles merged in, the PLL as its abstract's empty area)
      - top
      - final stage of the top flow (``make cluster``)
-     - built (cluster-17)
+     - built (cluster-19), the file that the top's sign-off judged
    * - tile GDS
      - tile
      - final stage of the tile flow (``make tile``)
-     - built (tile-5)
+     - built (tile-6), the file that the tile's sign-off judged and the top merged
    * - tile LEF abstract
      - tile
      - views stage of the tile flow
-     - built (tile-5)
+     - built (tile-6)
    * - tile Liberty at the slow, typical and fast corners
      - tile
      - views stage of the tile flow, one session for each corner, from an SDC without the driving cells
-     - built (tile-5)
+     - built (tile-6)
+   * - top LEF abstract and Liberty at the slow, typical and fast corners
+     - top
+     - ``make cluster-views``, one session for each corner. The core clock starts at the PLL's output, so no port clock times the core-clock ports and the Liberty holds only the reference and APB arcs. Time the core-clock ports from the port budgets and the forwarded clocks below.
+     - built (cluster-19)
    * - PLL abstract views (LEF, Liberty SS, TT and FF, Verilog model)
      - PLL
      - ``views/cluster_pll/``, written by ``python3 views/cluster_pll/generate_views.py``
@@ -39,11 +43,11 @@ The hand-off consists of the items below. Every item is built from a checkout of
    * - routed netlists
      - both
      - final stage of each flow
-     - built (tile-5, cluster-17)
+     - built (tile-6, cluster-19)
    * - SPEF
      - both
      - ``make tile-spef``, ``make cluster-spef``: the router's extraction rules, which hold one corner. The top's file holds the top's nets, with each tile as one instance, so a flat analysis reads the tile's file once for each tile instance.
-     - built (tile-5, cluster-17)
+     - built (tile-6, cluster-19)
    * - SDC by mode (func, shift, capture, with the shared interfaces.sdc, and at the top tester.sdc for the tester's timing in shift and capture)
      - both
      - ``constraints/stash_tile/`` and ``constraints/stash_cluster/``. Each file sources interfaces.sdc by its repository path and the sign-off command's helper for the mean clock arrival (``/opt/signoff/sdc.tcl``).
@@ -51,15 +55,15 @@ The hand-off consists of the items below. Every item is built from a checkout of
    * - tile budgets
      - tile
      - ``constraints/stash_tile/interfaces.sdc`` and section Port budgets below
-     - committed
+     - committed; the top's paths lie outside them on seven pin groups (section Port budgets)
    * - flat timing across both levels
      - both
      - ``make flat-timing`` on both levels' sign-off netlists and parasitics
-     - run (cluster-17 with tile-5): one miss of 5.19 ps in the function mode at SS, open; the current layout's run in progress
+     - met in every mode at both corners (cluster-19 with tile-6): func setup +15.29 ps at SS, hold +5.23 ps at SS and +7.78 ps at FF, shift and capture hold +9.83 ps at FF
    * - static IR drop
      - both
-     - sign-off of each level; ``make pll-drop`` for ``VDD_PLL``
-     - tile by sign-off (0.90%, tile-5, estimate); ``VDD_PLL`` 0.68% by the router's grid analysis (cluster-17, estimate); the top's core rail not yet measured, its run with each tile counted at its own power in progress
+     - sign-off of each level; ``make combined-drop`` for the two levels together; ``make pll-drop`` for ``VDD_PLL`` by the router's grid analysis
+     - tile 0.90% (tile-6); top 13.90% on VDD and 15.54% on VSS at the tiles against 1.5%, open; combined 14.80% and 16.35% against 2.5%; ``VDD_PLL`` 1.30% by sign-off and 0.68% by the router (cluster-19); all estimates
 
 Forwarded clocks
 ----------------
@@ -80,7 +84,7 @@ No copy of the core clock leaves the cluster other than the forwarded clocks, so
      - core port N
      - west edge (even N) or east edge (odd N), near the middle of core N's pins
 
-Each is driven by a clock buffer from the ungated spine clock (``u_clocks.u_fwd_south_buffer``, ``u_clocks.u_fwd_core_buffer0`` to ``7``), runs whenever the core clock runs, and is driven for every N, also for a core whose tile is not built. The SDC declares each as a generated clock on its port, divided by 1 from ``u_pll/clk_out``. The clock trees are balanced so that each forwarded clock reaches its pin at the mean clock arrival of the cluster's registers, and every port budget counts from that arrival. The forwarded edge at the pin may lie up to 60 ps before or after that arrival. The SDC bounds this window in every mode, and the top's sign-off timing of run cluster-17, which reads those bounds, met every item.
+Each is driven by a clock buffer from the ungated spine clock (``u_clocks.u_fwd_south_buffer``, ``u_clocks.u_fwd_core_buffer0`` to ``7``), runs whenever the core clock runs, and is driven for every N, also for a core whose tile is not built. The SDC declares each as a generated clock on its port, divided by 1 from ``u_pll/clk_out``. The clock trees are balanced so that each forwarded clock reaches its pin at the mean clock arrival of the cluster's registers, and every port budget counts from that arrival. The forwarded edge at the pin may lie up to 60 ps before or after that arrival. The SDC bounds this window in every mode, and the top's sign-off timing of run cluster-19, which reads those bounds, met every item.
 
 You time the far side against the forwarded clock at the cluster's pin, and you plan for an edge anywhere in the window:
 
@@ -169,7 +173,7 @@ Tile boundary at the top
 * A maximum output delay is 800 ps less 25 ps of setup uncertainty, plus the reference, less the time by which the top needs the data at the pin. It must be at most the budget, so that the top leaves the tile at least the time that the tile was signed off with.
 * A minimum output delay is the reference plus 8 ps of hold uncertainty, less the time after which the top allows the pin to change. It must be at least 0.
 
-The uncertainty is taken off the top's required times once, because the tile's own check already applies it. Each table gives the worst pin over all eight tiles in run cluster-19 (the top's sign-off netlist and parasitics, whose timing run is still in progress) with run tile-6 (the tile's views and sign-off), both built from commit fe5ebe6. The check exits with 1 on a miss and with 2 when it cannot judge, and ``make test-tile-boundary`` shows it failing on a tightened scan budget and on a missing SPEF.
+The uncertainty is taken off the top's required times once, because the tile's own check already applies it. Each table gives the worst pin over all eight tiles in run cluster-19 (the top's sign-off netlist and parasitics) with run tile-6 (the tile's views and sign-off), both built from commit fe5ebe6. The check exits with 1 on a miss and with 2 when it cannot judge, and ``make test-tile-boundary`` shows it failing on a tightened scan budget and on a missing SPEF.
 
 .. list-table:: Ingress (``ing_valid``, ``ing_stash``, ``ing_handle``, ``ing_data``)
    :header-rows: 1
@@ -451,26 +455,26 @@ The drops of the two levels add, so the specification's limits are shared out be
    * - core rail inside a tile (tile pins to cells and macros)
      - 1.0%
      - 7.0 mV
-     - 0.90%, 6.27 mV (tile-5, sign-off, estimate)
+     - 0.90%, 6.27 mV (tile-6, sign-off, estimate)
    * - core rail at the top (bumps to tile pins and spine cells)
      - 1.5%
      - 10.5 mV
-     - not yet measured, run in progress
+     - VDD 13.90%, 97.3 mV and VSS 15.54%, 109 mV at the tiles (cluster-19, sign-off, estimate), open
    * - core rail in total (the specification's limit)
      - 2.5%
      - 17.5 mV
-     - not yet measured
+     - VDD 14.80%, VSS 16.35% (cluster-19 with tile-6, ``make combined-drop``, estimate), open
    * - ``VDD_PLL`` (limit 2%, 14 mV)
      - held to 1.5%
      - 10.5 mV
-     - 0.68%, 4.78 mV at 3 mW (cluster-17, the router's grid analysis, estimate)
+     - 1.30%, 9.13 mV (cluster-19, sign-off) and 0.68%, 4.78 mV (the router's grid analysis), at 3 mW, estimates
 
-The tile's analysis counts 3.5 mW per ``fakeram7_64x256`` and 1.2 mW per ``fakeram7_256x34``, and standard-cell power from the workload's activity. The top's analysis counts each tile with the power of its own sign-off run (101.1 mW in tile-5) and 3 mW for the PLL. The sign-off command refused the top's power and drop runs on cluster-17, because the locked limits then named the SRAMs, which sit inside the tiles, as macros of the top.
+The tile's analysis counts 3.5 mW per ``fakeram7_64x256`` and 1.2 mW per ``fakeram7_256x34``, and standard-cell power from the workload's activity. The top's analysis counts each tile with the power of its own sign-off run (101.3 mW in tile-6) and 3 mW for the PLL, and feeds the grid at the assumed bumps. It draws each tile's current at one point on each of the tile's M6 supply straps, at the tile's centre line, so the drop gathers along those thin straps and in the stacks beside them. The spine's own cells drop up to 4.3% in the east side strip, where the lattice has no bump. The top's grid does not meet its share, and the Specification's IR drop limit is not met for the core rails.
 
 Power
 -----
 
-The figures below are the last measured. Each rests on the abstract SRAM or PLL views, or on both, and is an estimate. No run has measured the whole cluster's power as one figure, and the top's sign-off power run is in progress.
+The figures below are the last measured. Each rests on the abstract SRAM or PLL views, or on both, and is an estimate.
 
 .. list-table:: Power at full load and idle
    :header-rows: 1
@@ -479,15 +483,18 @@ The figures below are the last measured. Each rests on the abstract SRAM or PLL 
    * - Item
      - Power
      - Run
+   * - whole cluster at full load, the top's sign-off power on the workload with each tile at its own run's power
+     - 843.6 mW
+     - cluster-19
    * - one tile at full load, sign-off power on the workload (standard cells and its 17 SRAMs)
-     - 101.1 mW
-     - tile-5
+     - 101.3 mW
+     - tile-6
    * - standard cells of both levels (spine and eight tiles), full load
-     - 306.1 mW
-     - cluster-17 with tile-5
+     - 308.6 mW
+     - cluster-19 with tile-6
    * - standard cells of both levels, idle (clocks running, tiles asleep, no traffic)
-     - 18.2 mW, 5.96% of full load (limit 15%)
-     - cluster-17 with tile-5
+     - 18.8 mW, 6.09% of full load (limit 15%)
+     - cluster-19 with tile-6
    * - SRAM macros of one tile at full rate (3.5 mW per ``fakeram7_64x256``, 1.2 mW per ``fakeram7_256x34``)
      - 57.2 mW
      - the specification's figures
@@ -565,7 +572,7 @@ The design has full scan through 36 chains. ``scan_in[4N+3:4N]`` and ``scan_out[
      - 0
      - ``test_clk`` on both roots, clock gates follow their enables, resets passed straight from the ports, lock ignored
 
-Hold ``scan_mode`` and ``scan_en`` constant within each mode, and hold ``apb_clk`` low in shift and capture. The layout flow swaps every flop for its scan version after the floorplan and stitches the chains by location after global placement, and the project's scan shift check passed through all 36 chains of run cluster-17. While ``scan_en`` is high every scan flop takes its scan input, so its functional input captures nothing. In shift only ``scan_in``, the chains and ``scan_out`` carry data, and the values on the other inputs do not matter, although the SDC times them as in capture.
+Hold ``scan_mode`` and ``scan_en`` constant within each mode, and hold ``apb_clk`` low in shift and capture. The layout flow swaps every flop for its scan version after the floorplan and stitches the chains by location after global placement, and the project's scan shift check passed through all 36 chains of run cluster-19. While ``scan_en`` is high every scan flop takes its scan input, so its functional input captures nothing. In shift only ``scan_in``, the chains and ``scan_out`` carry data, and the values on the other inputs do not matter, although the SDC times them as in capture.
 
 **Tester timing.** Your tester must follow this timing in shift and capture, with ``test_clk`` at a 10 ns period:
 
@@ -621,7 +628,7 @@ What was not checked
 * LVS traces the GDS's metal and vias to the cells' pins, with no device extraction, because the kit has no LVS deck. The SRAMs and the PLL are black boxes taken as their LEF pins.
 * The kit has no antenna rules, so no antenna check runs.
 * SRAM timing comes from typical-only views with a 10% derate, and SRAM and PLL power from the specification's figures.
-* The top's core-rail IR drop and the top's sign-off power have not been measured. Their run, with each tile counted at its own power, is in progress.
-* Flat timing across both levels missed setup by 5.19 ps at SS on the south input ports into the spine's registers on cluster-17, where sign-off's timing of the top alone met. The current layout's flat timing and sign-off runs are in progress.
+* The top's core-rail IR drop misses its share (section Static IR drop), and the top's sign-off judges it with each tile's current drawn at one point on each supply strap.
+* The top's timing of the tile pins lies outside the tile's own budgets on seven pin groups (section Port budgets), while every path meets at the top and flat.
 * The design is timed only at PLL multiply 8, and the SPEF holds one corner of the router's extraction rules.
-* The recorded bench runs are at 8 tiles, and the bench does not simulate scan shift. Mutants are not placed in ``spine_apb``, ``spine_translate`` and ``release_control``. The Top-level testbench notes list its other weaknesses.
+* Sign-off's bench runs are at 8 tiles; the bench at 4 tiles runs in CI only. The bench does not simulate scan shift. The Top-level testbench notes list its other weaknesses.

@@ -519,7 +519,7 @@ The tiles stand in four rows of mirrored pairs across a vertical spine. West til
    * - core margin on each side
      - 0.54
 
-Run cluster-17, built on the 264.816 um tile, had a 629.748 um wide die. With fewer tiles the northern rows are left out and the width stays 615.060 um. With R = ceil(TILES / 2) rows the die is about 469, 673 and 877.5 um high for 2, 3 and 4 rows.
+Runs up to cluster-18, built on the 264.816 um tile, had a 629.748 um wide die. With fewer tiles the northern rows are left out and the width stays 615.060 um. With R = ceil(TILES / 2) rows the die is about 469, 673 and 877.5 um high for 2, 3 and 4 rows.
 
 .. list-table:: Tile outlines at eight tiles (die coordinates, um)
    :header-rows: 1
@@ -629,7 +629,7 @@ The drops of the two levels add, so the limit is shared out between them.
 
 The top's sign-off limit of 1.5% applies to every net of the top, so ``VDD_PLL`` is held to 1.5% as well.
 
-Standard-cell power comes from the workload's activity. The tile's analysis counts 3.5 mW per ``fakeram7_64x256`` and 1.2 mW per ``fakeram7_256x34`` at full rate, 57.2 mW of macros per tile. The top's analysis counts each tile with the power of the tile's own sign-off run (101.1 mW in run tile-5) and 3 mW for the PLL. These macro and PLL figures come from the abstract views, so every power and drop figure below is an estimate.
+Standard-cell power comes from the workload's activity. The tile's analysis counts 3.5 mW per ``fakeram7_64x256`` and 1.2 mW per ``fakeram7_256x34`` at full rate, 57.2 mW of macros per tile. The top's analysis counts each tile with the power of the tile's own sign-off run (101.3 mW in run tile-6) and 3 mW for the PLL. These macro and PLL figures come from the abstract views, so every power and drop figure below is an estimate.
 
 .. list-table:: Static IR drop, last measured
    :header-rows: 1
@@ -640,20 +640,23 @@ Standard-cell power comes from the workload's activity. The tile's analysis coun
      - Run and method
    * - core rail inside a tile
      - 0.90% (6.27 mV), estimate
-     - tile-5, sign-off
+     - tile-6, sign-off
    * - ``VDD_PLL``
-     - 0.68% (4.78 mV) at 3 mW, estimate
-     - cluster-17, the router's grid analysis
+     - 1.30% (9.13 mV) at 3 mW, estimate
+     - cluster-19, sign-off (0.68% by the router's grid analysis)
    * - core rail at the top
-     - not measured
-     - The sign-off command refused the top's power run on cluster-17, because the locked limits then named the SRAMs as macros of the top. The run with each tile counted at its own power is in progress.
+     - VDD 13.90%, VSS 15.54% at the tiles, estimate; not met
+     - cluster-19, sign-off, fed at the assumed bumps, each tile drawn at one point on each M6 supply strap
+   * - core rail in total
+     - VDD 14.80%, VSS 16.35%, estimate; not met
+     - cluster-19 with tile-6, the tile's own drop added to the top's at the tile's pins
 
 Clock tree and skew
 -------------------
 
 The PLL output drives the core ``clock_mux`` a few micrometres south of the PLL, outside its blockage, for a load of about 3 fF against the PLL's 8 fF limit (estimate). The mux drives the clock root. The root feeds one ``clock_gate`` per built tile, fixed in the row just below the mux, with its enable from the power manager and its test enable tied to ``scan_en``, and an ungated branch for the spine and the forwarded clock buffers. Each gate drives a trunk to its tile's ``clk`` pin at mid-height of the spine edge. The trunks are matched in delay, so that mirrored tiles arrive together by symmetry and the rows near the PLL are padded to match the far rows. The ungated spine tree and the forwarded clocks are balanced to the same mean arrival. The reference clock is buffered from the south edge to the PLL so that its transition at the PLL is under 30 ps. The core clock's insertion counts from the PLL's output pin, whose drive and transition come from the PLL's views, so every insertion figure of the core clock is an estimate.
 
-The table below is the budget. Across both levels, macro clock pins included, the skew measured 66.7 ps at SS and 55.7 ps at FF (run cluster-17 with tile-5).
+The table below is the budget. Across both levels, macro clock pins included, the skew measured 94.2 ps at SS and 57.1 ps at FF (run cluster-19 with tile-6).
 
 .. list-table:: Skew budget across both levels
    :header-rows: 1
@@ -758,25 +761,25 @@ Each level must also fit the sign-off machine, about 110,000 synthesized cells p
    * - ``stash_tile``
      - 36,000
      - 23,474 (6,608 flops)
-     - 34,805 routed (15.9% SLVT)
-     - tile-1, tile-5
+     - 34,822 routed (16.5% SLVT)
+     - tile-1, tile-6
    * - spine at ``TILES`` = 8
      - 32,000
      - 27,320 (7,655 flops)
-     - 57,250 routed
-     - cluster-1, cluster-17
+     - 55,719 routed
+     - cluster-1, cluster-19
    * - cluster at ``TILES`` = 8
      - 320,000
      -
-     - 335,690 (14.2% SLVT)
-     - 8 x 34,805 + 57,250
+     - 334,295 (14.7% SLVT)
+     - 8 x 34,822 + 55,719
    * - ``TILES``
      - 8
      -
      - 8
      -
 
-The synthesized counts are those of the first synthesis, and the routed counts those of the last recorded runs, at the 264.816 um tile. The routed counts include the buffers that placement, the clock tree and repair add for ports, slew, capacitance, setup and hold, and leave out taps and fill. At placement the counts were about 31,700 a tile and 43,500 at the top, about 297,000 in all (runs tile-2 and cluster-1).
+The synthesized counts are those of the first synthesis, and the routed counts those of the last recorded runs, tile-6 and cluster-19. The routed counts include the buffers that placement, the clock tree and repair add for ports, slew, capacitance, setup and hold, and leave out taps and fill. At placement the counts were about 31,700 a tile and 43,500 at the top, about 297,000 in all (runs tile-2 and cluster-1).
 
 ``TILES`` is 8. Eight is the top of the range, and the routed total of about 336,000 cells is the nearest to 320,000 that the range allows. No logic was added to reach the planned size. Both levels are far below the sign-off machine's 110,000 cells.
 
@@ -804,7 +807,7 @@ The design has full scan. Every flop is a scan flop on a chain. The SRAM macros 
 
 The RTL ties every ``scan_out`` low and leaves the ``scan_in`` ports unused. The layout flow swaps the flops for their scan versions after the floorplan and stitches the chains by location after global placement, so the chains of a level are balanced in length and follow placement order. The spine chains hold both the core-domain and the APB-domain flops, which share ``test_clk`` in test. A synchronizer's first stage may sit inside a chain but never at its end, so that a scan output port never carries a value that may be metastable in functional mode. For a tile that is not built, the top ties its four ``scan_out`` bits low and leaves its ``scan_in`` bits unused. Shift runs at 100 MHz with ``scan_mode`` and ``scan_en`` high, every clock gate open and the resets passed through from the ports. While ``scan_en`` is high every scan flop takes its scan input, so its functional input captures nothing. In shift only ``scan_in``, the chains and ``scan_out`` carry data, and the values at the other inputs do not matter, although the SDC times them against the tester's window as in capture. Capture runs with ``scan_en`` low, so the functional inputs are captured at each ``test_clk`` edge.
 
-The chains of both levels are stitched, and the project's scan shift check passed through all 36 chains of the top (run cluster-17). The testbench does not simulate shift.
+The chains of both levels are stitched, and the project's scan shift check passed through all 36 chains of the top (run cluster-19). The testbench does not simulate shift.
 
 Tester timing
 ~~~~~~~~~~~~~
@@ -841,7 +844,7 @@ When a tile has seen no ingress line, egress read or core request for 16 cycles,
 
 The power manager wakes a tile early enough that no latency changes. It hears of every egress read at edge 1 and of every ingress line at edge 2, and opens the gate before the edge at which the request reaches the tile's input register. A core's read or release valid is registered twice on its way to the power manager: first in a flop without reset that the placer puts between the die edge and the spine, then in the power manager's request flop (run cluster-1). The power manager opens the gate first and lowers ``pm_sleep`` after, and the tile then raises its readies. A core read offered to a sleeping tile is accepted about 6 cycles after it is first offered. The power manager closes a gate only while ``pm_idle`` is high and no wake is pending for that tile. After a core reset every gate is open.
 
-What keeps running at idle is the clock root and muxes, the ungated spine branch with the forwarded clock buffers, the power manager, the APB domain and the leakage of every cell. The spine's wide pipeline registers load only with a valid, so the foot and branch registers do not switch without traffic. Leakage counts in full at idle, so SLVT cells are used only on paths that need them. The idle figure comes from comparing the standard-cell power of an idle stretch (clocks running, every tile asleep, no traffic) with that of the workload, across both levels and without the SRAMs and the PLL. It measured 5.96%, 18.2 of 306.1 mW (run cluster-17 with tile-5, estimate).
+What keeps running at idle is the clock root and muxes, the ungated spine branch with the forwarded clock buffers, the power manager, the APB domain and the leakage of every cell. The spine's wide pipeline registers load only with a valid, so the foot and branch registers do not switch without traffic. Leakage counts in full at idle, so SLVT cells are used only on paths that need them. The idle figure comes from comparing the standard-cell power of an idle stretch (clocks running, every tile asleep, no traffic) with that of the workload, across both levels and without the SRAMs and the PLL. It measured 6.09%, 18.8 of 308.6 mW (run cluster-19 with tile-6, estimate).
 
 What the protocol models found
 ------------------------------

@@ -223,3 +223,21 @@ Each row is one run of the flow at full size. Slack is at the slow corner with 5
      - as cluster-17
      - 0 router violations
      - 57,307 top cells
+   * - tile-6
+     - tile
+     - GDS, views; whole sign-off twice, SIGNOFF PASS
+     - +11.7 flow; +61.0 sign-off
+     - 0
+     - +10.2 flow; +9.8 sign-off
+     - 25 gcell edges over by 1 track
+     - 0 router violations; sign-off DRC passed
+     - 34,822 cells, 50,053 die
+   * - cluster-19
+     - top
+     - ECO stage, GDS; whole sign-off: IR drop open, levels failed on a stale tile run
+     - +19.2 flow (hand-off SDC); +15.8 sign-off
+     - 0
+     - +8.3 flow; +9.8 sign-off
+     - 1 gcell edge over by 1 track
+     - 0 router violations; sign-off DRC passed
+     - 55,719 top cells, 539,715 die

@@ -8,18 +8,19 @@ stash_cluster,bench_ingress_latency_cycles,6
 stash_cluster,bench_ingress_permille,1000
 stash_cluster,bench_load_end_ns,7349
 stash_cluster,bench_load_start_ns,5649
-stash_cluster,cell_area_um2,7276.78
-stash_cluster,core_area_um2,550977
-stash_cluster,die_area_um2,552604
-stash_cluster,excepted_endpoints,7452
+stash_cluster,cell_area_um2,7122.83
+stash_cluster,core_area_um2,538104
+stash_cluster,die_area_um2,539715
+stash_cluster,excepted_endpoints,7476
 stash_cluster,exceptions,25
-stash_cluster,hold_slack_ns,0.003618
+stash_cluster,hold_slack_ns,0.009827
 stash_cluster,max_delays_ns,5.8
 stash_cluster,period_ns,6.4
-stash_cluster,setup_slack_ns,0.000114
-stash_cluster,synth_cells,27518
+stash_cluster,power_mw,843.604
+stash_cluster,setup_slack_ns,0.01579
+stash_cluster,synth_cells,27374
 stash_cluster,timed_endpoints,77248
-stash_cluster,wire_length_um,2.12713e+06
+stash_cluster,wire_length_um,2.10595e+06
 stash_tile,bench_core_read_permille,1000
 stash_tile,bench_cycles,10605
 stash_tile,bench_egress_latency_cycles,9
@@ -29,15 +30,15 @@ stash_tile,bench_ingress_latency_cycles,6
 stash_tile,bench_ingress_permille,1000
 stash_tile,bench_load_end_ns,7349
 stash_tile,bench_load_start_ns,5649
-stash_tile,cell_area_um2,5333.44
-stash_tile,core_area_um2,50493
-stash_tile,die_area_um2,51480.2
+stash_tile,cell_area_um2,5342.01
+stash_tile,core_area_um2,49081.2
+stash_tile,die_area_um2,50052.6
 stash_tile,excepted_endpoints,0
 stash_tile,exceptions,3
-stash_tile,hold_slack_ns,0.007704
+stash_tile,hold_slack_ns,0.00983
 stash_tile,period_ns,0.8
-stash_tile,power_mw,101.097
-stash_tile,setup_slack_ns,0.085683
+stash_tile,power_mw,101.297
+stash_tile,setup_slack_ns,0.060991
 stash_tile,synth_cells,23884
 stash_tile,timed_endpoints,56004
-stash_tile,wire_length_um,1.11139e+06
+stash_tile,wire_length_um,1.128e+06

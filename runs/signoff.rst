@@ -75,6 +75,30 @@ Each row is one run of the sign-off command. The figures of the tile's run are r
      - top
      - FAIL
      - The slack group alone on the ECO experiment cluster-18 (not adopted): setup -1.0 ps at SS in the function mode (egr_req_valid into u_egress.read_index[3]), hold +2.4 ps (runs/cluster-18.rst).
+   * - pwr-cluster (cluster-17)
+     - top
+     - stopped
+     - Power and IR drop alone, with the changed locked limits that give the top no SRAM macro power. Power passed (its pending row then had nothing under it, so the row was removed). IR drop was fed at the supply pins along the die's north and south edges and read 366% on VDD, so the run was stopped and the bump feed points added.
+   * - ir-test (cluster-17)
+     - top
+     - FAIL
+     - Power and IR drop alone, fed at the assumed bumps, from a scratch copy of the configuration: VDD 15.94% and VSS 13.17% at the tiles, VDD_PLL 1.30%, 841.8 mW. The figures of the stash_cluster:ir row come from its current files.
+   * - stash_tile (tile-6, fe5ebe6)
+     - tile
+     - SIGNOFF PASS
+     - The whole command with ``--record`` on tile-6 from a clean checkout of fe5ebe6, at -j 6, 22 min: 27 checks passed (runs/tile-6.rst). Lock read N/A, since the checkout lay where the locked files are not found.
+   * - stash_cluster (cluster-19, 8853abe)
+     - top
+     - SIGNOFF FAIL
+     - The whole command with ``--record`` on cluster-19 from a clean checkout of 8853abe, at -j 8, 2 h 38 min: 27 checks passed; IR drop open on its pending row; levels failed because the tile's run predated the tile's restored assertions and recoded release queue (runs/cluster-19.rst). Excerpt below.
+   * - stash_tile (tile-6, 3f8ef11)
+     - tile
+     - SIGNOFF PASS
+     - The whole command with ``--record`` on tile-6 again, from a clean checkout of 3f8ef11 with the tile's assertions, recoded release queue and the bench's new checks: 27 checks passed, the same figures (runs/tile-6.rst).
+   * - cluster-levels (cluster-19, 3f8ef11)
+     - top
+     - PARTIAL
+     - The levels check alone against that tile run: passed.
 
 The tile's run, excerpt:
 
@@ -258,3 +282,53 @@ same figures, and its verdict was SIGNOFF FAIL only because the pending
 rows of slack, drc, exceptions, levels and record had nothing left under
 them; those rows were removed before this run. Power and IR drop stay
 open on the locked limits ('limits:' rows).
+
+The top's whole run on cluster-19 (out build/signoff/stash_cluster of a
+checkout of 8853abe, with ``--record``), its verdicts in the order
+printed, lines cut at 160 characters:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 94 s
+   PASS  structure    6 of 6 items passed, 99 s
+   PASS  design       14 of 14 items passed, 102 s
+   PASS  equiv        6 of 6 items passed, 157 s
+   PASS  coverage     3 of 3 items passed, 160 s
+   PASS  bench        16 of 16 items passed, 161 s
+   PASS  rtl          6 of 6 items passed, 169 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  gatesim      22 of 22 items passed, 344 s
+   PASS  mutants      2 of 2 items passed, 491 s
+   PASS  crossings    10 of 10 items passed, 1726 s
+   PASS  lvs          7 of 7 items passed, 3197 s
+   PASS  grid         9 of 9 items passed, 3544 s
+   PASS  power        4 of 4 items passed, 4146 s
+   PASS  placement    4 of 4 items passed, 4387 s
+   PASS  macros       11 of 11 items passed, 4447 s
+   OPEN  ir           1 of 3 items passed, 6071 s
+           fail drop/VDD: 13.901 % (at most 1.5), 97.3 mV at g_tile7.u_tile7 (476.28, 771.624) [open: the top's grid misses the command's 1.5% with the tiles' own 
+           fail drop/VSS: 15.536 % (at most 1.5), 109 mV at g_tile6.u_tile6 (138.78, 771.24) [open: the top's grid misses the command's 1.5% with the tiles' own po
+   PASS  drc          3 of 3 items passed, 6451 s
+   PASS  parasitics   3 of 3 items passed, 6476 s
+   PASS  electrical   19 of 19 items passed, 6478 s
+   PASS  slack        54 of 54 items passed, 6479 s
+   PASS  corners      14 of 14 items passed, 6479 s
+   PASS  clocks       18 of 18 items passed, 8579 s
+   PASS  exceptions   3 of 3 items passed, 8580 s
+   PASS  constrained  26 of 26 items passed, 8581 s
+   PASS  sdc          31 of 31 items passed, 8589 s
+   PASS  routing      6 of 6 items passed, 9465 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail stash_tile: build/signoff/stash_tile/report.json says PASS, but changed since: rtl/tile/bank_crossbar.v, rtl/tile/core_port.v, rtl/tile/registered_
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL stash_cluster (not signed off): 27 passed; failed: levels; open: ir; not applicable: lock, frozen, antenna, faults, record
+
+Its slack items: func SS setup +15.8 ps (g_branch_north.u_branch_north.tile_ing_handle[7]
+to g_tile7.u_tile7/ing_handle[7]), func SS hold +28.8 ps, FF hold +9.8 ps in every
+mode, shift and capture SS setup +319.6 ps. Core clock port skew 17.6 ps at SS, clock
+slew 30.8 ps. Power 843.6 mW (estimate).

@@ -66,3 +66,27 @@ checkout on the same files, passed. The mutants check of this run still
 kept release_control out (its entry was removed in a later commit). The
 sign-off setup sits on link_up, an input port, and leaves out the 140 ps
 that the layout adds on the two ready inputs (tile-5).
+
+Second whole run
+----------------
+
+The top's whole run on cluster-19 failed its levels check: the tile's run
+above had been made at fe5ebe6, and the tile's restored assertions
+(e1ca87e), its recoded release queue (1fa1ffe) and the testbench's new
+checks came in after it. The tile was signed off again with ``--record``
+from a clean checkout of 3f8ef11, whose tile netlist and layout are those
+of fe5ebe6 byte for byte (out build/signoff/stash_tile, 29 minutes at -j 6
+beside the CI run):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1449 s
+           note: survivor 13 (all): rtl/tile/stash_tile.v:385: 'line_valid | egress_valid' stuck at 0, in the logic of u_sleep_control.tile_busy
+           note: survivor 102 (control): rtl/tile/release_control.v:116: bit 0 of a constant inverted in 'if (rst) begin', in the logic of u_release_control.read_pending
+   SIGNOFF PASS stash_tile: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The figures equal the first run's. The mutants check now places mutants
+in release_control, and the two survivors are proved equivalent at the
+cluster's ports by make proofs (Top-level testbench notes). The top's
+levels check, run alone from the same checkout against this run, passed
+(1 of 1 items).

@@ -4,36 +4,48 @@ The packet stash cache of a network processor cluster. Packet lines of 64 bytes 
 
 <img src="doc/images/stash_cluster_routed.png" width="300" alt="Routed top: eight tiles in mirrored rows, the spine buses between them">
 
-The picture is the routed top of run cluster-17: eight tiles in mirrored pairs across the spine, whose two 512-bit buses run up its middle past the PLL, and the foot with the port registers at the south edge. doc/images/stash_tile_routed.png shows the routed tile of tile-5.
+The picture is the routed top of run cluster-19: eight tiles in mirrored pairs across the spine, whose two 512-bit buses run up its middle past the PLL, and the foot with the port registers at the south edge. doc/images/stash_tile_routed.png shows the routed tile of tile-6.
 
 ## Status
 
-The design is not signed off: the top has no SIGNOFF PASS. The tile that HEAD builds (tile-5) passes every check of the sign-off command: SIGNOFF PASS with its figures recorded (runs/signoff.rst). The top that HEAD builds (cluster-17) is routed with no router violation, with a last repair in an ECO stage of its own, and its whole sign-off run, rebuilt from empty build folders at commit 90188f0, ends SIGNOFF OPEN: 27 checks pass (among them slack, with setup +0.1 ps at SS on dist_handle into u_translate.hit_register[9] and hold +3.6 ps at FF in shift and capture, DRC with no marker, LVS, routing, clocks and levels), and only power and IR drop stay open, because the command refuses the top's power run while the locked limits name the SRAMs, which sit inside the tiles, as macros of the top (a 'limits:' row). The project's own checks leave three items open: flat timing across both levels misses setup by 5.19 ps at SS on input ports into the spine's registers, where sign-off reads +0.1 ps (an ECO-only fix, run cluster-18, moved the miss to other south inputs and was not adopted); the flow's own extraction of the final top, timed against the hand-off SDC files, misses setup by 0.4 ps on the same compare (the CI gate's listed row); and tile utilization is 60.52% against 62%. The PLL supply's drop, from the router's grid analysis, is 0.68% against 2% (estimate).
+The design is not signed off: the tile passes the sign-off command, the top does not. Release 1.0 has not been cut, since it needs both levels signed off and a release run of the command on each.
 
-Each open item stands in signoff/pending with its figure and cause.
+- The tile (tile-6, 257.472 x 194.4 um) passes every check of the sign-off command: SIGNOFF PASS with its figures recorded, from a clean checkout of commit fe5ebe6 and again of 3f8ef11, whose tile netlist and layout are the same byte for byte.
+- The top (cluster-19, 615.060 x 877.500 um) passes 27 checks of its whole sign-off run, among them slack (setup +15.8 ps, hold +9.8 ps), DRC, LVS, routing, clocks, power and the die-area goal. IR drop is open: fed at the assumed bumps, the command reads 13.90% on VDD and 15.54% on VSS at the tiles against 1.5%, where it draws each tile's power at one point on each of its thin M6 supply straps, and up to 4.3% at the die's side strips (signoff/pending, row stash_cluster:ir). The run's levels check failed because the tile run it read predated the tile's assertions and recoded release queue, which leave the tile's netlist unchanged; the tile was signed off again at 3f8ef11 and the top's levels check then passed against it.
+- Flat timing across both levels now passes in every mode at both corners (func setup +15.29 ps at SS, where cluster-17 missed by 5.19 ps). The fix was the tester's own timing in the test modes, which took out the hold buffers that the test modes alone had asked on the south inputs.
+- The top's timing of the tile pins lies outside the budgets that the tile is signed off with, by up to 152 ps at SS on the ingress data and 18.7 ps at FF on the core-port inputs, although every path through them meets at the top and flat (row tile_boundary).
 
-RTL freeze: the RTL as of commit 0a4dc23, with the tile outline 264.816 x 194.4 um (51,480 um2 die) and the top outline 629.748 x 877.5 um (552,604 um2 die). Later RTL changes need a reason from a report, a review or a failing test.
+RTL freeze: the RTL as of commit 0a4dc23. Later RTL changes need a reason from a report, a review or a failing test. The tile's restored assertions (e1ca87e) and the recoded indexed field writes (1fa1ffe) came from the closure plan, and each leaves both levels' netlists byte for byte as they were. The outlines at the freeze were 264.816 um (tile) and 629.748 um (top) wide; the die-area goals that came with it brought them to 257.472 and 615.060 um.
 
-Figures are from the runs that the table names (runs/runs.rst and runs/signoff.rst): tile-5 was built from the tile sources of commit b7d924a, and cluster-17 from the top sources of commit c589c06; both were rebuilt from empty build folders at commit 90188f0, whose flow and sign-off figures are the ones given, the same as the first builds'. The bench figures come from commit 6c149cd. The own figures across both levels (flat timing, skew, idle power) were read on cluster-17 and tile-5 with sign-off's netlists and parasitics of both levels. Figures that rest on the abstract SRAM and PLL views (SRAM read and hold timing, power, IR drop) are estimates.
+Figures come from the runs that the tables name (runs/runs.rst, runs/tile-6.rst, runs/cluster-19.rst and runs/signoff.rst). Both levels were built from a clean checkout of commit fe5ebe6; commits 8853abe and 3f8ef11 build the same netlists and layouts byte for byte. Figures that rest on the abstract SRAM and PLL views (SRAM read and hold timing, power, IR drop, the PLL's insertion) are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Clock | 1.25 GHz (0.8 ns) | tile +85.7 ps setup at SS (sign-off); top +0.1 ps at sign-off (dist_handle[26] into u_translate.hit_register[9]); flat across both levels -5.19 ps on input ports into the spine (8 endpoints) | tile-5, cluster-17 | tile met, top met at sign-off, flat open |
-| Hold at SS and FF | no negative slack | tile +7.7 ps at FF; top at sign-off +3.6 ps at FF in shift and capture, +6.9 ps at FF in the function mode; flat +0.10 ps at FF in the test modes, +6.85 ps in the function mode | tile-5, cluster-17 | met |
+| Clock | 1.25 GHz (0.8 ns) | tile +61.0 ps setup at SS; top +15.8 ps at SS (g_branch_north to g_tile7.u_tile7/ing_handle[7]); flat +15.29 ps at SS | tile-6, cluster-19 | met |
+| Hold at SS and FF | no negative slack | tile +9.8 ps at FF; top +9.8 ps at FF; flat +5.23 ps at SS, +7.78 ps at FF in the function mode, +9.83 ps at FF in shift and capture | tile-6, cluster-19 | met |
 | Ingress throughput | 1,000 lines per 1,000 cycles | 1,000 | bench workload | met |
 | Core read throughput | 1,000 per 1,000 cycles | 1,000 | bench workload | met |
 | Ingress latency | at most 8 cycles | 6 | bench workload | met |
 | Egress latency | at most 10 cycles | 9 | bench workload | met |
-| Tile utilization | 62% | 60.52% at placement, after widening for routing | tile-5 | open (1.5 points under) |
-| Channels between tiles | at most 10 um | 9.888 um | cluster-17 | met |
-| SLVT share | at most 32% of cells | 15.9% tile, 14.2% whole top with the tiles counted | tile-5, cluster-17 | met |
-| Skew across both levels | at most 120 ps | 66.7 ps at SS, 55.7 ps at FF, flat, macro clock pins included | cluster-17 | met |
-| Idle power | at most 15% of full load | 5.96% (18.2 of 306.1 mW standard-cell power, estimate) | cluster-17 | met |
-| Static IR drop | 2.5% core rail (1.0% tile), 2% PLL supply | tile 0.90% (sign-off); PLL supply 0.68% (4.78 mV, the router's grid analysis at 3 mW, estimate); top core rail not run, see signoff/pending | tile-5, cluster-17 | tile and PLL supply met, top open |
-| Cells | about 320,000 placed | about 335,700 (8 x 34,805 + 57,250) | tile-5, cluster-17 | met |
-| Tile power at full load | estimate | 101.1 mW (sign-off power, estimate) | tile-5 | recorded |
+| Tile utilization | 62% | 62.5% at placement, 62.31% of the core in the final layout | tile-6 | met |
+| Die area (goals) | tile at most 50,250 um2, top at most 541,500 um2 | 50,053 um2 and 539,715 um2 | tile-6, cluster-19 | met |
+| Channels between tiles | at most 10 um | 9.888 um | cluster-19 | met |
+| SLVT share | at most 32% of cells | 16.5% tile, 14.7% whole top with the tiles counted | tile-6, cluster-19 | met |
+| Skew across both levels | at most 120 ps | 94.2 ps at SS, 57.1 ps at FF, flat, macro clock pins included | cluster-19 | met |
+| Idle power | at most 15% of full load | 6.09% (18.8 of 308.6 mW standard-cell power, estimate) | cluster-19 | met |
+| Static IR drop | 2.5% core rail (1.0% tile, 1.5% top), 2% PLL supply | tile 0.90% (sign-off); top VDD 13.90%, VSS 15.54% at the tiles (sign-off, estimate); combined 14.80% and 16.35%; PLL supply 1.30% (sign-off) and 0.68% (the router's grid analysis), estimates | tile-6, cluster-19 | tile and PLL supply met, top open |
+| Cells | about 320,000 placed | about 334,300 (8 x 34,822 + 55,719) | tile-6, cluster-19 | met |
+| Power at full load | estimate | tile 101.3 mW, whole cluster 843.6 mW (sign-off power, estimates) | tile-6, cluster-19 | recorded |
 
-Protocol models (make model): both pass. Testbench: eleven runs pass in Verilator and in the simulator, coverage 100% of lines and branches at both levels, mutants 30 of 30 and 20 of 20 at the top, 29 of 30 and 19 of 20 at the tile.
+Worst slack per mode and corner, in ps (sign-off at each level, and flat across both levels with sign-off's netlists and parasitics):
+
+| Mode | Tile setup SS | Tile hold FF | Top setup SS | Top hold SS | Top hold FF | Flat setup SS | Flat hold SS | Flat hold FF |
+|---|---|---|---|---|---|---|---|---|
+| func | +61.0 | +9.8 | +15.8 | +28.8 | +9.8 | +15.29 | +5.23 | +7.78 |
+| shift | +3,703 | +9.8 | +319.6 | +32.6 | +9.8 | +319.63 | +32.65 | +9.83 |
+| capture | +3,703 | +9.8 | +319.6 | +32.6 | +9.8 | +319.63 | +32.65 | +9.83 |
+
+Protocol models (make model): both pass. Testbench: eleven runs pass in Verilator and in the simulator at 8 tiles, and the same eleven with test=tiles at 4 tiles (make bench-tiles4, in CI), coverage 100% of lines and branches at both levels. Mutants: 30 of 30 and 20 of 20 at the top with spine_apb and spine_translate now mutated, 29 of 30 and 19 of 20 at the tile with release_control now mutated; the two tile survivors are proved equivalent at the cluster's ports (make proofs).
 
 ## Build and test
 
@@ -43,19 +55,20 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutants checks on both levels, the flow of both levels at full size through GDS, the flow gate on each level's last stage (at the top, a timing stage that times the final layout against the three modes' hand-off SDC files alone, without the flow's margins), the early sign-off run on each placed database, the floorplan, SLVT, scan shift and four-state checks with their damaged inputs, and the equivalence of the last netlists with the RTL, and ends with a count of passed and failed steps. The function checks and the early runs go in the background beside the flows and the later checks, and are counted at the end. A check whose miss stands in signoff/pending is reported as open. From empty build folders at commit 453aaf5, `.ci/run` passed all 21 steps in 12 minutes on a 15-core machine, and both levels' final DEFs came out byte for byte as in the signed-off builds.
+It runs the sign-off command's lock, design, bench, coverage and mutants checks on both levels, the flow of both levels at full size through GDS, the flow gate on each level's last stage (at the top, a timing stage that times the final layout against the three modes' hand-off SDC files alone, without the flow's margins), the early sign-off run on each placed database, the floorplan, SLVT, scan shift and four-state checks with their damaged inputs, and the equivalence of the last netlists with the RTL, and ends with a count of passed and failed steps. The function checks and the early runs go in the background beside the flows and the later checks, and are counted at the end. A check whose miss stands in signoff/pending is reported as open. From empty build folders at commit 6385254, `.ci/run` passed all 24 steps in 16 minutes on a 15-core machine, beside a sign-off run of the tile, and both levels' final DEFs came out byte for byte as in the signed-off builds.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
 | `make model` | the two protocol models (outside CI, about three minutes) |
-| `make bench` | the eleven testbench runs on the RTL |
+| `make bench`, `make bench-tiles4` | the testbench runs on the RTL, at 8 and at 4 tiles |
 | `make tile`, `make cluster` | each level's flow through the last stage, restarting from the first stage whose inputs changed |
 | `make signoff` | both levels from their sources to GDS, the sign-off command on each level, and the own checks |
 | `make check-floorplan`, `make test-checks` | the floorplan and scan target checks, and their runs on damaged inputs |
-| `make flat-timing`, `make clock-skew`, `make idle-power`, `make pll-drop` | the own figures across both levels, from the whole sign-off runs of both levels (the PLL drop from the router's grid analysis of the final top) |
-| `make handoff` | the GDS, netlists, SPEF, SDC and tile views of both levels and the PLL's views in build/handoff, with a checksum list |
+| `make flat-timing`, `make clock-skew`, `make idle-power`, `make pll-drop`, `make combined-drop`, `make tile-boundary` | the own figures across both levels, from the whole sign-off runs of both levels (the PLL drop from the router's grid analysis of the final top) |
+| `make handoff`, `make handoff-check` | the GDS, netlists, SPEF, SDC and views of both levels and the PLL's views in build/handoff, with a checksum list, and their comparison with what each level's sign-off run read |
+| `make proofs` | the proofs that the two surviving tile mutants are equivalent at the cluster's ports |
 
 Build output goes to build/, which can be a link to a cache folder.
 
