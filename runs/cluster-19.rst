@@ -171,3 +171,29 @@ figures (make tile-boundary) lie outside the tile's own budgets on seven
 pin groups at SS and on the core-port inputs at FF, while every path
 through those pins meets at the top and flat; the row tile_boundary in
 signoff/pending gives them.
+
+Flat timing reads the paths through the tile pins into the tiles' own
+registers with the tiles' own parasitics, where the top's sign-off reads
+the tile's Liberty setup at the pin, and it counts the port budgets from
+the mean clock arrival over the registers of both levels. Its worst
+setup path is the one that the top's sign-off also finds worst, from the
+north branch into tile 7's input register:
+
+.. code-block:: text
+
+   flat timing: func SS setup: WNS 15.29 ps, TNS 0.00 ps, 0 violating endpoints
+   flat timing:   max_delay/setup group core_clk
+   flat timing:   g_tile7.u_tile7/u_input_register.line_handle[7]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1259.63 1244.34   15.29 (MET)
+   flat timing:   g_tile7.u_tile7/u_input_register.line_data[67]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1234.28 1210.96   23.32 (MET)
+   flat timing: func FF hold: WNS 7.78 ps, TNS 0.00 ps, 0 violating endpoints
+
+The hand-off items built from a clean checkout of 3f8ef11 (make handoff,
+28 files) are those that the two sign-off runs read (make handoff-check):
+
+.. code-block:: text
+
+   handoff: same stash_cluster/stash_cluster.gds against build/stash_cluster/final/stash_cluster.gds of the top's run (064050dfa8ba)
+   handoff: same stash_tile/stash_tile.gds against build/stash_tile/final/stash_tile.gds of the tile's run (60e42040a873)
+   handoff: same outline, LEF 257.472 x 194.400 um, GDS cell 257.472 x 194.400 um, 8 placed in the top
+   handoff: same pins, 1771 signal pins in the LEF, 1771 in the slow Liberty
+   handoff: PASS every item is the one that sign-off judged
