@@ -17,7 +17,7 @@ The design is not signed off: the tile passes the sign-off command, the top does
 
 RTL freeze: the RTL as of commit 0a4dc23. Later RTL changes need a reason from a report, a review or a failing test. The tile's restored assertions (e1ca87e) and the recoded indexed field writes (1fa1ffe) came from the closure plan, and each leaves both levels' netlists byte for byte as they were. The outlines at the freeze were 264.816 um (tile) and 629.748 um (top) wide; the die-area goals that came with it brought them to 257.472 and 615.060 um.
 
-Figures come from the runs that the tables name (runs/runs.rst, runs/tile-6.rst, runs/cluster-19.rst and runs/signoff.rst). Both levels were built from a clean checkout of commit fe5ebe6; commits 8853abe and 3f8ef11 build the same netlists and layouts byte for byte. Figures that rest on the abstract SRAM and PLL views (SRAM read and hold timing, power, IR drop, the PLL's insertion) are estimates.
+Figures come from the runs that the tables name (runs/runs.rst, runs/tile-6.rst, runs/cluster-19.rst and runs/signoff.rst). Both levels were built from a clean checkout of commit fe5ebe6; commits 8853abe and 3f8ef11 build the same netlists and layouts byte for byte. The sign-off runs were made from checkouts in a cache folder, where the command finds no locked limits to compare, so their lock check read N/A; the lock check run from the project's own checkout at ec352db passed at both levels. Figures that rest on the abstract SRAM and PLL views (SRAM read and hold timing, power, IR drop, the PLL's insertion) are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -49,7 +49,7 @@ Protocol models (make model): both pass. Testbench: eleven runs pass in Verilato
 
 ## Build and test
 
-You need the machine's `signoff` command (the project's sign-off), the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, OpenROAD, KLayout, Verilator and rumur. The tools that synthesize, place and route, simulate and check equivalence, and the version of each, are listed in tools/README.rst.
+You need the machine's `signoff` command (the project's sign-off), the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, OpenROAD, KLayout (with its Python module, for the hand-off check), Verilator, rumur and SymbiYosys (for make proofs). The tools that synthesize, place and route, simulate and check equivalence, and the version of each, are listed in tools/README.rst.
 
 The test command, which CI runs through `.ci/run`:
 
