@@ -63,7 +63,7 @@ Names of the form test=NAME are runs of the top-level testbench. Every one of th
      - A 38 um logic column carries about 1,540 vertical nets past its banks against about 1,800 tracks, 84% before its own muxes and buffers.
      - medium
      - The buses also use M5 over the neighbouring macro columns, gaps between macro rows add tracks, and the tile is widened if the congestion map asks for it.
-     - run tile-1, trial global routes outside the flow: 49% of the cells over capacity, 35% after the read mux split. Run tile-3: read-mux bands and the M6 adjustment, routed with no violation at 264.816 um, and tile-5 passed sign-off's DRC at that width. At 257.472 um the flow's global route leaves 25 gcell edges one track over, which detailed routing clears, and that layout's sign-off is in progress (row 21).
+     - run tile-1, trial global routes outside the flow: 49% of the cells over capacity, 35% after the read mux split. Run tile-3: read-mux bands and the M6 adjustment, routed with no violation at 264.816 um, and tile-5 passed sign-off's DRC at that width. At 257.472 um the flow's global route leaves 25 gcell edges one track over, which detailed routing clears, and that layout (tile-6) passed the whole sign-off twice (row 21).
    * - 11
      - No core clock leaves the cluster, so the synchronous ports have no clock in common with the blocks that use them.
      - high
