@@ -99,6 +99,10 @@ Each row is one run of the sign-off command. The figures of the tile's run are r
      - top
      - PARTIAL
      - The levels check alone against that tile run: passed.
+   * - tile-release (tile-6, 3f8ef11)
+     - tile
+     - SIGNOFF PASS
+     - The whole command with ``--release`` on tile-6 from the same checkout, at -j 10, 25 min: 28 checks passed under the release bars, the record check compared its 23 figures with runs/signoff.csv, and lock read N/A as in the other worktree runs. No release run of the top was made, since the top is not signed off.
 
 The tile's run, excerpt:
 

@@ -8,7 +8,7 @@ The picture is the routed top of run cluster-19: eight tiles in mirrored pairs a
 
 ## Status
 
-The design is not signed off: the tile passes the sign-off command, the top does not. Release 1.0 has not been cut, since it needs both levels signed off and a release run of the command on each.
+The design is not signed off: the tile passes the sign-off command, the top does not. Release 1.0 has not been cut, since it needs both levels signed off and a release run of the command on each. The tile's release run (`--release`, from a clean checkout of 3f8ef11) passed; the top's was not made.
 
 - The tile (tile-6, 257.472 x 194.4 um) passes every check of the sign-off command: SIGNOFF PASS with its figures recorded, from a clean checkout of commit fe5ebe6 and again of 3f8ef11, whose tile netlist and layout are the same byte for byte.
 - The top (cluster-19, 615.060 x 877.500 um) passes 27 checks of its whole sign-off run, among them slack (setup +15.8 ps, hold +9.8 ps), DRC, LVS, routing, clocks, power and the die-area goal. IR drop is open: fed at the assumed bumps, the command reads 13.90% on VDD and 15.54% on VSS at the tiles against 1.5%, where it draws each tile's power at one point on each of its thin M6 supply straps, and up to 4.3% at the die's side strips (signoff/pending, row stash_cluster:ir). The run's levels check failed because the tile run it read predated the tile's assertions and recoded release queue, which leave the tile's netlist unchanged; the tile was signed off again at 3f8ef11 and the top's levels check then passed against it.
