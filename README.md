@@ -23,6 +23,7 @@ Figures come from the runs that the tables name (runs/runs.rst, runs/tile-6.rst,
 |---|---|---|---|---|
 | Clock | 1.25 GHz (0.8 ns) | tile +61.0 ps setup at SS; top +15.8 ps at SS (g_branch_north to g_tile7.u_tile7/ing_handle[7]); flat +15.29 ps at SS | tile-6, cluster-19 | met |
 | Hold at SS and FF | no negative slack | tile +9.8 ps at FF; top +9.8 ps at FF; flat +5.23 ps at SS, +7.78 ps at FF in the function mode, +9.83 ps at FF in shift and capture | tile-6, cluster-19 | met |
+| Tile pins within the tile's budgets | the top's paths inside the budgets that the tile is signed off with | inputs up to 551.7 ps after the tile's mean clock against 400 ps at SS (ingress data), core inputs 18.7 ps before it against 0 at FF; every path meets at the top and flat | cluster-19 with tile-6 (make tile-boundary) | open |
 | Ingress throughput | 1,000 lines per 1,000 cycles | 1,000 | bench workload | met |
 | Core read throughput | 1,000 per 1,000 cycles | 1,000 | bench workload | met |
 | Ingress latency | at most 8 cycles | 6 | bench workload | met |
