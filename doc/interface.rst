@@ -566,11 +566,11 @@ Read an L2 index from the egress port only when you can tell the line by its own
 Core port
 ---------
 
-**Descriptors.** Each scratchpad line gives its core one descriptor, offered on ``coreN_desc_valid`` with ``coreN_desc_slot`` and ``coreN_desc_handle`` and held until ``coreN_desc_ready``. The descriptor is taken in the cycle in which both are high, and the next one can be offered in the next cycle. Descriptors come in the order in which the lines were accepted. A descriptor is offered only after its line has been written, so a read issued on receipt of it returns the line. Taking the descriptor moves the slot to the delivered state, in which the core owns it until it releases it.
+**Descriptors.** Each scratchpad line gives its core one descriptor, offered on ``coreN_desc_valid`` with ``coreN_desc_slot`` and ``coreN_desc_handle`` and held until ``coreN_desc_ready``. The descriptor is taken in the cycle in which both are high, and the next one can be offered in the next cycle. Descriptors come in the order in which the lines were accepted. The descriptor of a line accepted in cycle t is offered in cycle t + 6, or in the cycle after the core takes the previous descriptor if that is later. A descriptor is offered only after its line has been written, so a read issued on receipt of it returns the line. Taking the descriptor moves the slot to the delivered state, in which the core owns it until it releases it.
 
 **Fill notices.** Each L2 line gives its core one fill notice, in cycle t + 6 for a line accepted in cycle t. The notice has no ready, and the core's L2 controller must take one in every cycle. The index is ``{set, way}`` with the set equal to ``handle[7:2]``, and the way is any of the four. The notice tells the core that the line with that handle now lives at that index, replacing whatever was there.
 
-**Reads.** The core offers a read with ``coreN_rd_valid``, ``coreN_rd_array`` and ``coreN_rd_index``. An index selects bank ``4 x array + index[1:0]`` and row ``index[7:2]``. Reads are answered in order on ``coreN_rsp_valid`` and ``coreN_rsp_data``, each held until ``coreN_rsp_ready``. A response is taken in the cycle in which ``coreN_rsp_valid`` and ``coreN_rsp_ready`` are both high, and the next one can be offered in the next cycle. ``coreN_rd_ready`` is low while the port is down, while the power manager asks the tile to sleep, and while the six reads that the port holds credits for are all outstanding. A read stays outstanding from the cycle it is accepted until the cycle after its response is taken. With ``coreN_rsp_ready`` held high and no egress read on its banks, the port accepts and answers one read in every cycle.
+**Reads.** The core offers a read with ``coreN_rd_valid``, ``coreN_rd_array`` and ``coreN_rd_index``. An index selects bank ``4 x array + index[1:0]`` and row ``index[7:2]``. Reads are answered in order on ``coreN_rsp_valid`` and ``coreN_rsp_data``, each held until ``coreN_rsp_ready``. A response is taken in the cycle in which ``coreN_rsp_valid`` and ``coreN_rsp_ready`` are both high, and the next one can be offered in the next cycle. A read holds one of six credits from the cycle it is accepted through the cycle after its response is taken. ``coreN_rd_ready`` is registered and counts a read for every cycle in which it was high. It is high in cycle n + 1 only while the port is up, the tile is not asked to sleep, and the reads accepted before cycle n + 1 that still hold credits in it, plus one if ``coreN_rd_ready`` was high in cycle n and no read was offered, number fewer than six. With five reads holding credits and none offered it is therefore high every other cycle, and a read offered in a low cycle is accepted in the next. With ``coreN_rsp_ready`` held high and no egress read on its banks, the port accepts and answers one read in every cycle.
 
 A read accepted in cycle c reaches its bank at the end of cycle e, where e is the later of c + 2 and one cycle after the previous read's bank edge. While the egress read that reaches the tile's banks at the end of cycle e takes the same bank (same array and the same ``index[1:0]``), e moves on by one cycle. That egress read is the one accepted at the top in cycle e - 4. The response is offered in cycle e + 2 when the FIFO holds no earlier response, and otherwise after the earlier responses.
 
@@ -695,7 +695,7 @@ The APB port follows APB3 with ``apb_pready`` and ``apb_pslverr``. An access has
      - 0
      - reads 0
 
-Bits not listed in the field tables read 0 and ignore writes. An address outside the map, or one that is not a multiple of 4, ends with PSLVERR. A write to a read-only address ends with PSLVERR and changes nothing. The four counters wrap at 2\ :sup:`32` and clear on a core reset. ``REL_IGNORED_COUNT`` adds every ignored release of a cycle, also when several tiles ignore one in the same cycle. A counter read returns the value of one core cycle between the setup phase and the end of the access.
+Bits not listed in the field tables read 0 and ignore writes. An address outside the map, or one that is not a multiple of 4, ends with PSLVERR. A write to a read-only address ends with PSLVERR and changes nothing. The four counters wrap at 2\ :sup:`32` and clear on a core reset. ``REL_IGNORED_COUNT`` adds every ignored release of a cycle, also when several tiles ignore one in the same cycle. A counter read returns the value of one core cycle between the setup phase and the end of the access. A counter includes an event at most 8 cycles after the event is at the pins.
 
 .. list-table:: Fields
    :header-rows: 1
@@ -721,13 +721,13 @@ Bits not listed in the field tables read 0 and ignore writes. An address outside
      - enable (reset 1)
    * - 
      - 7:4
-     - multiply (reset 8, the only value at which the design is timed)
+     - multiply (reset 8). The design is rated at 8 only, and its behaviour at other values is not specified.
    * - ``CG_CTRL``
      - 0
      - auto sleep enable (reset 1)
    * - 
      - 15:8
-     - force awake, bit 8 + N for tile N (reset 0). Bits of tiles that are not built hold their value and act on nothing.
+     - force awake, bit 8 + N for tile N (reset 0). Bits of tiles that are not built hold their value and act on nothing. A write that sets a sleeping tile's force-awake bit, or clears auto sleep, wakes the tile, and its readies follow the rules of an awake tile within 12 cycles after the write ends.
    * - ``DESC_CTRL[n]``
      - 0
      - enable
@@ -827,7 +827,7 @@ Where requests meet
    * - a descriptor written during traffic
      - From the line given in section APB port and registers, Descriptor writes. No line uses a mix of old and new fields of one update.
    * - a core read and a release of one slot
-     - A read accepted in the same cycle as the release, or earlier, returns the line that the slot held. A read accepted after the release returns the line last written to the slot before the read reaches its bank, which may be a new line.
+     - A read accepted in the same cycle as the release, or earlier, reaches its bank before the slot is freed, so it returns the line at its index at that bank edge, never a line written after the release. A read accepted after the release returns the line last written to the slot before the read reaches its bank, which may be a new line.
    * - a release in the same cycle as the taking of that slot's descriptor
      - Ignored and counted. The release must come in a later cycle.
    * - two releases of one slot in successive cycles
@@ -856,7 +856,7 @@ Where requests meet
 Resets at the ports
 -------------------
 
-**Core reset alone.** The core domain is in reset while ``rst_n`` is low or the PLL has no lock. In mid-traffic:
+**Core reset alone.** The core domain is in reset while ``rst_n`` is low or the PLL has no lock. Hold ``rst_n`` low for at least two ``core_clk`` cycles, because a shorter pulse may be ignored. In mid-traffic:
 
 * The link-ups fall together no later than the 8th rising edge of ``core_clk`` after ``rst_n`` falls or lock falls. As built they fall at the 5th edge, or the 6th when the synchronizer's first stage misses the change. Transfers accepted before they fall are discarded, with no response, descriptor, fill notice or credit after the fall. The Specification, section Core reset, gives the sequence edge by edge.
 * The APB side stays up. Accesses to the APB-domain registers are answered, and core-domain accesses end with PSLVERR while the core is unavailable.

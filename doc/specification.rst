@@ -171,7 +171,7 @@ This section gives the rules. The Interface Specification gives what is seen at 
 Placement
 ---------
 
-A line whose descriptor has the stash bit goes to the scratchpad when the tile has a pre-granted free slot in a bank that neither read of the write's cycle takes, and its descriptor ready queue has room, counting the line in the allocation register and the one being written. A descriptor that the core takes keeps its entry counted until the cycle after the take, so the queue has room while fewer than 15 entries are counted in this way. The slot map port never stops it, because allocation has priority. Otherwise the line goes to the L2 slice, and so does every line without the stash bit.
+A line whose descriptor has the stash bit goes to the scratchpad when the tile has a pre-granted free slot in a bank that neither read of the write's cycle takes, and its descriptor ready queue has room. The queue has room while fewer than 15 entries are written and not yet counted as taken. A taken entry stays counted until the cycle after the take, and the line in the allocation register is not counted, because the 16th entry is kept for it. While the core takes no descriptor, lines back to back can therefore fill all 16 entries, and lines further apart 15. The slot map port never stops it, because allocation has priority. Otherwise the line goes to the L2 slice, and so does every line without the stash bit.
 
 The tile rotates among the eligible banks. A scratchpad line takes the first eligible bank after the bank of the previous scratchpad line, and an L2 line goes to set ``handle[7:2]`` in the first way above the previous L2 line's way that neither read takes, or else the lowest such way. One rotation pointer serves all sets, so successive lines of one set tend to land in different ways. Which bank and way a line takes is the RTL's choice within these rules, and the testbench accepts any legal choice and checks data by the index that the descriptor or fill notice names.
 
@@ -328,7 +328,7 @@ When ``rst_n`` is high and the PLL has lock again, the reset leaves the pipeline
 APB reset
 ~~~~~~~~~
 
-``apb_rst_n`` passes a ``reset_sync`` in the APB domain. An APB reset alone, in mid-traffic, returns the APB registers to their reset values: ``PLL_CTRL`` to enable 1 and multiply 8, ``CG_CTRL`` to auto sleep on with no tile forced awake, and the APB-side descriptor registers to zero. ``apb_pready`` is low while the APB domain is in reset, so an access started then waits. Traffic continues on the core copies of the descriptors, and the core counters and the link-ups are not touched. If ``PLL_CTRL`` held other values before the reset, the PLL changes its output and loses lock, and a core reset follows.
+``apb_rst_n`` passes a ``reset_sync`` in the APB domain. An APB reset alone, in mid-traffic, returns the APB registers to their reset values: ``PLL_CTRL`` to enable 1 and multiply 8, ``CG_CTRL`` to auto sleep on with no tile forced awake, and the APB-side descriptor registers to zero. ``apb_pready`` is low while the APB domain is in reset, so an access started then waits. The APB domain takes its reset at the third ``apb_clk`` edge after ``apb_rst_n`` falls (the fourth when the synchronizer's first stage misses the change). Until then ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are free, because the master is in reset too. Traffic continues on the core copies of the descriptors, and the core counters and the link-ups are not touched. If ``PLL_CTRL`` held other values before the reset, the PLL changes its output and loses lock, and a core reset follows.
 
 Three ``apb_clk`` cycles after the APB reset ends, and before it answers any access, the APB side reloads its 16 descriptor registers from the core copies through the read handshake, with ``apb_pready`` held low for every access during the reload. An access started in the first cycle after the reset completes about 105 ``apb_clk`` cycles later. If the core domain is unavailable, the reload is skipped and the APB registers stay at zero, which matches the cleared core copies. If the core domain becomes unavailable during the reload, every APB register is cleared, which again matches the core copies. If the core side is asking for a copy when the reload starts (its own reset has just ended), the reload runs first and the copy follows. Both the APB registers and the core copies are zero then, so every descriptor reads zero afterwards either way. The first access after an APB reset therefore meets descriptor registers equal to the core copies.
 
@@ -397,7 +397,7 @@ The lane-0 credit of an L2 line leaves the tile from a register in the same cycl
 
 At the tile pins, a line in cycle c is written at the end of c + 2, its fill notice and lane-0 credit leave registers in c + 3, and a scratchpad line's descriptor is offered from c + 3 at the earliest. An egress read at the tile pins in cycle c returns its data at the pins in c + 4. Cycle c is cycle t + 3 of the top for ingress and t + 2 for egress.
 
-A core read is registered at the outer edge (edge 1 from its request), moved to the issue register (edge 2), read from the bank (edge 3) and loaded into the response FIFO at the outer edge (edge 4), so its response is offered in cycle d + 4 for a read accepted in cycle d. Each cycle in which an egress read holds the read's bank adds one edge. A read holds one of six credits from the cycle it is accepted until the cycle after its response is taken, and ``core_rd_ready`` is registered. In a stream of reads whose responses are taken at once and that never wait, five credits are in use in every cycle, so the port accepts one read per cycle. The response FIFO has six entries to match.
+A core read is registered at the outer edge (edge 1 from its request), moved to the issue register (edge 2), read from the bank (edge 3) and loaded into the response FIFO at the outer edge (edge 4), so its response is offered in cycle d + 4 for a read accepted in cycle d. Each cycle in which an egress read holds the read's bank adds one edge. A read holds one of six credits from the cycle it is accepted through the cycle after its response is taken, and ``core_rd_ready`` is registered. In a stream of reads whose responses are taken at once and that never wait, five credits are in use in every cycle, so the port accepts one read per cycle. The response FIFO has six entries to match.
 
 The testbench's workload run prints these figures.
 
@@ -807,7 +807,7 @@ The design has full scan. Every flop is a scan flop on a chain. The SRAM macros 
      - 36
      - tile N on top ``scan_in[4N+3:4N]`` and ``scan_out[4N+3:4N]``
 
-The RTL ties every ``scan_out`` low and leaves the ``scan_in`` ports unused. The layout flow swaps the flops for their scan versions after the floorplan and stitches the chains by location after global placement, so the chains of a level are balanced in length and follow placement order. The spine chains hold both the core-domain and the APB-domain flops, which share ``test_clk`` in test. A synchronizer's first stage may sit inside a chain but never at its end, so that a scan output port never carries a value that may be metastable in functional mode. For a tile that is not built, the top ties its four ``scan_out`` bits low and leaves its ``scan_in`` bits unused. Shift runs at 100 MHz with ``scan_mode`` and ``scan_en`` high, every clock gate open and the resets passed through from the ports. While ``scan_en`` is high every scan flop takes its scan input, so its functional input captures nothing. In shift only ``scan_in``, the chains and ``scan_out`` carry data, and the values at the other inputs do not matter, although the SDC times them against the tester's window as in capture. Capture runs with ``scan_en`` low, so the functional inputs are captured at each ``test_clk`` edge.
+The RTL ties every ``scan_out`` low and leaves the ``scan_in`` ports unused. The layout flow swaps the flops for their scan versions after the floorplan and stitches the chains by location after global placement, so the chains of a level are balanced in length and follow placement order. The spine chains hold both the core-domain and the APB-domain flops, which share ``test_clk`` in test. A synchronizer's first stage may sit inside a chain but never at its end, so that a scan output port never carries a value that may be metastable in functional mode. For a tile that is not built, the top ties its four ``scan_out`` bits low and leaves its ``scan_in`` bits unused. Shift runs at 100 MHz with ``scan_mode`` and ``scan_en`` high, every clock gate open and the resets passed through from the ports. While ``scan_en`` is high every scan flop takes its scan input, so its functional input captures nothing. In shift only ``scan_in``, the chains and ``scan_out`` carry data, and the values at the other inputs do not matter, although the SDC times them against the tester's window as in capture. Capture runs with ``scan_en`` low, so the functional inputs are captured at each ``test_clk`` edge. In shift and capture only the scan chains are specified, and what the other outputs carry is free.
 
 The chains of both levels are stitched, and the project's scan shift check passed through all 36 chains of the top (run cluster-19). The testbench does not simulate shift.
 
@@ -842,7 +842,7 @@ Idle power
 
 Idle means clocks running and no traffic, and idle standard-cell power must stay within 15% of full load, because the chip's budget counts twelve clusters idling between bursts. The tiles' clocks are therefore stopped at their root gates (``u_power.u_root_gate0`` to ``3`` and ``u_power.g_root_gateN.u_root_gateN`` for N = 4 to 7).
 
-When a tile has seen no ingress line, egress read or core request for 16 cycles, and ``CG_CTRL`` has auto sleep on and the tile's force-awake bit clear, the power manager raises ``pm_sleep``. The tile drops its core readies two cycles later, whatever it has in flight, and once nothing is in flight it raises ``pm_idle``. The power manager then closes the tile's root gate, which stops the tile's whole clock tree and every register in it. A tile is kept awake while the link-ups are down.
+When a tile has seen no ingress line, egress read or core request for 16 cycles, and ``CG_CTRL`` has auto sleep on and the tile's force-awake bit clear, the power manager raises ``pm_sleep``. The 16 cycles are counted at the power manager, which hears of an egress read one cycle, and of an ingress line or a core read or release valid two cycles, after the top's pins. The tile's core readies then fall 18 to 24 cycles after the last such request for the tile at the pins. The tile drops its core readies two cycles after ``pm_sleep`` rises, whatever it has in flight, and once nothing is in flight it raises ``pm_idle``. The power manager then closes the tile's root gate, which stops the tile's whole clock tree and every register in it. A tile is kept awake while the link-ups are down.
 
 The power manager wakes a tile early enough that no latency changes. It hears of every egress read at edge 1 and of every ingress line at edge 2, and opens the gate before the edge at which the request reaches the tile's input register. A core's read or release valid is registered twice on its way to the power manager: first in a flop without reset that the placer puts between the die edge and the spine, then in the power manager's request flop (run cluster-1). The power manager opens the gate first and lowers ``pm_sleep`` after, and the tile then raises its readies. A core read offered to a sleeping tile is accepted about 6 cycles after it is first offered. The power manager closes a gate only while ``pm_idle`` is high and no wake is pending for that tile. After a core reset every gate is open.
 
