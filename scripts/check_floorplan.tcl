@@ -55,18 +55,54 @@ set pll_centre_tolerance 1.0
 # beyond the pins' own depth.
 set pll_pin_band 1.0
 
+# Layers that the Routing layers table of the specification gives to
+# supply wiring at each level. At the top, M1, M2 and M5 belong to the
+# spine, so supply wiring on them must stay off the tiles.
+set supply_layers [dict get {
+  tile {M1 anywhere M2 anywhere M5 anywhere M6 anywhere}
+  cluster {M1 spine M2 spine M5 spine M8 anywhere M9 anywhere}
+} $level]
+
+# A via stack leaves landing pads on the layers that it passes (0.09 by
+# 0.034 um on M3, 0.054 by 0.51 um on M6), which are not straps.
+set supply_pad_limit 1.0
+
+# Listed misses: only the supply layers item at the top may stand in the
+# pending list, because its row gives the top's figures
+set pending_file [setting FLOORPLAN_PENDING [file normalize [file join [file dirname [info script]] .. signoff pending]]]
+set supply_pending_key [dict get {tile "" cluster supply_layers} $level]
+
 set synchronizer_pattern {(^|[./])[^./]*sync[^./]*[./]stage1(\$.*|_reg.*)?$}
 if {[info exists ::env(SYNC_FIRST_STAGE)]} {
   set synchronizer_pattern $::env(SYNC_FIRST_STAGE)
 }
 
-# Record the outcome of each item
+# Read the keys of the pending list
+set pending_keys {}
+if {[file readable $pending_file]} {
+  set handle [open $pending_file]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*([^#\s]\S*)} $line -> key]} {
+      lappend pending_keys $key
+    }
+  }
+  close $handle
+} else {
+  puts "floorplan check:   no pending list at $pending_file, so no miss is listed"
+}
+
+# Record the outcome of each item. A failing item whose key has a row in
+# the pending list is reported but does not fail the check.
 set failures 0
+set listed 0
 set items 0
-proc verdict {ok item detail} {
+proc verdict {ok item detail {pending_key ""}} {
   incr ::items
   if {$ok} {
     puts "floorplan check: PASS $item: $detail"
+  } elseif {$pending_key ne "" && $pending_key in $::pending_keys} {
+    incr ::listed
+    puts "floorplan check: FAIL $item: $detail; listed in signoff/pending as $pending_key"
   } else {
     incr ::failures
     puts "floorplan check: FAIL $item: $detail"
@@ -511,6 +547,158 @@ proc check_scan_chains {expected expected_flag pattern need_synchronizers block_
   }
 }
 
+# Sort the supply nets' special wiring by layer. Vias and landing pads
+# pass. A strap on a layer that the plan does not give to supply fails, as
+# does one on a spine layer that runs over a tile. Places name the tiles at
+# the top, and anything else there is the spine.
+proc check_supply_layers {allowed pad_limit places pending_key} {
+  array set straps {}
+  array set length {}
+  array set pads {}
+  array set nets {}
+  array set bad_count {}
+  array set bad_length {}
+  array set bad_places {}
+  array set bad_boxes {}
+  set supply_nets {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set net_name [$net getName]
+    lappend supply_nets $net_name
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia]} {
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        lassign [box_um $box] x0 y0 x1 y1
+        set long [expr {max($x1 - $x0, $y1 - $y0)}]
+        if {$long < $pad_limit} {
+          incr pads($layer)
+          continue
+        }
+        incr straps($layer)
+        incr nets($layer,$net_name)
+        set length($layer) [expr {[info exists length($layer)] ? $length($layer) + $long : $long}]
+
+        # Judge the strap against the table
+        set place ""
+        foreach {name place_box} $places {
+          lassign $place_box px0 py0 px1 py1
+          if {[overlap $x0 $x1 $px0 $px1] > 0.001 && [overlap $y0 $y1 $py0 $py1] > 0.001} {
+            set place $name
+            break
+          }
+        }
+        if {[dict exists $allowed $layer]} {
+          if {[dict get $allowed $layer] eq "anywhere" || $place eq ""} {
+            continue
+          }
+        }
+        if {$place eq ""} {
+          set place spine
+        }
+        incr bad_count($layer)
+        set bad_length($layer) [expr {[info exists bad_length($layer)] ? $bad_length($layer) + $long : $long}]
+        incr bad_places($layer,$place)
+        lappend bad_boxes($layer) [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+
+  # Summary of every layer that holds supply wiring
+  set layers [lsort -unique [concat [array names straps] [array names pads]]]
+  foreach layer $layers {
+    set by_net {}
+    foreach net_name $supply_nets {
+      if {[info exists nets($layer,$net_name)]} {
+        lappend by_net "$net_name $nets($layer,$net_name)"
+      }
+    }
+    set use "not given to supply"
+    if {[dict exists $allowed $layer]} {
+      set use [expr {[dict get $allowed $layer] eq "spine" ? "given to supply in the spine" : "given to supply"}]
+    }
+    note [format "supply %s: %d wires, %.1f um (%s), %d pads, %s" $layer \
+      [expr {[info exists straps($layer)] ? $straps($layer) : 0}] \
+      [expr {[info exists length($layer)] ? $length($layer) : 0.0}] \
+      [expr {[llength $by_net] ? [join $by_net {, }] : "none"}] \
+      [expr {[info exists pads($layer)] ? $pads($layer) : 0}] $use]
+  }
+
+  # Share that the offending straps take of their layer over the tiles, by
+  # area and by the routing tracks that they block
+  set problems {}
+  foreach layer [lsort [array names bad_count]] {
+    set where {}
+    foreach {name place_box} [concat $places {spine {}}] {
+      if {[info exists bad_places($layer,$name)]} {
+        lappend where "$name $bad_places($layer,$name)"
+      }
+    }
+    lappend problems [format "%s %d %s, %.1f um (%s)" $layer $bad_count($layer) \
+      [expr {$bad_count($layer) == 1 ? "strap" : "straps"}] $bad_length($layer) [join $where {, }]]
+    if {$::level eq "cluster"} {
+      supply_layer_share $layer $bad_boxes($layer) $places
+    }
+  }
+  verdict [expr {[llength $problems] == 0 && [llength $layers] > 0}] "supply layers" \
+    [expr {[llength $problems] ? "on layers not given to supply here: [join $problems {; }]" : [llength $layers] ? "supply straps on [join [lsort [array names straps]] ,] only, as planned" : "no supply wiring in the DEF"}] \
+    $pending_key
+}
+
+proc supply_layer_share {layer boxes places} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set vertical [expr {[$tech_layer getDirection] eq "VERTICAL"}]
+  set reach [expr {[um [$tech_layer getSpacing]] + [um [$tech_layer getWidth]] / 2.0}]
+  set grid [$::block findTrackGrid $tech_layer]
+  set tracks {}
+  if {$grid ne "NULL"} {
+    foreach position [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}] {
+      lappend tracks [um $position]
+    }
+  }
+  set place_area 0.0
+  set strap_area 0.0
+  set track_count 0
+  set blocked 0
+  foreach {name place_box} $places {
+    lassign $place_box px0 py0 px1 py1
+    set place_area [expr {$place_area + ($px1 - $px0) * ($py1 - $py0)}]
+    set across {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set dx [overlap $x0 $x1 $px0 $px1]
+      set dy [overlap $y0 $y1 $py0 $py1]
+      if {$dx > 0.001 && $dy > 0.001} {
+        set strap_area [expr {$strap_area + $dx * $dy}]
+        lappend across [expr {$vertical ? [list $x0 $x1] : [list $y0 $y1]}]
+      }
+    }
+    set low [expr {$vertical ? $px0 : $py0}]
+    set high [expr {$vertical ? $px1 : $py1}]
+    foreach track $tracks {
+      if {$track < $low || $track > $high} {
+        continue
+      }
+      incr track_count
+      foreach span $across {
+        if {$track > [lindex $span 0] - $reach && $track < [lindex $span 1] + $reach} {
+          incr blocked
+          break
+        }
+      }
+    }
+  }
+  if {$place_area > 0} {
+    note [format "supply %s over the tiles: straps cover %.1f%% of the area and block %d of %d tracks (%.1f%%)" \
+      $layer [expr {100.0 * $strap_area / $place_area}] $blocked $track_count \
+      [expr {$track_count ? 100.0 * $blocked / $track_count : 0.0}]]
+  }
+}
+
 # Read the layout
 puts "floorplan check: $level $design_name from $def_file"
 foreach lef $lef_files {
@@ -920,6 +1108,19 @@ if {$level eq "tile"} {
   check_pin_sides cluster_pin_side
 }
 
+# Supply wiring on the layers given to supply
+if {$level eq "tile"} {
+  set supply_places [list $design_name [list $die_x0 $die_y0 $die_x1 $die_y1]]
+} else {
+  set supply_places {}
+  for {set index 0} {$index < $tiles} {incr index} {
+    if {[info exists tile_box($index)]} {
+      lappend supply_places u_tile$index $tile_box($index)
+    }
+  }
+}
+check_supply_layers $supply_layers $supply_pad_limit $supply_places $supply_pending_key
+
 # Routing layers of the flow
 check_routing_layers $setup_file $top_signal_layer $design_name
 
@@ -927,9 +1128,13 @@ check_routing_layers $setup_file $top_signal_layer $design_name
 check_scan_chains $chain_count $chains_expected $synchronizer_pattern [expr {$level eq "cluster"}] \
   [expr {$level eq "cluster" ? 4 * $tiles : 0}]
 
-puts "floorplan check: $items items, $failures failed"
+puts "floorplan check: $items items, $failures failed, $listed listed in signoff/pending"
 if {$failures > 0} {
   puts "floorplan check: FAILED"
   exit 1
 }
-puts "floorplan check: PASSED"
+if {$listed > 0} {
+  puts "floorplan check: PASSED with $listed listed miss, see signoff/pending"
+} else {
+  puts "floorplan check: PASSED"
+}

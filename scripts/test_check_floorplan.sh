@@ -12,6 +12,7 @@ work=${TEST_DIR:-build/checks/test_$level}
 here=$(cd "$(dirname "$0")" && pwd)
 cases_dir=$here/../tests/cases
 check=$here/check_floorplan.tcl
+pending=${FLOORPLAN_PENDING:-$here/../signoff/pending}
 export FLOORPLAN_LEVEL=$level
 mkdir -p "$work"
 failed=0
@@ -52,10 +53,20 @@ judge() {
     if ! printf '%s\n' "$line" | grep -Eqf "$patterns"; then
       fail "$name: unexpected failure: $line"
     fi
-  done < <(grep '^floorplan check: FAIL ' "$log")
+  done < <(grep '^floorplan check: FAIL ' "$log" | grep -v 'listed in signoff/pending as ')
   if [ "$failed" -eq "$before" ]; then
     echo "test: $name failed as expected"
   fi
+}
+
+# Copy the pending list without the rows of the given keys
+pending_without() {
+  local out=$1
+  shift
+  local keys
+  keys=$(IFS='|'; echo "$*")
+  grep -v -E "^($keys)[[:space:]]" "$pending" > "$out"
+  [ -r "$pending" ]
 }
 
 # Good layout
@@ -74,8 +85,8 @@ fi
 # Damaged copies
 cases=()
 case $level in
-  tile) cases+=(floorplan_tile_macro_turned floorplan_tile_pin_moved) ;;
-  cluster) cases+=(floorplan_cluster_tile_turned floorplan_cluster_pll_blockage_removed) ;;
+  tile) cases+=(floorplan_tile_macro_turned floorplan_tile_pin_moved floorplan_tile_supply_strap_m7) ;;
+  cluster) cases+=(floorplan_cluster_tile_turned floorplan_cluster_pll_blockage_removed floorplan_cluster_supply_strap_spine) ;;
   *) fail "unknown level $level"; exit 1 ;;
 esac
 if grep -q '^scan chains: not stitched yet' "$work/good.log"; then
@@ -94,9 +105,39 @@ for name in "${cases[@]}"; do
   fi
   grep '^damage:' "$work/$name.damage.log" | sed 's/^/    /'
   sed -n 's/^expect: //p' "$work/$name.damage.log" > "$work/$name.expect"
-  run_check "$damaged" "$work/$name.log"
+  case_pending=$pending
+  dropped=$(sed -n 's/^pending: without //p' "$work/$name.damage.log")
+  if [ -n "$dropped" ]; then
+    case_pending=$work/$name.pending
+    # shellcheck disable=SC2086
+    pending_without "$case_pending" $dropped || fail "$name: cannot read $pending"
+    echo "    pending list without $dropped"
+  fi
+  FLOORPLAN_PENDING=$case_pending run_check "$damaged" "$work/$name.log"
   judge "$name" $? "$work/$name.log" "$work/$name.expect"
 done
+
+# Listed supply-layers miss of the top: the good layout passes with the
+# row and fails without it
+if [ "$level" = cluster ]; then
+  name=supply_layers_unlisted
+  echo "test: case $name"
+  if grep -q '^floorplan check: FAIL supply layers: .*listed in signoff/pending as supply_layers$' "$work/good.log"; then
+    if grep -q '^floorplan check: PASSED with 1 listed miss' "$work/good.log"; then
+      echo "test: good layout passed with its listed supply-layers miss"
+    else
+      fail "the good layout's listed miss is not reported in its verdict"
+    fi
+    pending_without "$work/$name.pending" supply_layers || fail "$name: cannot read $pending"
+    echo '^floorplan check: FAIL supply layers: on layers not given to supply here: ' > "$work/$name.expect"
+    FLOORPLAN_PENDING=$work/$name.pending run_check "$FLOORPLAN_DEF" "$work/$name.log"
+    judge "$name" $? "$work/$name.log" "$work/$name.expect"
+  elif grep -q '^supply_layers[[:space:]]' "$pending" 2>/dev/null; then
+    fail "$name: the supply layers pass on the good layout, so the row supply_layers in $pending is stale"
+  else
+    echo "test: $name not run, the good layout's supply layers pass and no row is listed"
+  fi
+fi
 
 # Unstitched chains where the chains are demanded
 if [ "$stitched" -eq 0 ]; then
