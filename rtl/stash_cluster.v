@@ -225,12 +225,14 @@ module stash_cluster #(
 
     // descriptor crossing
     wire          request;
+    wire          hold_copy;
     wire          hold_write;
     wire [4:0]    hold_target;
     wire [31:0]   hold_match;
     wire [31:0]   hold_mask;
     wire [4:0]    hold_ctrl;
     wire          acknowledge;
+    wire          request_seen;
     wire [31:0]   reply_match;
     wire [31:0]   reply_mask;
     wire [4:0]    reply_ctrl;
@@ -387,12 +389,14 @@ module stash_cluster #(
         .link_status    (link_foot),
         .copy_needed    (copy_needed),
         .request        (request),
+        .hold_copy      (hold_copy),
         .hold_write     (hold_write),
         .hold_target    (hold_target),
         .hold_match     (hold_match),
         .hold_mask      (hold_mask),
         .hold_ctrl      (hold_ctrl),
         .acknowledge    (acknowledge),
+        .request_seen   (request_seen),
         .reply_match    (reply_match),
         .reply_mask     (reply_mask),
         .reply_ctrl     (reply_ctrl),
@@ -407,12 +411,14 @@ module stash_cluster #(
         .clk             (core_clk),
         .reset           (reset_spine),
         .request         (request),
+        .hold_copy       (hold_copy),
         .hold_write      (hold_write),
         .hold_target     (hold_target),
         .hold_match      (hold_match),
         .hold_mask       (hold_mask),
         .hold_ctrl       (hold_ctrl),
         .acknowledge     (acknowledge),
+        .request_seen    (request_seen),
         .reply_match     (reply_match),
         .reply_mask      (reply_mask),
         .reply_ctrl      (reply_ctrl),

@@ -24,12 +24,14 @@ module spine_apb #(
 
     // request and reply of the crossing
     output reg         request,
+    output reg         hold_copy,
     output reg         hold_write,
     output reg  [4:0]  hold_target,
     output reg  [31:0] hold_match,
     output reg  [31:0] hold_mask,
     output reg  [4:0]  hold_ctrl,
     input  wire        acknowledge,
+    input  wire        request_seen,
     input  wire [31:0] reply_match,
     input  wire [31:0] reply_mask,
     input  wire [4:0]  reply_ctrl,
@@ -58,6 +60,8 @@ module spine_apb #(
     wire         link_synced;
     wire         copy_synced;
     wire         ack_synced;
+    wire         seen_synced;
+    wire         channel_free;
     wire         core_available;
 
     reg  [2:0]   state;
@@ -97,6 +101,8 @@ module spine_apb #(
     wire         launch_write;
     wire         ack_done;
     wire         ack_lost;
+    wire         continue_job;
+    wire         reload_cut;
     wire         store_access;
     wire         store_reload;
     wire         clear_copies;
@@ -133,7 +139,17 @@ module spine_apb #(
         .data_out (ack_synced)
     );
 
+    synchronizer u_seen_sync (
+        .clk      (clk),
+        .data_in  (request_seen),
+        .data_out (seen_synced)
+    );
+
     assign core_available = rst_n_synced & lock_synced;
+
+    // The channel is free once the core side has seen the request fall and no acknowledge
+    // is left, so that an acknowledge of an abandoned request is never taken for the next.
+    assign channel_free = ~ack_synced & ~seen_synced;
 
     // decode the address
     assign aligned = paddr[1:0] == 2'b00;
@@ -190,20 +206,27 @@ module spine_apb #(
     end
 
     // choose the next request while the channel is free
+    // The reload after an APB reset is skipped while the core side asks for a copy, because
+    // a copy cut short by the APB reset has restored some core copies and not others. A
+    // reload that meets an unavailable core domain between entries is cut short.
+    assign continue_job = (state == ST_RETURN) & channel_free & ~aborted & (entry != 4'd15)
+                        & ((job == JOB_COPY) | (job == JOB_RELOAD));
+    assign reload_cut = continue_job & (job == JOB_RELOAD) & (~core_available | copy_synced);
+
     always @(*) begin
         launch = 1'b0;
         launch_job = JOB_NONE;
         launch_entry = 4'd0;
         if (state == ST_START) begin
-            if ((start_count == 2'd3) & ~ack_synced & core_available) begin
+            if ((start_count == 2'd3) & channel_free & core_available & ~copy_synced) begin
                 launch = 1'b1;
                 launch_job = JOB_RELOAD;
             end
-        end else if ((state == ST_RETURN) & ~ack_synced & ~aborted & ((job == JOB_COPY) | (job == JOB_RELOAD)) & (entry != 4'd15)) begin
+        end else if (continue_job & core_available & ~reload_cut) begin
             launch = 1'b1;
             launch_job = job;
             launch_entry = entry + 4'd1;
-        end else if ((state == ST_IDLE) | ((state == ST_RETURN) & ~ack_synced)) begin
+        end else if (((state == ST_IDLE) | (state == ST_RETURN)) & channel_free & ~reload_cut) begin
             if (copy_synced & core_available) begin
                 launch = 1'b1;
                 launch_job = JOB_COPY;
@@ -217,12 +240,16 @@ module spine_apb #(
 
     assign launch_write = (launch_job == JOB_ACCESS) ? pwrite : (launch_job == JOB_COPY);
     assign ack_done = (state == ST_WAIT_ACK) & ack_synced;
-    assign ack_lost = (state == ST_WAIT_ACK) & ~ack_synced & ~core_available;
+    // A request that the core side refuses after a reset too short for the reset synchronizer
+    // is ended by the copy request.
+    assign ack_lost = (state == ST_WAIT_ACK) & ~ack_synced
+                    & (~core_available | (copy_synced & (job != JOB_COPY)));
 
     // load the held request
     // A descriptor write carries the whole descriptor with the addressed field replaced.
     always @(posedge clk) begin
         if (launch) begin
+            hold_copy <= launch_job == JOB_COPY;
             hold_write <= launch_write;
             if ((launch_job == JOB_ACCESS) & select_counter) begin
                 hold_target <= {3'b100, paddr[3:2]};
@@ -281,10 +308,10 @@ module spine_apb #(
                 aborted <= 1'b0;
                 serving <= launch_job == JOB_ACCESS;
                 request <= 1'b1;
-            end else if ((state == ST_START) & (start_count == 2'd3) & ~ack_synced) begin
+            end else if ((state == ST_START) & (start_count == 2'd3) & (channel_free | ~core_available)) begin
                 state <= ST_IDLE;
                 job <= JOB_NONE;
-            end else if ((state == ST_RETURN) & ~ack_synced) begin
+            end else if ((state == ST_RETURN) & channel_free) begin
                 state <= ST_IDLE;
                 job <= JOB_NONE;
             end else if (ack_done) begin
@@ -313,7 +340,7 @@ module spine_apb #(
     // core copies that the reset clears.
     assign store_access = ack_done & (job == JOB_ACCESS) & hold_write;
     assign store_reload = ack_done & (job == JOB_RELOAD);
-    assign clear_copies = ack_lost & (job == JOB_RELOAD);
+    assign clear_copies = (ack_lost & (job == JOB_RELOAD)) | reload_cut;
 
     // Fields are written at constant offsets, because the mutant runs
     // simulate this module as Yosys writes it, and Verilator misreads the
