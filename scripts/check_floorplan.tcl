@@ -644,6 +644,10 @@ proc check_supply_layers {allowed pad_limit places pending_key} {
       supply_layer_share $layer $bad_boxes($layer) $places
     }
   }
+  # The listed miss covers the M7 straps over the tiles only
+  if {[array names bad_count] ne {M7} || [info exists bad_places(M7,spine)]} {
+    set pending_key ""
+  }
   verdict [expr {[llength $problems] == 0 && [llength $layers] > 0}] "supply layers" \
     [expr {[llength $problems] ? "on layers not given to supply here: [join $problems {; }]" : [llength $layers] ? "supply straps on [join [lsort [array names straps]] ,] only, as planned" : "no supply wiring in the DEF"}] \
     $pending_key
