@@ -86,10 +86,12 @@ set_output_delay {*}$core_outside -max $slow_budget $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
 
 # The far side times its ports against the forwarded clocks, while the budgets
-# above count from the mean arrival at the cluster's registers. Each forwarded
-# clock must therefore reach its pin within 60 ps of that mean: the maximum
-# delay leaves 60 ps after the mean once the period and uncertainty are taken
-# off, and the negative minimum allows 60 ps before it.
+# above count from the mean arrival at the cluster's registers, so each
+# forwarded clock must reach its pin within 60 ps of that mean. A port that
+# carries a generated clock is a clock source to the timer, which times no
+# path to it, so these delays only keep the ports constrained. The top's
+# clock report checks the window at both corners, on core_clk and on the
+# test clock, and fails the stage outside it.
 set forwarded_window 60
 set_output_delay {*}$core_outside -max [expr {800 - 25 - $forwarded_window}] $forwarded_clocks
 set_output_delay {*}$core_outside -min [expr {-$forwarded_window}] $forwarded_clocks

@@ -16,6 +16,15 @@ proc latest_arrival {name scene} {
   return $latest
 }
 
+# Rising arrival of one named clock at a pin or port in one scene, in ps
+proc clock_arrival_of {name clock scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_pins_or_ports $name]]
+  if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+    error "clock: no rising arrival of $clock at $name in $scene"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
 proc get_pins_or_ports {name} {
   if {[string first / $name] < 0} {
     return [get_ports $name]
@@ -74,8 +83,10 @@ proc pll_load {pll_inst} {
 # The test view: the test clock through both clock muxes, as in shift and
 # capture, by a propagated probe clock on its port in place of the function
 # mode's cases on the muxes' selects and on the port. An ideal probe gives
-# no arrival of its own, only the derated range from zero.
-proc test_view {on} {
+# no arrival of its own, only the derated range from zero. A clock defined
+# on a port hides the others there, so each forwarded clock port gets a
+# probe clock generated from the test clock, as the test modes' SDC has.
+proc test_view {on {ports {}}} {
   set selects [get_pins {u_clocks.u_core_clock_mux.u_select_inv/A u_clocks.u_core_clock_mux.u_cell/B2
     u_clocks.u_apb_clock_mux.u_select_inv/A u_clocks.u_apb_clock_mux.u_cell/B2}]
   unset_case_analysis $selects
@@ -84,7 +95,17 @@ proc test_view {on} {
     set_case_analysis 1 $selects
     create_clock -name test_probe -period 10000 [get_ports test_clk]
     set_propagated_clock [get_clocks test_probe]
+    set index 0
+    foreach port $ports {
+      create_generated_clock -name test_forward_$index -source [get_ports test_clk] -master_clock test_probe \
+        -divide_by 1 -add [get_ports $port]
+      set_propagated_clock [get_clocks test_forward_$index]
+      incr index
+    }
   } else {
+    foreach clock [get_clocks -quiet test_forward_*] {
+      delete_clock $clock
+    }
     delete_clock [get_clocks test_probe]
     set_case_analysis 0 $selects
     set_case_analysis 0 [get_ports test_clk]
@@ -93,9 +114,17 @@ proc test_view {on} {
 
 # Arrivals at the spine registers, the tile clock pins with the tile's own
 # insertion, the forwarded clock ports, the reference edge at the PLL and
-# the PLL load, at both corners, into a file and the log
+# the PLL load, at both corners, into a file and the log. Each forwarded
+# clock must reach its port within the window around the mean arrival at
+# the top's registers, on core_clk and on the test clock, or the stage
+# fails. FORWARDED_WINDOW_PS narrows the window to try the check.
 proc report_clock_plan {file} {
-  global tile_master block_libs
+  global tile_master block_libs forwarded_window_ps
+  set window $forwarded_window_ps
+  if {[info exists ::env(FORWARDED_WINDOW_PS)]} {
+    set window $::env(FORWARDED_WINDOW_PS)
+  }
+  set outside {}
   set block [ord::get_db_block]
   set registers {}
   foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
@@ -136,7 +165,11 @@ proc report_clock_plan {file} {
       [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
     foreach port $ports {
       set time [latest_arrival $port $scene]
-      lappend lines [format "%s: %-20s %.1f ps, %+.1f ps against the spine's mean" $scene $port $time [expr {$time - $mean}]]
+      set offset [expr {$time - $mean}]
+      lappend lines [format "%s: %-20s %.1f ps, %+.1f ps against the spine's mean" $scene $port $time $offset]
+      if {abs($offset) > $window} {
+        lappend outside [format "%s core_clk %s %+.1f ps" $scene $port $offset]
+      }
     }
     lappend lines [format "%s: reference clock edge at the PLL %.1f ps" $scene [rise_slew u_pll/ref_clk $scene]]
   }
@@ -154,18 +187,38 @@ proc report_clock_plan {file} {
   for {set index 0} {$index < [llength $registers]} {incr index 10} {
     lappend core_sample [lindex $registers $index]
   }
-  test_view 1
+  set apb_registers [lmap pin [all_registers -rise_clock apb_clk -edge_triggered -clock_pins] {get_full_name $pin}]
+  test_view 1 $ports
   foreach scene {slow fast} {
     set apb [mean_arrival $apb_sample $scene]
     set core [mean_arrival $core_sample $scene]
     lappend lines [format "%s: test clock at the APB registers %.1f ps, at the spine registers %.1f ps, %+.1f ps" \
       $scene $apb $core [expr {$apb - $core}]]
+
+    # Every register of the top runs on the test clock here
+    set mean [mean_arrival [concat $registers $apb_registers] $scene]
+    lappend lines [format "%s: test clock at the top's %d registers, mean %.1f ps" $scene \
+      [expr {[llength $registers] + [llength $apb_registers]}] $mean]
+    set index 0
+    foreach port $ports {
+      set time [clock_arrival_of $port test_forward_$index $scene]
+      incr index
+      set offset [expr {$time - $mean}]
+      lappend lines [format "%s: test clock at %-20s %.1f ps, %+.1f ps against the mean" $scene $port $time $offset]
+      if {abs($offset) > $window} {
+        lappend outside [format "%s test_clk %s %+.1f ps" $scene $port $offset]
+      }
+    }
   }
   test_view 0
+  lappend lines [format "forwarded clocks outside the %.0f ps window: %d" $window [llength $outside]]
   set handle [open $file w]
   puts $handle [join $lines "\n"]
   close $handle
   foreach line $lines {
     puts "clock: $line"
+  }
+  if {[llength $outside]} {
+    error "clock: [llength $outside] forwarded clock arrivals lie outside the $window ps window: [join $outside {, }]"
   }
 }

@@ -207,6 +207,11 @@ proc read_test_constraints {{tile_hold 0}} {
   }
 }
 
+# Window around the mean clock arrival at the top's registers within which
+# each forwarded clock must reach its port, in ps (Interface Specification,
+# section Forwarded clocks)
+set forwarded_window_ps 60
+
 # Distance in um of the west and east clock lanes from the spine's centre
 set clock_lane_offset 6.0
 
