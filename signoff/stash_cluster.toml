@@ -69,6 +69,41 @@ output_ns = [2.0, 2.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# The distributor, egress, core and APB ports face blocks on the same chip,
+# which run on the test clock too, so they keep the function mode's
+# minimum of 0 in the test modes
+[[timing.port]]
+name = "dist_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "egr_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "core*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "apb_p*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # The reference keeps running in the test modes, for the lock synchronizer
 [[timing.clock]]
 name = "ref_clk"

@@ -27,8 +27,16 @@ set apb_clock test_clk
 set slow_budget 5000
 source constraints/stash_cluster/interfaces.sdc
 
-# The tester drives every port, both resets too through the bypass
+# The tester drives its own ports, both resets too through the bypass, and
+# the other ports face blocks on the same chip
 source constraints/stash_cluster/tester.sdc
+
+# While scan_en is held high by the case analysis above, every scan flop
+# of this cluster and of the blocks beside it takes its scan input, so
+# nothing is captured across the ports that face those blocks, and their
+# hold is not checked in this mode. Capture checks it.
+set_false_path -hold -from $chip_inputs
+set_false_path -hold -to $chip_outputs
 
 # The PLL's lock still reaches its synchronizers, now on the test clock.
 # Bound that wire to one core period, as in functional mode.

@@ -87,10 +87,11 @@ set spine_lead_ps 20.0
 # the function mode's SDC times neither the crossings and scan links
 # between the APB and core domains nor the reset ports, and gives the
 # other ports' hold the 310 ps of the core tree, where the test clock's
-# 500 ps carry 5% derates that no reconvergence takes back. Capture times
-# the same paths as shift. The function mode must be named before its
+# 500 ps carry 5% derates that no reconvergence takes back. Capture leaves
+# the scan enable free, so it times the shift paths and the ports' hold
+# that shift leaves out. The function mode must be named before its
 # constraints are read, since naming the first mode clears them.
-set test_modes {shift}
+set test_modes {capture}
 proc define_test_scenes {} {
   global test_modes sram_libs block_libs
   foreach mode $test_modes {

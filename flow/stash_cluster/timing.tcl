@@ -13,7 +13,7 @@ set ::clock_tree_built 1
 set sdc_dir [file dirname $flow_sdc]
 read_sdc [file join $sdc_dir func.sdc]
 
-# Name both test modes, at both corners, where the repairs time shift alone
+# Name both test modes, at both corners, where the repairs time capture alone
 set handoff_modes {shift capture}
 foreach mode $handoff_modes {
   set_mode $mode
