@@ -19,15 +19,17 @@ set_case_analysis 1 [get_ports scan_mode]
 # The APB clock is idle while testing
 set_case_analysis 0 [get_ports apb_clk]
 
-# Capture through the functional logic
-set_case_analysis 0 [get_ports scan_en]
+# The scan enable stays free in this mode, so that its wire from the tester
+# to every scan flop and clock gate is timed within the test period. The
+# functional and the shift paths are both timed here.
 
 set core_clock test_clk
 set apb_clock test_clk
 set slow_budget 5000
 source constraints/stash_cluster/interfaces.sdc
 
-# The tester drives every port, both resets too through the bypass
+# The tester drives its own ports, both resets too through the bypass, and
+# the other ports face blocks on the same chip
 source constraints/stash_cluster/tester.sdc
 
 # The PLL's lock still reaches its synchronizers, now on the test clock.

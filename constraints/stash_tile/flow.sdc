@@ -21,6 +21,6 @@ set ready_setup_margin 140
 set_input_delay {*}$outside -max [expr {320 + $ready_setup_margin}] [get_ports {core_desc_ready core_rsp_ready}]
 
 # The scan enable switches only between shift and capture at the 10 ns test
-# clock, and both scan modes hold it by case analysis, so its setup at the
-# functional clock is no requirement. Its hold stays timed.
+# clock, so its setup at the functional clock is no requirement. Capture
+# times it against the test clock, and its hold stays timed here.
 set_false_path -setup -from [get_ports scan_en]
