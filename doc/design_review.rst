@@ -68,7 +68,7 @@ Names of the form test=NAME are runs of the top-level testbench. Every one of th
      - No core clock leaves the cluster, so the synchronous ports have no clock in common with the blocks that use them.
      - high
      - Forwarded clocks ``fwd_clk_south`` and ``fwd_clk_core[7:0]`` from the ungated spine branch, balanced to the mean register arrival.
-     - test=workload, with the far side of every port clocked by the forwarded clocks, and the port paths and the forwarded clocks' 60 ps window in the top's sign-off timing of cluster-17, which met every item. Flat timing across both levels is open (row 22).
+     - test=workload, with the far side of every port clocked by the forwarded clocks, and the port paths in the top's sign-off timing of cluster-17, which met every item. The SDC cannot time the forwarded clocks' 60 ps window, so the top's clock report checks it at every layout stage after the clock tree, at SS and FF on ``core_clk`` and the test clock, and fails the stage outside it. Every arrival of the release candidate lies inside (Integration notes, section Forwarded clocks). Flat timing across both levels is open (row 22).
    * - 12
      - An L2 fill overwrites a line that a core has not read yet or is reading.
      - medium
@@ -97,7 +97,7 @@ Names of the form test=NAME are runs of the top-level testbench. Every one of th
    * - 17
      - A core reset pulse too short for the APB side's synchronizer of ``rst_n`` and lock. If the copy after a core reset started only when the APB side saw the core unavailable, the pulse would clear the core copies without a copy, and every line would be dropped while the APB registers still held the old descriptors.
      - medium
-     - The core side raises a copy-needed flag from its reset until all 16 descriptors have been written again, the APB side copies whenever it sees the flag, and the link-ups wait for it to clear.
+     - The core reset sets a copy request, which clears only when a copy has sent descriptors 0 to 15 in order since the reset. The APB side copies whenever it sees the request and ends a waiting access or reload entry as lost, and the link-ups wait for the request to clear.
      - test=core_reset, whose shortest ``rst_n`` pulse lasts 1 ns
    * - 18
      - The first top placement with an interim tile timing model: the translation ran 16 masked compares and the priority tree in one cycle after the port register, about 14 gates and 760 ps (slack -109.4 ps).

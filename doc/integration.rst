@@ -84,14 +84,46 @@ No copy of the core clock leaves the cluster other than the forwarded clocks, so
      - core port N
      - west edge (even N) or east edge (odd N), near the middle of core N's pins
 
-Each is driven by a clock buffer from the ungated spine clock (``u_clocks.u_fwd_south_buffer``, ``u_clocks.u_fwd_core_buffer0`` to ``7``), runs whenever the core clock runs, and is driven for every N, also for a core whose tile is not built. The SDC declares each as a generated clock on its port, divided by 1 from ``u_pll/clk_out``. The clock trees are balanced so that each forwarded clock reaches its pin at the mean clock arrival of the cluster's registers, and every port budget counts from that arrival. The forwarded edge at the pin may lie up to 60 ps before or after that arrival. The SDC bounds this window in every mode, and the top's sign-off timing of run cluster-19, which reads those bounds, met every item.
+Each is driven by a clock buffer from the ungated spine clock (``u_clocks.u_fwd_south_buffer``, ``u_clocks.u_fwd_core_buffer0`` to ``7``), runs whenever the core clock runs, and is driven for every N, also for a core whose tile is not built. The SDC declares each as a generated clock on its port, divided by 1 from ``u_pll/clk_out``. The clock trees are balanced so that each forwarded clock reaches its pin at the mean clock arrival of the cluster's registers, and every port budget counts from that arrival. The forwarded edge at the pin may lie up to 60 ps before or after that arrival.
+
+The SDC's output delays on the forwarded clock ports time nothing, because the timer treats a port that carries a generated clock as a clock source. The top's clock report checks the window instead, at the end of every layout stage from the clock tree on (clock tree, route, ECO and finishing). At SS and FF, on ``core_clk`` and on the test clock, it compares each forwarded clock's arrival at its port with the mean arrival at the top's registers, and it fails the stage when one of the 36 arrivals lies outside 60 ps. The window narrowed to 5 ps (``FORWARDED_WINDOW_PS``) failed the final stage of an earlier layout of the same flow, with 26 of the 36 arrivals outside.
+
+.. list-table:: Forwarded clock arrivals against the mean register arrival (the flow at the release candidate, final stage, clock plan report)
+   :header-rows: 1
+   :widths: 14 20 22 22 22
+
+   * - Corner
+     - Clock
+     - Mean at the top's registers
+     - Forwarded clocks, earliest to latest
+     - Outside 60 ps
+   * - SS
+     - ``core_clk``
+     - 520.0 ps (6,564 registers)
+     - +14.2 to +29.9 ps
+     - 0 of 9
+   * - FF
+     - ``core_clk``
+     - 319.5 ps (6,564 registers)
+     - -3.7 to +9.1 ps
+     - 0 of 9
+   * - SS
+     - ``test_clk``
+     - 794.0 ps (7,820 registers)
+     - +16.3 to +32.0 ps
+     - 0 of 9
+   * - FF
+     - ``test_clk``
+     - 489.0 ps (7,820 registers)
+     - -3.3 to +9.5 ps
+     - 0 of 9
 
 You time the far side against the forwarded clock at the cluster's pin, and you plan for an edge anywhere in the window:
 
 * For an input of the cluster, your clock insertion from the forwarded clock pin to your launching register, its clock-to-output time and the wire to the cluster's pin must fit the input delay of the port (table below) less 60 ps. The cluster's minimum input delay is 0 against the mean arrival, so hold your value until 60 ps after the forwarded edge at the pin.
 * For an output of the cluster, the wire from the cluster's pin and your setup time, less your clock insertion, must fit the output delay of the port less 60 ps. The cluster's minimum output delay is 0, so an output can change as early as 60 ps before the forwarded edge at the pin. Your capturing register must meet hold against that, which means a short clock insertion or added delay on your side.
 
-The forwarded clocks stop while the PLL is stopped. In shift and capture they carry ``test_clk`` within the same window, and the tester's timing replaces the port budgets (section Scan and test).
+The forwarded clocks stop while the PLL is stopped. In shift and capture they carry ``test_clk`` within the same window, and the ports keep the minimum of 0 of their budgets (section Scan and test).
 
 Port budgets
 ------------
@@ -320,7 +352,7 @@ The core ports pass straight from the cluster's pins, whose 280 ps count from th
      - 2,153.7 ps at ``u_tile1/scan_out[1]``
      - within
 
-In the function mode the tile's SDC gives the scan pins 400 ps, which the top never uses, because its function mode carries no data on them. ``scan_en`` is held constant by case analysis in every mode at both levels, so it has no timed arrival at the boundary.
+In the function mode the tile's SDC gives the scan pins 400 ps, which the top never uses, because its function mode carries no data on them. ``scan_en`` is timed only in capture (section Scan and test).
 
 The top as built does not keep within the tile's budgets. At SS the ingress, egress, lane outputs, core port and ``pm_sleep`` pins exceed them by up to 152 ps, and at FF 64 core-port inputs arrive up to 18.7 ps before the tile's registers. Every path through these pins still meets setup and hold in the same sessions against the tile's view, the tightest by 15.8 ps of setup at SS and 19.3 ps of hold at FF, because the tile's own paths behind its pins are shorter than the budgets allow for. A miss therefore means that the tile's sign-off does not cover the top as built, not that a path fails. The misses are open. Either the top's spine-edge wires and core-port buffers are brought back to what the budgets assume, or the budgets are raised and the tile is signed off again against them.
 
@@ -330,7 +362,7 @@ Note the following about these figures:
 * The tile insertion comes from the tile's sign-off, whose ``clk`` port sees a 51 ps edge from its driving cell. The top's clock reaches the tile's pins with an edge of about 19 ps, at which the tile's view gives about 4 ps less insertion at SS.
 * The top's clock plan counts 217.7 ps and 151.1 ps for the tile, the maximum clock tree path of the tile's view at the edge of its pins, which lies 1.7 ps and 8.7 ps above the mean used here.
 * In sta the tiles' ``clk`` pins count among the top's registers, which the top's sign-off session leaves out as macros. This moves the top's mean arrival by 0.2 ps and can change the register from which the top's ports count.
-* Capture mode is not checked. In shift and capture the tile's SDC keeps 320 ps on its core-port inputs, while the tester's timing brings them to the top's pins 1.0 to 2.0 ns after the edge.
+* Capture mode is not checked. In shift and capture the tile's SDC keeps 320 ps on its core-port inputs, while the top's test-mode budgets bring them to the top's pins 0 to 2.0 ns after the edge.
 
 Budgets that cover the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -712,14 +744,16 @@ The design has full scan through 36 chains. ``scan_in[4N+3:4N]`` and ``scan_out[
      - 0
      - ``test_clk`` on both roots, clock gates follow their enables, resets passed straight from the ports, lock ignored
 
-Hold ``scan_mode`` and ``scan_en`` constant within each mode, and hold ``apb_clk`` low in shift and capture. The layout flow swaps every flop for its scan version after the floorplan and stitches the chains by location after global placement, and the project's scan shift check passed through all 36 chains of run cluster-19. While ``scan_en`` is high every scan flop takes its scan input, so its functional input captures nothing. In shift only ``scan_in``, the chains and ``scan_out`` carry data, and the values on the other inputs do not matter, although the SDC times them as in capture.
+Hold ``scan_mode`` and ``scan_en`` constant within each mode, and hold ``apb_clk`` low in shift and capture. The layout flow swaps every flop for its scan version after the floorplan and stitches the chains by location after global placement, and the project's scan shift check passed through all 36 chains of run cluster-19. While ``scan_en`` is high every scan flop takes its scan input, so its functional input captures nothing. In shift only ``scan_in``, the chains and ``scan_out`` carry data, and the values on the other inputs do not matter. The shift SDC therefore checks no hold on the distributor, egress, core and APB ports, because every scan flop of the cluster and of its neighbours takes its scan input while ``scan_en`` is held high. Capture checks that hold.
 
-**Tester timing.** Your tester must follow this timing in shift and capture, with ``test_clk`` at a 10 ns period:
+**Tester timing.** Your tester must follow this timing on its own pins (``scan_en``, ``scan_in``, ``rst_n``, ``apb_rst_n`` and ``scan_out``) in shift and capture, with ``test_clk`` at a 10 ns period:
 
 * It changes every input 1.0 to 2.0 ns after the test clock's edge.
 * It strobes every output 7.5 ns after the edge, and needs the value held 0.5 ns after the strobe.
 
-The edge is counted at the mean clock arrival at the cluster's registers, like every port budget, which lies one clock insertion after the edge at the ``test_clk`` pin. You can take ``fwd_clk_south`` as the reference instead. It carries ``test_clk`` in these modes and reaches its pin within 60 ps of that mean, so keep 60 ps inside each window when you time from it. The timing covers every input and output of the distributor, egress, core and APB ports, ``scan_in``, ``scan_out`` and both reset ports.
+The edge is counted at the mean clock arrival at the cluster's registers, like every port budget, which lies one clock insertion after the edge at the ``test_clk`` pin. You can take ``fwd_clk_south`` as the reference instead. It carries ``test_clk`` in these modes and reaches its pin within 60 ps of that mean, so keep 60 ps inside each window when you time from it.
+
+The distributor, egress, core and APB ports face blocks on the same chip, which run on the test clock through the forwarded clocks. In shift and capture these ports keep their function budgets' minimum of 0, with a maximum of 2.0 ns on inputs and 2.5 ns on outputs.
 
 .. list-table:: Tester timing as the SDC of shift and capture sets it
    :header-rows: 1
@@ -729,16 +763,18 @@ The edge is counted at the mean clock arrival at the cluster's registers, like e
      - Tester
      - SDC delay
      - Derivation
-   * - inputs
+   * - ``scan_en``, ``scan_in``, ``rst_n``, ``apb_rst_n``
      - change 1.0 to 2.0 ns after the edge
      - min 1.0 ns, max 2.0 ns
      - the earliest and the latest change
-   * - outputs
+   * - ``scan_out``
      - strobe at 7.5 ns, hold 0.5 ns
      - max 2.5 ns, min 2.0 ns
      - 10 - 7.5 = 2.5 ns, and 10 - (7.5 + 0.5) = 2.0 ns
 
-These windows replaced the functional budgets with a 0 ps minimum against the test clock, which had asked for hold buffers on the handle and line-data inputs that cost the function mode setup. The Specification, section Scan, gives the derivation.
+The Specification, section Tester timing, gives the derivation.
+
+**Scan enable.** ``scan_en`` is held low by case analysis in the function mode and high in shift, and is timed in capture at both levels. At the top it arrives within the tester's window and is timed to every scan flop's scan enable pin, every clock gate's test enable and each tile's ``scan_en`` pin. The tile's capture SDC gives its ``scan_en`` pin a budget of 4.0 ns, which covers the tester's window and the top's wire to the tile, and leaves the rest of the 10 ns period to the tile's own scan enable tree. The tile's layout SDC leaves out the setup of ``scan_en`` at the functional clock, because the enable changes only between shift and capture, and keeps its hold.
 
 Estimates
 ---------

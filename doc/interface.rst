@@ -519,7 +519,7 @@ The cluster forwards its core clock, because no other copy of it leaves the clus
      - 5 ns
      - 5 ns
 
-The forwarded clocks stop while the PLL is stopped. In shift and capture they carry ``test_clk``, and every port follows the tester's timing instead of these budgets (Specification, section Scan).
+The forwarded clocks stop while the PLL is stopped. In shift and capture they carry ``test_clk``, and the ports keep the minimums of these budgets with the test modes' maximums (Specification, section Tester timing).
 
 Distributor link
 ----------------
@@ -757,27 +757,33 @@ Registers in the APB domain answer at once. A descriptor or counter access cross
      - 1
      - none
    * - core-domain register, core available in cycle s
-     - after the core side's acknowledge: s + 4 when the crossing is idle, s + 5 right after another core-domain access, at most s + 16 when no copy or reload runs
+     - after the core side's acknowledge: s + 5 when a core-domain access ended in cycle s - 1, s + 4 otherwise, at most s + 16 when no copy or reload runs
      - 0
      - done
    * - core-domain register, core unavailable in cycle s
      - s + 1
      - 1
      - none
-   * - core-domain register, core becomes unavailable while the access waits
-     - 4 to 7 ``apb_clk`` cycles after ``rst_n`` or lock falls
+   * - core-domain register, core becomes unavailable while the access waits, or a core reset too short for the APB side's ``rst_n`` synchronizer comes before the acknowledge
+     - the cycle that ends at the 4th rising edge of ``apb_clk`` after ``rst_n`` or lock falls, or the 5th when the synchronizer's first stage misses the fall
      - 1
      - none, a descriptor write leaves the APB register as it was
    * - core-domain register while the copy after a core reset runs
      - after the copy, then as above
      -
      -
+   * - core-domain register after a core reset that the APB side has not yet seen
+     - once the APB side sees the copy request, at the latest in the cycle that ends at the 5th rising edge of ``apb_clk`` after ``rst_n`` or lock falls
+     - 1
+     - none
    * - any access while the APB domain is in reset or reloads after its reset
      - after the reload, then as above
      -
      -
 
-**Descriptor writes.** A write to ``DESC_MATCH[n]``, ``DESC_MASK[n]`` or ``DESC_CTRL[n]`` sends the whole descriptor n, as its three registers stand with the new word in place, to the core copy in one update. Once the core side's acknowledge has returned, the APB register takes the new word at the edge that raises ``apb_pready``. A write that ends with PSLVERR leaves the APB register as it was, and the core reset that caused the error clears the core copy. Every line accepted before the write's setup phase uses the old descriptor, and every line accepted after the write has ended uses the new one. A line accepted in between uses one or the other as a whole, and once a line has used the new one every later line does. To change a descriptor that routes traffic without lines seeing a mix of old and new fields, you clear its enable bit first, then write match and mask, then set enable again.
+An acknowledge already on its way when the core domain becomes unavailable wins, and the access completes without error. A core reset too short for the APB side's ``rst_n`` synchronizer ends a waiting access through the copy request instead. The core side raises that request at the 7th rising edge of ``core_clk`` after ``rst_n`` falls (the 8th when its synchronizer's first stage misses the fall), at most 6.4 ns later, so the APB side's synchronizer takes it at the first or second ``apb_clk`` edge and the access ends by the 5th edge as above. The core side refuses every access raised after a core reset until the copy has ended, so such an access never returns the cleared core copy.
+
+**Descriptor writes.** A write to ``DESC_MATCH[n]``, ``DESC_MASK[n]`` or ``DESC_CTRL[n]`` sends the whole descriptor n, as its three registers stand with the new word in place, to the core copy in one update. Once the core side's acknowledge has returned, the APB register takes the new word at the edge that raises ``apb_pready``. A write that ends with PSLVERR leaves the APB register as it was, and the copy after the core reset that caused the error restores the core copy from it. A write whose request is held across a core reset is never applied after it. Every line accepted before the write's setup phase uses the old descriptor, and every line accepted after the write has ended uses the new one. A line accepted in between uses one or the other as a whole, and once a line has used the new one every later line does. To change a descriptor that routes traffic without lines seeing a mix of old and new fields, you clear its enable bit first, then write match and mask, then set enable again.
 
 **Descriptor reads** return the core copy, which is what routes traffic.
 
@@ -862,12 +868,12 @@ Resets at the ports
 * The APB side stays up. Accesses to the APB-domain registers are answered, and core-domain accesses end with PSLVERR while the core is unavailable.
 * The counters and the core copies of the descriptors clear. The APB registers, ``PLL_CTRL`` and ``CG_CTRL`` keep their values, and the SRAMs keep their contents.
 
-After ``rst_n`` rises with lock high and the APB domain out of reset, every built tile leaves reset, the APB side copies its 16 descriptors into the core copies, and the link-ups rise together in cycle R, within 200 ``apb_clk`` cycles. As built they rise about 1,220 ``core_clk`` cycles (about 100 ``apb_clk`` cycles) after a short core reset ends. ``STATUS`` bit 3 is high during the copy. A core reset too short for the APB side's synchronizer to see still leads to the copy, because the core side asks for it. The first transfer, in cycle R itself, meets every slot free, every queue empty, the descriptors equal to the APB registers, counters at zero, and a distributor with 2,112 credits.
+After ``rst_n`` rises with lock high and the APB domain out of reset, every built tile leaves reset, the APB side copies its 16 descriptors into the core copies, and the link-ups rise together in cycle R, within 200 ``apb_clk`` cycles. As built they rise about 1,220 ``core_clk`` cycles (about 100 ``apb_clk`` cycles) after a short core reset ends. ``STATUS`` bit 3 is high during the copy. A core reset too short for the APB side's synchronizer to see still leads to the copy, because the core side asks for it, and a core-domain access waiting across it ends with PSLVERR (section APB port and registers). The copy ends only when descriptors 0 to 15 have been sent in order after the core reset, so a copy under way when the reset comes is sent again from descriptor 0. The first transfer, in cycle R itself, meets every slot free, every queue empty, the descriptors equal to the APB registers, counters at zero, and a distributor with 2,112 credits.
 
 **APB reset alone.** In mid-traffic, traffic continues on the core copies of the descriptors, and the counters and link-ups are not touched. ``PLL_CTRL`` returns to enable 1 and multiply 8. If it held other values, the PLL relocks and a core reset follows. ``CG_CTRL`` returns to auto sleep on with no tile forced awake. After ``apb_rst_n`` rises, the APB side waits three cycles and then reloads its 16 descriptor registers from the core copies, within 200 ``apb_clk`` cycles, and it holds ``apb_pready`` low for every access until the reload ends. An access started in the first cycle after ``apb_rst_n`` rises therefore waits, completes about 105 ``apb_clk`` cycles later, and meets registers equal to the core copies. If the core domain is unavailable, the reload is skipped, the registers read zero like the cleared core copies, and the first access is answered once the three cycles have passed.
 
-**APB reset, then a core reset.** The descriptors survive. The reload after the APB reset fills the APB registers from the core copies, and the copy after the core reset restores the core copies from them. When a core reset ends while the APB domain is still in reset, the reload runs first and the copy follows it. Both the APB registers and the core copies are zero then, so every descriptor reads zero afterwards.
+**APB reset, then a core reset.** The descriptors survive. The reload after the APB reset fills the APB registers from the core copies, and the copy after the core reset restores the core copies from them. When a core reset ends while the APB domain is still in reset, the APB side sees the copy request, skips the reload and copies its cleared registers into the core copies, so every descriptor reads zero afterwards.
 
-**Overlapping resets.** When the APB registers and the core copies are both cleared before a copy or reload completes, every descriptor reads zero afterwards and routes nothing until you program it again. A reload cut short by a core reset clears every APB register, also those it had already reloaded, to match the cleared core copies.
+**Overlapping resets.** When the APB registers and the core copies are both cleared before a copy or reload completes, every descriptor reads zero afterwards and routes nothing until you program it again. A reload cut short by a core reset, during an entry or between two entries, clears every APB register, also those it had already reloaded. An APB reset during the copy skips the reload because the copy request is still seen. Either way the copy then writes the cleared APB registers into the core copies.
 
-**PLL stopped.** With ``PLL_CTRL`` enable 0, the core clock and the forwarded clocks stop, so no port transfers, and the link-ups hold the value they had. ``STATUS`` bits 0 and 1 read 0, and core-domain accesses end with PSLVERR in cycle s + 1, or 4 to 7 ``apb_clk`` cycles after lock falls when one is waiting as the PLL stops. Registers in the APB domain are answered as usual. When enable is set again, the clock returns before lock, the core domain runs a core reset (link-ups low within 8 cycles of the clock's return), and the reset ends as above once lock is high. Writing a new multiply has the same effect without stopping the clock.
+**PLL stopped.** With ``PLL_CTRL`` enable 0, the core clock and the forwarded clocks stop, so no port transfers, and the link-ups hold the value they had. ``STATUS`` bits 0 and 1 read 0, and core-domain accesses end with PSLVERR in cycle s + 1, or at the 4th or 5th rising edge of ``apb_clk`` after lock falls when one is waiting as the PLL stops. Registers in the APB domain are answered as usual. When enable is set again, the clock returns before lock, the core domain runs a core reset (link-ups low within 8 cycles of the clock's return), and the reset ends as above once lock is high. Writing a new multiply has the same effect without stopping the clock.

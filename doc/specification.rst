@@ -164,9 +164,11 @@ This section gives the rules. The Interface Specification gives what is seen at 
 
 **Link-up.** ``dist_ready``, ``egr_up`` and every ``coreN_up`` are low while the core domain is in reset. They fall together and rise together, in one cycle, and rise only after every built tile reports ``rst_done`` and the descriptors have been copied into the core domain again, so the first transfer after they rise meets logic that is running. Each link-up stays low until every far side has seen it low, which the descriptor copy guarantees because it takes far longer than a far side needs. While a link-up is low the cluster sends nothing on that port (no credit, descriptor, fill notice, read data or egress data), and the tile holds ``core_desc_valid``, ``core_rd_ready`` and ``core_rel_ready`` low while ``core_up`` is low. When a link-up falls, the far side drops what it holds on that port.
 
-**Descriptor crossing.** A descriptor write sends the whole descriptor (index, match, mask and control), as its three registers stand with the new word in place, to the core domain by a four-phase request and acknowledge handshake, with the data held until the acknowledge. The core side updates its copy in one edge, so every line is translated with either the old or the new descriptor, never a mix. The APB register takes the new word when the acknowledge returns, and only then does the write complete, so a write that ends with PSLVERR leaves the APB register as it was. Reads of descriptors and of the core-domain counters cross by the same handshake, and the core side holds the read data until the next request. Descriptors read back from the core copies, so software always sees what routes traffic.
+**Descriptor crossing.** A descriptor write sends the whole descriptor (index, match, mask and control), as its three registers stand with the new word in place, to the core domain by a four-phase request and acknowledge handshake, with the data held until the acknowledge. The core side serves a request (captures it, applies it in the next core cycle and raises the acknowledge) only if it has seen the request low since the last core reset cycle in which the request was high, and only while no copy is needed. A copy entry is the exception and is served whenever it is seen, because it writes the APB register's value and applying it twice does no harm. The core side also echoes the request back through a synchronizer. After a handshake the APB side launches nothing until both the acknowledge and the echo read low, so an acknowledge of an abandoned request is never taken for the next one. The echo falls in the same core cycle as the acknowledge, so an access keeps its latency. The core side updates its copy in one edge, so every line is translated with either the old or the new descriptor, never a mix. The APB register takes the new word when the acknowledge returns, and only then does the write complete, so a write that ends with PSLVERR leaves the APB register as it was. Reads of descriptors and of the core-domain counters cross by the same handshake, and the core side holds the read data until the next request. Descriptors read back from the core copies, so software always sees what routes traffic.
 
-**Descriptor copy.** The core side raises a copy-needed flag when its reset starts and keeps it until all 16 descriptors have been written since. The APB side copies all 16 descriptors from its registers whenever it sees the flag through its synchronizer, and the link-ups wait for the flag to clear. Because the core side asks for the copy, a core reset too short for the APB side to see still leads to one.
+The APB side ends a handshake as lost when no acknowledge has arrived and either the core domain is unavailable (``rst_n`` or lock low after its synchronizer) or, for an access or reload entry, it sees the copy request. A lost access ends with PSLVERR and leaves its APB register unchanged. An acknowledge already on its way wins, and the access then completes without error. A request held high across a core reset, and an access or reload raised after a core reset that the APB side has not yet seen, are therefore never served.
+
+**Descriptor copy.** The core reset sets the core side's copy request. It clears only when a copy has sent descriptors 0 to 15 in that order since the reset, in the core cycle in which the acknowledge of descriptor 15 rises. Descriptor 0 starts the count again and an entry out of order clears it, so neither a copy that began before the reset nor a write by an access counts. The APB side sees the copy request through a synchronizer and copies all 16 descriptors from its registers, and the link-ups rise only after the request clears. A copy goes on to its next entry only while the core domain is available. A copy that meets an unavailable core domain stops and starts again from descriptor 0 once the core domain is available and the copy request is seen. Because the core side asks for the copy, a core reset too short for the APB side's ``rst_n`` synchronizer still leads to one.
 
 Placement
 ---------
@@ -247,7 +249,7 @@ Setup uncertainty is 25 ps (PLL jitter included) and hold uncertainty 8 ps on ev
 
 The PLL output drives one input of the core clock mux ``u_clocks.u_core_clock_mux``, a few micrometres south of the PLL. With ``scan_mode`` high that mux selects ``test_clk``, and so does the APB clock mux ``u_clocks.u_apb_clock_mux``. In the function mode's SDC the case analysis sits on the muxes' select pins, so that ``scan_mode`` stays a timed input of the reset synchronizers. ``scan_mode`` also makes the reset synchronizers pass the reset ports straight through and removes the lock term from the core reset, because the PLL is bypassed in test and need not lock. ``scan_mode`` and ``scan_en`` are held constant within each mode.
 
-**Forwarded clocks.** No other core clock leaves the cluster, so the far side of every synchronous port gets its clock from the cluster. ``fwd_clk_south`` serves the distributor and egress ports at the south edge, and ``fwd_clk_core[N]`` serves core port N beside that core's pins. Each is driven by a ``clock_buffer`` from the ungated spine branch (``u_clocks.u_fwd_south_buffer`` and ``u_clocks.u_fwd_core_buffer0`` to ``7``), and ``fwd_clk_core[N]`` is driven for every N, also for tiles that are not built. The SDC declares each as a generated clock on its port, with an output delay of 0 that only marks the port as constrained. The far side launches and captures its port signals on these clocks. The port budgets count from the mean clock arrival at the cluster's registers, and the trees are balanced so that each forwarded clock reaches its pin at that mean. The SDC bounds each forwarded clock's arrival at its pin to within 60 ps of the mean, early or late, and the far side must allow for that offset (Integration notes, section Forwarded clocks). In shift and capture the forwarded clocks carry ``test_clk`` within the same 60 ps window, and the tester's timing counts from the same mean arrival (section Scan).
+**Forwarded clocks.** No other core clock leaves the cluster, so the far side of every synchronous port gets its clock from the cluster. ``fwd_clk_south`` serves the distributor and egress ports at the south edge, and ``fwd_clk_core[N]`` serves core port N beside that core's pins. Each is driven by a ``clock_buffer`` from the ungated spine branch (``u_clocks.u_fwd_south_buffer`` and ``u_clocks.u_fwd_core_buffer0`` to ``7``), and ``fwd_clk_core[N]`` is driven for every N, also for tiles that are not built. The SDC declares each as a generated clock on its port. The timer treats such a port as a clock source and times no path to it, so the SDC's output delays there only keep the port constrained. The far side launches and captures its port signals on these clocks. The port budgets count from the mean clock arrival at the cluster's registers, and the trees are balanced so that each forwarded clock reaches its pin at that mean. Each forwarded clock must reach its pin within 60 ps of the mean, early or late, and the far side must allow for that offset (Integration notes, section Forwarded clocks). The top's clock report checks this window at every layout stage after the clock tree, at both corners, on ``core_clk`` and on the test clock, and fails the stage when an arrival lies outside it. In shift and capture the forwarded clocks carry ``test_clk``, and the test-mode port timing counts from the same mean arrival (section Scan).
 
 **Crossings.** Every crossing between ``core_clk`` and ``apb_clk`` uses a ``synchronizer`` or the descriptor handshake. Each crossing path is bounded with ``set_max_delay -ignore_clock_latency`` of 0.8 ns and has its hold check removed with ``set_false_path -hold``, so that the data of the handshake settles before its request is seen.
 
@@ -272,7 +274,7 @@ The PLL output drives one input of the core clock mux ``u_clocks.u_core_clock_mu
      - ``synchronizer``
    * - descriptor and counter transfers
      - both ways
-     - four-phase handshake, request and acknowledge through synchronizers, data held
+     - four-phase handshake, request, acknowledge and the request's echo through synchronizers, data held
    * - copy request
      - ``core_clk`` to ``apb_clk``
      - ``synchronizer``
@@ -330,14 +332,14 @@ APB reset
 
 ``apb_rst_n`` passes a ``reset_sync`` in the APB domain. An APB reset alone, in mid-traffic, returns the APB registers to their reset values: ``PLL_CTRL`` to enable 1 and multiply 8, ``CG_CTRL`` to auto sleep on with no tile forced awake, and the APB-side descriptor registers to zero. ``apb_pready`` is low while the APB domain is in reset, so an access started then waits. The APB domain takes its reset at the third ``apb_clk`` edge after ``apb_rst_n`` falls (the fourth when the synchronizer's first stage misses the change). Until then ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are free, because the master is in reset too. Traffic continues on the core copies of the descriptors, and the core counters and the link-ups are not touched. If ``PLL_CTRL`` held other values before the reset, the PLL changes its output and loses lock, and a core reset follows.
 
-Three ``apb_clk`` cycles after the APB reset ends, and before it answers any access, the APB side reloads its 16 descriptor registers from the core copies through the read handshake, with ``apb_pready`` held low for every access during the reload. An access started in the first cycle after the reset completes about 105 ``apb_clk`` cycles later. If the core domain is unavailable, the reload is skipped and the APB registers stay at zero, which matches the cleared core copies. If the core domain becomes unavailable during the reload, every APB register is cleared, which again matches the core copies. If the core side is asking for a copy when the reload starts (its own reset has just ended), the reload runs first and the copy follows. Both the APB registers and the core copies are zero then, so every descriptor reads zero afterwards either way. The first access after an APB reset therefore meets descriptor registers equal to the core copies.
+Three ``apb_clk`` cycles after the APB reset ends, and before it answers any access, the APB side reloads its 16 descriptor registers from the core copies through the read handshake, with ``apb_pready`` held low for every access during the reload. An access started in the first cycle after the reset completes about 105 ``apb_clk`` cycles later. The reload goes on to its next entry only while the core domain is available and the copy request is not seen. The reload is skipped when the APB side sees the copy request or the core domain unavailable, and the APB registers stay at zero. A reload that meets an unavailable core domain or the copy request, during an entry or between two entries, is cut short and clears every APB register. In each case the copy after the core reset then writes the cleared APB registers into the core copies, so every descriptor reads zero afterwards. This also covers an APB reset during a copy, which has restored some core copies and not others. The first access after an APB reset therefore meets descriptor registers equal to the core copies.
 
 Resets in sequence
 ~~~~~~~~~~~~~~~~~~
 
 An APB reset followed later by a core reset leaves routing as it was. The reload puts the core copies into the APB registers, and the copy after the core reset puts them back.
 
-When the two resets overlap so that both the APB registers and the core copies are cleared before a copy or reload completes, no copy of the descriptors survives. Every descriptor then reads zero and routes nothing until software programs it again. The descriptor registers always show this state, because they read back from the core copies.
+When the two resets overlap so that both the APB registers and the core copies are cleared before a copy or reload completes, no copy of the descriptors survives. This is the case for a core reset that ends during the APB reset or cuts the reload short, and for an APB reset during the copy. Every descriptor then reads zero and routes nothing until software programs it again. The descriptor registers always show this state, because they read back from the core copies.
 
 PLL stopped or relocking
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -738,7 +740,7 @@ The tile's budgets follow from the wire and buffer delay between the top pin or 
      - 6.0 ns
      - 3.975 ns
 
-"Left in the tile" is 800 - 25 - the budget (10,000 - 25 - 6,000 for scan). The tile needs about 60 ps of it on inputs (a buffer, 15 um and setup) and about 130 ps on outputs. The 90 ps that the spine-edge input budget leaves on the top's side covers OCV and the clock offset between a branch register and the tile's registers, which is at most the top's 60 ps share of skew. In the function mode the minimum delay is 0 on every port of both levels. In shift and capture the top's ports follow the tester's timing instead (section Scan). The tile's 6.0 ns scan budget was set when the top gave its scan ports 5 ns, and it still covers the tester's timing.
+"Left in the tile" is 800 - 25 - the budget (10,000 - 25 - 6,000 for scan). The tile needs about 60 ps of it on inputs (a buffer, 15 um and setup) and about 130 ps on outputs. The 90 ps that the spine-edge input budget leaves on the top's side covers OCV and the clock offset between a branch register and the tile's registers, which is at most the top's 60 ps share of skew. In the function mode the minimum delay is 0 on every port of both levels. In shift and capture only the top's tester ports leave it, and the others keep the minimum of 0 (section Scan, Tester timing). The tile's 6.0 ns scan budget was set when the top gave its scan ports 5 ns, and it still covers the tester's timing.
 
 The ready inputs ``core_desc_ready``, ``core_rsp_ready`` and ``cmp_lane1_ready`` take the budget of their edge, but their paths end at the load enable of a queue's head register (512 bits wide for ``core_rsp_ready``) instead of at an input register. In run cluster-1, with an interim timing model of the tile, the 512-bit spine buses met their cycles with slack: foot to north branch +181 ps, north branch to foot +82 ps, branch to tile pins +39 ps and tile pins to branch +61 ps.
 
@@ -809,16 +811,16 @@ The design has full scan. Every flop is a scan flop on a chain. The SRAM macros 
      - 36
      - tile N on top ``scan_in[4N+3:4N]`` and ``scan_out[4N+3:4N]``
 
-The RTL ties every ``scan_out`` low and leaves the ``scan_in`` ports unused. The layout flow swaps the flops for their scan versions after the floorplan and stitches the chains by location after global placement, so the chains of a level are balanced in length and follow placement order. The spine chains hold both the core-domain and the APB-domain flops, which share ``test_clk`` in test. A synchronizer's first stage may sit inside a chain but never at its end, so that a scan output port never carries a value that may be metastable in functional mode. For a tile that is not built, the top ties its four ``scan_out`` bits low and leaves its ``scan_in`` bits unused. Shift runs at 100 MHz with ``scan_mode`` and ``scan_en`` high, every clock gate open and the resets passed through from the ports. While ``scan_en`` is high every scan flop takes its scan input, so its functional input captures nothing. In shift only ``scan_in``, the chains and ``scan_out`` carry data, and the values at the other inputs do not matter, although the SDC times them against the tester's window as in capture. Capture runs with ``scan_en`` low, so the functional inputs are captured at each ``test_clk`` edge. In shift and capture only the scan chains are specified, and what the other outputs carry is free.
+The RTL ties every ``scan_out`` low and leaves the ``scan_in`` ports unused. The layout flow swaps the flops for their scan versions after the floorplan and stitches the chains by location after global placement, so the chains of a level are balanced in length and follow placement order. The spine chains hold both the core-domain and the APB-domain flops, which share ``test_clk`` in test. A synchronizer's first stage may sit inside a chain but never at its end, so that a scan output port never carries a value that may be metastable in functional mode. For a tile that is not built, the top ties its four ``scan_out`` bits low and leaves its ``scan_in`` bits unused. Shift runs at 100 MHz with ``scan_mode`` and ``scan_en`` high, every clock gate open and the resets passed through from the ports. While ``scan_en`` is high every scan flop takes its scan input, so its functional input captures nothing. In shift only ``scan_in``, the chains and ``scan_out`` carry data, and the values at the other inputs do not matter. Capture runs with ``scan_en`` low, so the functional inputs are captured at each ``test_clk`` edge. In shift and capture only the scan chains are specified, and what the other outputs carry is free.
 
 The chains of both levels are stitched, and the project's scan shift check passed through all 36 chains of the top (run cluster-19). The testbench does not simulate shift.
 
 Tester timing
 ~~~~~~~~~~~~~
 
-In shift and capture the tester runs ``test_clk`` at a 10 ns period. It changes every input 1.0 to 2.0 ns after the test clock's edge, and strobes every output 7.5 ns after the edge with 0.5 ns of hold. The edge is counted at the mean clock arrival at the cluster's registers, like every port budget, and the forwarded clocks, which carry ``test_clk`` in these modes, reach their pins within 60 ps of that mean. The SDC of both test modes turns this timing into the external delays below, on every input and output of the distributor, egress, core and APB ports, on ``scan_in`` and ``scan_out`` and on both reset ports. ``scan_mode`` and ``scan_en`` are constant in each mode and are not timed.
+In shift and capture the tester runs ``test_clk`` at a 10 ns period. It drives ``scan_en``, ``scan_in``, ``rst_n`` and ``apb_rst_n``, changing each 1.0 to 2.0 ns after the test clock's edge, and strobes ``scan_out`` 7.5 ns after the edge with 0.5 ns of hold. The distributor, egress, core and APB ports face blocks on the same chip, which run on the test clock through the forwarded clocks. They keep the function mode's minimum of 0, and their maximums widen to 2.0 ns for inputs and 2.5 ns for outputs, because both sides have the 10 ns period. Every edge is counted at the mean clock arrival at the cluster's registers, like every port budget, and the forwarded clocks reach their pins within 60 ps of that mean. ``scan_mode`` is constant in each mode and is not timed. ``scan_en`` is held high by case analysis in shift and is timed in capture, from the tester's window to every scan flop and clock gate. In shift the hold of the chip-facing ports is not checked, because every scan flop of the cluster and of its neighbours then takes its scan input. Capture checks it.
 
-.. list-table:: Tester timing in shift and capture (``test_clk`` at 10 ns)
+.. list-table:: Port timing in shift and capture (``test_clk`` at 10 ns)
    :header-rows: 1
    :widths: 14 34 22 30
 
@@ -826,18 +828,26 @@ In shift and capture the tester runs ``test_clk`` at a 10 ns period. It changes 
      - Tester
      - SDC delay
      - Derivation
-   * - inputs
+   * - tester inputs (``scan_en``, ``scan_in``, ``rst_n``, ``apb_rst_n``)
      - change 1.0 to 2.0 ns after the edge
      - min 1.0 ns, max 2.0 ns
      - the earliest and the latest change
-   * - outputs
+   * - tester outputs (``scan_out``)
      - strobed 7.5 ns after the edge, held 0.5 ns
      - max 2.5 ns, min 2.0 ns
      - 10 - 7.5 = 2.5 ns, and 10 - (7.5 + 0.5) = 2.0 ns
+   * - distributor, egress, core and APB inputs
+     - block on the same chip
+     - min 0, max 2.0 ns
+     - the function mode's minimum, the tester's latest change
+   * - distributor, egress, core and APB outputs
+     - block on the same chip
+     - min 0, max 2.5 ns
+     - the function mode's minimum, the tester's strobe
 
-An input leaves the cluster 10 - 2.0 - 0.025 = 7.975 ns for setup, and its hold counts from its earliest change, 1.0 ns after the edge. An output must be at its pin by the strobe, and the value that the next edge launches must not reach the pin before the end of the hold, 8.0 ns after the earlier edge.
+An input leaves the cluster 10 - 2.0 - 0.025 = 7.975 ns for setup. A tester input's hold counts from its earliest change, 1.0 ns after the edge, and a chip-facing input's from the edge itself. An output to the tester must be at its pin by the strobe, and the value that the next edge launches must not reach the pin before the end of the hold, 8.0 ns after the earlier edge.
 
-Before these windows the top held every port in the test modes to its functional budget, with a 0 ps minimum against the test clock. The test clock's tree is deeper than the core clock's, so those minimums asked for hold buffers on the handle and line-data inputs, and the function mode paid for them in setup. The tile keeps its own scan budgets (section Port budgets).
+The tester's window once applied to every port, to spare the hold buffers that a 0 ps minimum against the deeper test clock tree asked for. It cannot apply to ports whose far side runs on the forwarded clocks, so those ports are back at the function mode's minimum. The tile keeps its own scan budgets (section Port budgets).
 
 Idle power
 ----------
