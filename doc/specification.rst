@@ -399,7 +399,7 @@ The lane-0 credit of an L2 line leaves the tile from a register in the same cycl
 
 At the tile pins, a line in cycle c is written at the end of c + 2, its fill notice and lane-0 credit leave registers in c + 3, and a scratchpad line's descriptor is offered from c + 3 at the earliest. An egress read at the tile pins in cycle c returns its data at the pins in c + 4. Cycle c is cycle t + 3 of the top for ingress and t + 2 for egress.
 
-A core read is registered at the outer edge (edge 1 from its request), moved to the issue register (edge 2), read from the bank (edge 3) and loaded into the response FIFO at the outer edge (edge 4), so its response is offered in cycle d + 4 for a read accepted in cycle d. Each cycle in which an egress read holds the read's bank adds one edge. A read holds one of six credits from the cycle it is accepted through the cycle after its response is taken, and ``core_rd_ready`` is registered. In a stream of reads whose responses are taken at once and that never wait, five credits are in use in every cycle, so the port accepts one read per cycle. The response FIFO has six entries to match.
+A core read is registered at the outer edge (edge 1 from its request), moved to the issue register (edge 2), read from the bank (edge 3) and loaded into the response FIFO at the outer edge (edge 4), so its response is offered in cycle d + 4 for a read accepted in cycle d. Each cycle in which an egress read holds the read's bank adds one edge. A read holds one of six credits from the cycle it is accepted through the cycle after its response is taken, and ``core_rd_ready`` is registered. In a stream of reads whose responses are taken at once and that never wait, the five reads accepted in the cycles before hold credits in every cycle, so the port accepts one read per cycle. The response FIFO has six entries to match.
 
 The testbench's workload run prints these figures.
 
