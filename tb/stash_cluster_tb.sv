@@ -1436,31 +1436,23 @@ module stash_cluster_tb;
     endtask
 
     // The link-ups rise within 200 APB cycles of the end of the reset
-    task automatic wait_rise(string what, bit copy_tail = 0);
+    task automatic wait_rise(string what);
         wait_links(1, 4000, what);
         links_must_stay = 1;
         if ($realtime - reset_release_time > 200.0 * 2.0 * APB_HALF + 2.0)
             fail($sformatf("%s: link-ups rose %0.1f ns after the reset ended, later than 200 APB cycles",
                            what, $realtime - reset_release_time));
-        copy_done(what, copy_tail);
+        copy_done(what);
     endtask
 
-    // The copy ends before the rise, allowing for the synchronizers into the APB domain. A copy that a
-    // second reset restarted may still run after the rise: the link-ups wait only until all 16
-    // descriptors have been written since the last reset, and the copy then finishes on its own.
-    task automatic copy_done(string what, bit copy_tail = 0);
+    // The copy ends before the rise, allowing for the synchronizers into the APB domain. This holds also
+    // when a second reset restarted the copy, because the link-ups wait for a copy that sent all 16
+    // descriptors after the last reset.
+    task automatic copy_done(string what);
         logic [31:0] data;
         bit          error;
-        int          polls;
         #(6.0 * 2.0 * APB_HALF);
         read_register(REG_STATUS, data, error);
-        polls = 0;
-        while (copy_tail && !error && data[3] === 1'b1 && polls < 100) begin
-            read_register(REG_STATUS, data, error);
-            polls++;
-        end
-        if (copy_tail && polls > 0)
-            $display("BENCH %s: the restarted copy ran on for %0d STATUS reads after the rise", what, polls);
         if (error || data[3] !== 1'b0)
             fail($sformatf("%s: STATUS %08h shows a descriptor copy after the link-ups rose", what, data));
     endtask
@@ -1692,11 +1684,306 @@ module stash_cluster_tb;
         if (link_rises != rises_before)
             fail("link-ups rose during the second reset");
         wait_copy("after the second reset");
-        wait_rise("after the second reset", 1);
+        wait_rise("after the second reset");
         check_descriptors("after two resets");
         wait_cycles(300);
         drain("after the overlapping resets");
         check_counters("after the overlapping resets");
+
+        crossing_write_sweep();
+        crossing_read_sweep();
+        crossing_copy_sweep();
+    endtask
+
+    // Descriptor crossing across resets
+    // The rst_n pulses of these cases last a few core periods and mostly fall between two rising edges
+    // of apb_clk, so the APB side's reset synchronizer can miss them while the core domain resets.
+    int      crossing_falls;
+    realtime crossing_fall_time;
+
+    // Pulse rst_n low after a delay
+    task automatic crossing_pulse(realtime delay, realtime width);
+        #(delay);
+        links_must_stay = 0;
+        crossing_falls = link_falls;
+        reset_fall_cycle = cycle;
+        crossing_fall_time = $realtime;
+        rst_n = 1'b0;
+        #(width);
+        reset_release_time = $realtime;
+        rst_n = 1'b1;
+    endtask
+
+    // Run one access with a pulse at an offset from its setup edge
+    // The setup edge is the rising edge of apb_clk that ends the setup phase. A descriptor write goes
+    // through the model, so the APB register takes the word only when the write ends without PSLVERR.
+    // An access that ends with PSLVERR must end by the 5th rising edge of apb_clk after rst_n fell.
+    task automatic crossing_access(bit write, logic [11:0] address, logic [31:0] write_data, realtime offset,
+                                   realtime width, output logic [31:0] read_data, output bit error);
+        bit      is_descriptor;
+        realtime fifth_edge;
+        is_descriptor = write && address >= REG_DESC_BASE && address[3:2] != 2'b11;
+        @(negedge apb_clk);
+        if (is_descriptor)
+            model.descriptor_write_begin(int'((address - REG_DESC_BASE) >> 4), int'(address[3:2]), write_data,
+                                         $realtime - APB_HALF);
+        fork
+            apb_transfer(write, address, write_data, read_data, error);
+            crossing_pulse(APB_HALF + offset, width);
+        join
+        if (is_descriptor)
+            model.descriptor_write_end(!error, 0, apb_last_end);
+        apb_last_core = 0;
+
+        // rising edges of apb_clk lie at 5 + 10k ns
+        fifth_edge = APB_HALF + 2.0 * APB_HALF * ($floor((crossing_fall_time - APB_HALF) / (2.0 * APB_HALF)) + 5.0);
+        if (error && apb_last_end > fifth_edge + 0.01)
+            fail($sformatf("access to %03h ended with PSLVERR at %0.1f ns, after the 5th rising edge of apb_clk (%0.1f ns) after rst_n fell",
+                           address, apb_last_end, fifth_edge));
+    endtask
+
+    // Wait for the link-ups to fall after a pulse
+    task automatic crossing_fall(string what);
+        realtime start;
+        start = $realtime;
+        while (link_falls == crossing_falls) begin
+            #(1.0);
+            if ($realtime - start > 100.0) begin
+                fail($sformatf("%s: link-ups did not fall after the rst_n pulse", what));
+                finish_run();
+            end
+        end
+        if (fall_cycle - reset_fall_cycle > 8)
+            fail($sformatf("%s: link-ups fell %0d cycles after the rst_n pulse, later than the 8th rising edge",
+                           what, fall_cycle - reset_fall_cycle));
+    endtask
+
+    // Wait for one rise and check that no copy runs after it
+    // A descriptor read set up right after the rise must end by s + 16, the bound of the access table
+    // when no copy or reload runs, and STATUS bit 3 must then read 0.
+    task automatic crossing_rise(string what);
+        logic [31:0] data;
+        bit          error;
+        int          rises_before;
+        crossing_fall(what);
+        rises_before = link_rises;
+        wait_links(1, 4000, what);
+        links_must_stay = 1;
+        if ($realtime - reset_release_time > 200.0 * 2.0 * APB_HALF + 2.0)
+            fail($sformatf("%s: link-ups rose %0.1f ns after the reset ended, later than 200 APB cycles",
+                           what, $realtime - reset_release_time));
+        apb_access(0, descriptor_address(0, 2), 0, data, error);
+        if (error || data !== model.descriptor_word(0, 2))
+            fail($sformatf("%s: DESC_CTRL[0] read right after the rise gave %08h (error %0d), expected %08h",
+                           what, data, error, model.descriptor_word(0, 2)));
+        if (apb_last_waits > 15)
+            fail($sformatf("%s: descriptor read set up right after the rise ended in cycle s + %0d, a copy still ran",
+                           what, apb_last_waits + 1));
+        apb_last_core = 1;
+        apb_last_core_end = apb_last_end;
+        read_register(REG_STATUS, data, error);
+        if (error || data[3] !== 1'b0)
+            fail($sformatf("%s: STATUS %08h with the link-ups high shows a descriptor copy", what, data));
+        wait_cycles(40);
+        if (link_rises != rises_before + 1)
+            fail($sformatf("%s: link-ups rose %0d times after the reset, expected once", what, link_rises - rises_before));
+    endtask
+
+    // Case A1: a write of DESC_CTRL[15] from 0x73 to 0x53 across a pulse
+    // Lines that only descriptor 15 matches go in every cycle, from the rise on, and the model places
+    // them by the APB register, which keeps 0x73 when the write ends with PSLVERR. A smaller cluster
+    // moves cores 7 and 5 to its last core and the one two below it.
+    task automatic crossing_write_sweep();
+        realtime     widths [4] = '{1.7, 2.9, 4.4, 6.0};
+        realtime     offset;
+        realtime     width;
+        logic [31:0] unused;
+        logic [31:0] expected;
+        logic [31:0] kept;
+        logic [31:0] written;
+        bit          error;
+        int          refused;
+        string       what;
+        $display("BENCH case crossing_write_reset: DESC_CTRL[15] written across rst_n pulses");
+        program_default_table();
+        refused = 0;
+        kept = descriptor_control(1, 1, tiles - 1);
+        written = descriptor_control(1, 1, tiles - 3);
+        for (int step = -1; step <= 14; step++) begin
+            // start with rst_n low from 3.5 ns before the setup edge for 5.8 ns
+            offset = step < 0 ? -3.5 : realtime'(step - 4);
+            width = step < 0 ? 5.8 : widths[step % 4];
+            what = $sformatf("write of %02h across a %0.1f ns rst_n pulse at %0.1f ns from its setup edge",
+                             written, width, offset);
+            program_descriptor(15, 32'hF000_0000, 32'hF000_0000, kept);
+            traffic_mixed(1000);
+            dist_regions = 16'h8000;
+            wait_cycles(40);
+            crossing_access(1, descriptor_address(15, 2), written, offset, width, unused, error);
+            refused += error;
+            crossing_rise(what);
+            expected = error ? kept : written;
+            if (error)
+                $display("BENCH %s: ended with PSLVERR", what);
+            else
+                $display("BENCH %s: ended without error", what);
+            wait_cycles(50);
+            expect_read(descriptor_address(15, 2), expected, {what, ": DESC_CTRL[15] afterwards"});
+            expect_read(descriptor_address(15, 0), 32'hF000_0000, {what, ": DESC_MATCH[15] afterwards"});
+        end
+        $display("BENCH case crossing_write_reset: %0d of 16 writes ended with PSLVERR", refused);
+        program_default_table();
+        drain("after the writes across rst_n pulses");
+        check_counters("after the writes across rst_n pulses");
+        check_descriptors("after the writes across rst_n pulses");
+    endtask
+
+    // Case A2: reads and a write across a 1.6 ns pulse
+    // The pulse sweeps from the setup edge through the acknowledge's travel. A read returns its value
+    // from before the pulse or ends with PSLVERR, and a write is in force after the rise only if it
+    // ended without PSLVERR.
+    task automatic crossing_read_sweep();
+        realtime     offsets [9] = '{0.6, 2.1, 3.6, 5.1, 6.6, 8.1, 12.0, 20.0, 28.0};
+        string       kinds [3] = '{"read of DESC_MATCH[14]", "read of LINE_COUNT", "write of DESC_CTRL[14]"};
+        logic [31:0] data;
+        logic [31:0] prior;
+        bit          error;
+        int          kind;
+        int          refused [3];
+        realtime     offset;
+        string       what;
+        $display("BENCH case crossing_read_reset: accesses across 1.6 ns rst_n pulses");
+        program_region(14, 14, tiles - 2, 0);
+        refused = '{0, 0, 0};
+        for (int step = 0; step < 21; step++) begin
+            kind = step < 9 ? 0 : step < 15 ? 1 : 2;
+            offset = kind == 0 ? offsets[step] : offsets[(step - 9) % 6];
+            what = $sformatf("%s across a 1.6 ns rst_n pulse at %0.1f ns from its setup edge", kinds[kind], offset);
+
+            // count some lines, then hold LINE_COUNT still
+            traffic_mixed(700);
+            dist_regions = 16'hC000;
+            wait_cycles(40);
+            traffic_quiet();
+            wait_cycles(40);
+
+            case (kind)
+                0: prior = 32'hE000_0000;
+                1: prior = 32'(model.count_lines);
+                default: prior = model.shadow_word(14, 2) ^ 32'h0000_0002;
+            endcase
+            if (kind == 1 && prior == 0)
+                fail({what, ": no lines counted before the pulse"});
+            crossing_access(kind == 2, kind == 0 ? descriptor_address(14, 0) : kind == 1 ? REG_LINE_COUNT :
+                            descriptor_address(14, 2), prior, offset, 1.6, data, error);
+            refused[kind] += error;
+            if (!error && kind != 2 && data !== prior)
+                fail($sformatf("%s: read %08h without PSLVERR, expected %08h or PSLVERR", what, data, prior));
+            crossing_rise(what);
+
+            // route region 14 by the APB register
+            expect_read(descriptor_address(14, 2), model.shadow_word(14, 2), {what, ": DESC_CTRL[14] after the rise"});
+            expect_read(descriptor_address(14, 0), 32'hE000_0000, {what, ": DESC_MATCH[14] after the rise"});
+            traffic_mixed(700);
+            dist_regions = 16'h4001;
+            wait_cycles(120);
+        end
+        $display("BENCH case crossing_read_reset: PSLVERR for %0d of 9 descriptor reads, %0d of 6 counter reads, %0d of 6 writes",
+                 refused[0], refused[1], refused[2]);
+        program_region(14, 14, 6, 0);
+        drain("after the accesses across rst_n pulses");
+        check_counters("after the accesses across rst_n pulses");
+        check_descriptors("after the accesses across rst_n pulses");
+    endtask
+
+    // Case A3: a second reset during the copy after a first one
+    // The first reset is 50 ns long. The second, 20 or 1.6 ns long, comes at points through the copy.
+    task automatic crossing_copy_sweep();
+        realtime delays [6] = '{60.0, 60.0, 160.0, 300.0, 440.0, 580.0};
+        realtime widths [6] = '{20.0, 1.6, 20.0, 1.6, 20.0, 1.6};
+        int      rises_before;
+        string   what;
+        $display("BENCH case crossing_copy_reset: second reset at points through the copy");
+        for (int step = 0; step < 6; step++) begin
+            what = $sformatf("second reset of %0.1f ns at %0.0f ns into the copy", widths[step], delays[step]);
+            traffic_mixed(800);
+            wait_cycles(100);
+            rises_before = link_rises;
+            @(negedge apb_clk);
+            crossing_pulse(2.3, 50.0);
+            crossing_fall({what, ", first reset"});
+            wait_copy({what, ", first copy"});
+            #(delays[step]);
+            @(negedge apb_clk);
+            if (links_up)
+                fail({what, ": the link-ups rose before the second reset, so the case did not run"});
+            crossing_pulse(2.3, widths[step]);
+
+            // the link-ups are low already, so take the first fall
+            crossing_falls = link_falls - 1;
+            reset_fall_cycle = fall_cycle;
+            crossing_rise(what);
+            if (link_rises != rises_before + 1)
+                fail($sformatf("%s: link-ups rose %0d times over both resets, expected once", what,
+                               link_rises - rises_before));
+            wait_cycles(100);
+        end
+        check_descriptors("after the second resets during the copy");
+        drain("after the second resets during the copy");
+        check_counters("after the second resets during the copy");
+    endtask
+
+    // Case A4: an APB reset during the copy after a core reset
+    // The copy is cut short with the APB registers cleared and some core copies restored, so every
+    // descriptor must read zero afterwards and every line must be dropped.
+    task automatic crossing_apb_reset_sweep();
+        realtime     delays [2] = '{200.0, 400.0};
+        realtime     widths [2] = '{50.0, 1.6};
+        logic [31:0] data;
+        bit          error;
+        string       what;
+        $display("BENCH case crossing_copy_apb_reset: APB reset 20 and 40 APB cycles into the copy");
+        for (int step = 0; step < 2; step++) begin
+            what = $sformatf("APB reset %0.0f ns into the copy after a %0.1f ns rst_n pulse", delays[step], widths[step]);
+            program_default_table();
+            traffic_mixed(800);
+            wait_cycles(100);
+            @(negedge apb_clk);
+            crossing_pulse(2.3, widths[step]);
+            crossing_fall(what);
+            wait_copy(what);
+            #(delays[step]);
+            @(negedge apb_clk);
+            #(2.3);
+            if (links_up)
+                fail({what, ": the link-ups rose before the APB reset, so the case did not run"});
+            apb_steady = 0;
+            apb_rst_n = 1'b0;
+            #(20.0);
+            @(negedge apb_clk);
+            model.apb_reset(0);
+            pll_ctrl_value = PLL_CTRL_RESET;
+            cg_ctrl_value = CG_CTRL_RESET;
+            cg_change_cycle = cycle;
+            apb_last_core = 0;
+            apb_rst_n = 1'b1;
+            reset_release_time = $realtime;
+            apb_transfer(0, REG_ID, 0, data, error);
+            if (error || data !== 32'h5354_0000 + 32'(tiles))
+                fail($sformatf("%s: first access read ID %08h (error %0d)", what, data, error));
+            if (apb_last_waits > 205)
+                fail($sformatf("%s: first access waited %0d cycles, more than the reload's 200", what, apb_last_waits));
+            apb_steady = 1;
+            wait_rise(what);
+            check_descriptors(what);
+            traffic_mixed(800);
+            wait_cycles(200);
+            drain(what);
+            check_counters(what);
+            if (model.count_drops != model.count_lines)
+                fail($sformatf("%s: %0d of %0d lines were routed although every descriptor reads zero", what,
+                               model.count_lines - model.count_drops, model.count_lines));
+        end
     endtask
 
     // Traffic of the case model_reset_parts_overlap: a line every cycle, egress and core 7 on tile 7
@@ -1841,6 +2128,9 @@ module stash_cluster_tb;
         check_counters("after the reload cut short");
         if (model.count_drops != model.count_lines)
             fail("lines were routed after the reload was cut short");
+
+        $display("BENCH phase 6: APB reset during the copy after a core reset");
+        crossing_apb_reset_sweep();
     endtask
 
     // Register map, translation and descriptor changes under traffic
