@@ -34,11 +34,11 @@ stash_tile,cell_area_um2,5342.01
 stash_tile,core_area_um2,49081.2
 stash_tile,die_area_um2,50052.6
 stash_tile,excepted_endpoints,0
-stash_tile,exceptions,3
+stash_tile,exceptions,2
 stash_tile,hold_slack_ns,0.00983
 stash_tile,period_ns,0.8
-stash_tile,power_mw,101.297
+stash_tile,power_mw,101.333
 stash_tile,setup_slack_ns,0.060991
 stash_tile,synth_cells,23884
-stash_tile,timed_endpoints,56004
+stash_tile,timed_endpoints,62613
 stash_tile,wire_length_um,1.128e+06
