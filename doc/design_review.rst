@@ -68,7 +68,7 @@ Names of the form test=NAME are runs of the top-level testbench. Every one of th
      - No core clock leaves the cluster, so the synchronous ports have no clock in common with the blocks that use them.
      - high
      - Forwarded clocks ``fwd_clk_south`` and ``fwd_clk_core[7:0]`` from the ungated spine branch, balanced to the mean register arrival.
-     - test=workload, with the far side of every port clocked by the forwarded clocks, and the port paths in the top's sign-off timing of cluster-17, which met every item. The SDC cannot time the forwarded clocks' 60 ps window, so the top's clock report checks it at every layout stage after the clock tree, at SS and FF on ``core_clk`` and the test clock, and fails the stage outside it. Every arrival of the release candidate lies inside (Integration notes, section Forwarded clocks). Flat timing across both levels is open (row 22).
+     - test=workload, with the far side of every port clocked by the forwarded clocks, and the port paths in the top's sign-off timing of cluster-17, which met every item. The SDC cannot time the forwarded clocks' 60 ps window, so the top's clock report checks it at every layout stage after the clock tree, at SS and FF on ``core_clk`` and the test clock, and fails the stage outside it. Every arrival of run cluster-21 lies inside (Integration notes, section Forwarded clocks). Flat timing across both levels is open (row 22).
    * - 12
      - An L2 fill overwrites a line that a core has not read yet or is reading.
      - medium

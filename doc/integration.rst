@@ -88,7 +88,7 @@ Each is driven by a clock buffer from the ungated spine clock (``u_clocks.u_fwd_
 
 The SDC's output delays on the forwarded clock ports time nothing, because the timer treats a port that carries a generated clock as a clock source. The top's clock report checks the window instead, at the end of every layout stage from the clock tree on (clock tree, route, ECO and finishing). At SS and FF, on ``core_clk`` and on the test clock, it compares each forwarded clock's arrival at its port with the mean arrival at the top's registers, and it fails the stage when one of the 36 arrivals lies outside 60 ps. The window narrowed to 5 ps (``FORWARDED_WINDOW_PS``) failed the final stage of an earlier layout of the same flow, with 26 of the 36 arrivals outside.
 
-.. list-table:: Forwarded clock arrivals against the mean register arrival (the flow at the release candidate, final stage, clock plan report)
+.. list-table:: Forwarded clock arrivals against the mean register arrival (run cluster-21, the clock report of the flow's final stage)
    :header-rows: 1
    :widths: 14 20 22 22 22
 
