@@ -31,13 +31,6 @@ source constraints/stash_cluster/interfaces.sdc
 # the other ports face blocks on the same chip
 source constraints/stash_cluster/tester.sdc
 
-# While scan_en is held high by the case analysis above, every scan flop
-# of this cluster and of the blocks beside it takes its scan input, so
-# nothing is captured across the ports that face those blocks, and their
-# hold is not checked in this mode. Capture checks it.
-set_false_path -hold -from $chip_inputs
-set_false_path -hold -to $chip_outputs
-
 # The PLL's lock still reaches its synchronizers, now on the test clock.
 # Bound that wire to one core period, as in functional mode.
 set_max_delay 800 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks test_clk]
