@@ -744,7 +744,7 @@ The design has full scan through 36 chains. ``scan_in[4N+3:4N]`` and ``scan_out[
      - 0
      - ``test_clk`` on both roots, clock gates follow their enables, resets passed straight from the ports, lock ignored
 
-Hold ``scan_mode`` and ``scan_en`` constant within each mode, and hold ``apb_clk`` low in shift and capture. The layout flow swaps every flop for its scan version after the floorplan and stitches the chains by location after global placement, and the project's scan shift check passed through all 36 chains of run cluster-19. While ``scan_en`` is high every scan flop takes its scan input, so its functional input captures nothing. In shift only ``scan_in``, the chains and ``scan_out`` carry data, and the values on the other inputs do not matter. The shift SDC therefore checks no hold on the distributor, egress, core and APB ports, because every scan flop of the cluster and of its neighbours takes its scan input while ``scan_en`` is held high. Capture checks that hold.
+Hold ``scan_mode`` and ``scan_en`` constant within each mode, and hold ``apb_clk`` low in shift and capture. The layout flow swaps every flop for its scan version after the floorplan and stitches the chains by location after global placement, and the project's scan shift check passed through all 36 chains of run cluster-19. While ``scan_en`` is high every scan flop takes its scan input, so its functional input captures nothing. In shift only ``scan_in``, the chains and ``scan_out`` carry data, and the values on the other inputs do not matter. The SDC of shift still checks hold on the distributor, egress, core and APB ports, as capture does.
 
 **Tester timing.** Your tester must follow this timing on its own pins (``scan_en``, ``scan_in``, ``rst_n``, ``apb_rst_n`` and ``scan_out``) in shift and capture, with ``test_clk`` at a 10 ns period:
 

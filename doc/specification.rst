@@ -818,7 +818,7 @@ The chains of both levels are stitched, and the project's scan shift check passe
 Tester timing
 ~~~~~~~~~~~~~
 
-In shift and capture the tester runs ``test_clk`` at a 10 ns period. It drives ``scan_en``, ``scan_in``, ``rst_n`` and ``apb_rst_n``, changing each 1.0 to 2.0 ns after the test clock's edge, and strobes ``scan_out`` 7.5 ns after the edge with 0.5 ns of hold. The distributor, egress, core and APB ports face blocks on the same chip, which run on the test clock through the forwarded clocks. They keep the function mode's minimum of 0, and their maximums widen to 2.0 ns for inputs and 2.5 ns for outputs, because both sides have the 10 ns period. Every edge is counted at the mean clock arrival at the cluster's registers, like every port budget, and the forwarded clocks reach their pins within 60 ps of that mean. ``scan_mode`` is constant in each mode and is not timed. ``scan_en`` is held high by case analysis in shift and is timed in capture, from the tester's window to every scan flop and clock gate. In shift the hold of the chip-facing ports is not checked, because every scan flop of the cluster and of its neighbours then takes its scan input. Capture checks it.
+In shift and capture the tester runs ``test_clk`` at a 10 ns period. It drives ``scan_en``, ``scan_in``, ``rst_n`` and ``apb_rst_n``, changing each 1.0 to 2.0 ns after the test clock's edge, and strobes ``scan_out`` 7.5 ns after the edge with 0.5 ns of hold. The distributor, egress, core and APB ports face blocks on the same chip, which run on the test clock through the forwarded clocks. They keep the function mode's minimum of 0, and their maximums widen to 2.0 ns for inputs and 2.5 ns for outputs, because both sides have the 10 ns period. Every edge is counted at the mean clock arrival at the cluster's registers, like every port budget, and the forwarded clocks reach their pins within 60 ps of that mean. ``scan_mode`` is constant in each mode and is not timed. ``scan_en`` is held high by case analysis in shift and is timed in capture, from the tester's window to every scan flop and clock gate. Both modes check the hold of the chip-facing ports, although in shift every scan flop of the cluster and of its neighbours takes its scan input, because the sign-off command keeps the hold check of every clocked port.
 
 .. list-table:: Port timing in shift and capture (``test_clk`` at 10 ns)
    :header-rows: 1
