@@ -114,12 +114,12 @@ uncertainty_ns = [0.008, 0.025]
 # Clock-domain crossings, as the Specification, section Clocks and resets, gives them
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.cg_auto_sleep", "u_apb.cg_force_awake", "u_apb.request", "u_crossing.acknowledge", "u_crossing.copy_needed", "u_pll.lock", "u_reset.link_foot"]
-reason = "single control bits: the handshake's request and acknowledge, the copy request, the link state, the PLL lock, and the clock-gating controls, each through a two-stage synchronizer"
+from = ["u_apb.cg_auto_sleep", "u_apb.cg_force_awake", "u_apb.request", "u_crossing.acknowledge", "u_crossing.request_seen", "u_crossing.copy_needed", "u_pll.lock", "u_reset.link_foot"]
+reason = "single control bits: the handshake's request, acknowledge and echo of the request, the copy request, the link state, the PLL lock, and the clock-gating controls, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.hold_write", "u_apb.hold_target", "u_apb.hold_match", "u_apb.hold_mask", "u_apb.hold_ctrl"]
+from = ["u_apb.hold_copy", "u_apb.hold_write", "u_apb.hold_target", "u_apb.hold_match", "u_apb.hold_mask", "u_apb.hold_ctrl"]
 reason = "a descriptor held by the APB side from its request until the acknowledge; the core side loads it only on the synchronized request"
 
 [[crossing]]
