@@ -59,19 +59,10 @@ modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# In the test modes the tester drives every input 1.0 to 2.0 ns after the
-# test clock's edge and strobes every output at 7.5 ns, with 0.5 ns of hold
-[[timing.port]]
-name = "*"
-modes = ["shift", "capture"]
-input_ns = [1.0, 2.0]
-output_ns = [2.0, 2.5]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
 # The distributor, egress, core and APB ports face blocks on the same chip,
 # which run on the test clock too, so they keep the function mode's
-# minimum of 0 in the test modes
+# minimum of 0 in the test modes. The first entry that matches a port binds,
+# so these come before the tester's.
 [[timing.port]]
 name = "dist_*"
 modes = ["shift", "capture"]
@@ -101,6 +92,16 @@ name = "apb_p*"
 modes = ["shift", "capture"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# In the test modes the tester drives every input 1.0 to 2.0 ns after the
+# test clock's edge and strobes every output at 7.5 ns, with 0.5 ns of hold
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [1.0, 2.0]
+output_ns = [2.0, 2.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
