@@ -122,7 +122,7 @@ Names of the form test=NAME are runs of the top-level testbench. Every one of th
    * - 22
      - In shift and capture the top held every port to its functional budget with a 0 ps minimum against the test clock, whose tree is deeper. Hold buffers went onto the handle and line-data inputs, and the function mode paid for them in setup. The flow's timing of cluster-17 against the hand-off SDC files missed setup by 0.4 ps, and flat timing across both levels by 5.19 ps at SS on the south inputs into the spine's registers.
      - high
-     - The test modes take the tester's own timing: inputs change 1.0 to 2.0 ns after the edge, and outputs are strobed at 7.5 ns with 0.5 ns of hold (Specification, section Scan). In the flow's trial of the current outline the tree stage inserted 1,172 hold buffers instead of 2,200, and the flow's timing of the final top read +19.2 ps setup and +8.3 ps hold (cluster-17: -0.4 and +1.4 ps).
+     - The ports that face blocks on the same chip keep the 0 ps minimum in shift and capture, since those blocks change their outputs one clock to output after the forwarded edge. Only the tester's own pins take the tester's timing (Specification, section Tester timing). The flow's repairs time capture beside the function mode, and the handle compare keeps the narrowest window of the top.
      - cluster-19: sign-off setup +15.8 ps at SS and hold +9.8 ps at FF in every mode; flat timing across both levels passes every mode at both corners (func setup +15.29 ps at SS, hold +5.23 ps at SS and +7.78 ps at FF, shift and capture hold +9.83 ps at FF).
    * - 23
      - The spine's clock tree is some 500 ps deep and the test clock's trunk adds some 165 ps at FF, so the 5% derates take about 25 ps from each side of every south input path. The handle compare's longest path may take 313 ps at SS and its shortest must take 94 ps at FF (run cluster-17).
