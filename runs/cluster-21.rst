@@ -1,0 +1,85 @@
+cluster-21: the mended descriptor crossing and the restored test-mode checks
+===========================================================================
+
+Top flow at THREADS=8 on the tile of tile-6 (rebuilt, netlist unchanged), from
+the tree of commit 83b7fad. The grid is that of cluster-20. Four things
+changed against cluster-20:
+
+- The descriptor crossing in the spine (commit 24067f1). The core side
+  serves no access or reload entry that was raised before a core reset
+  ended or before the APB side saw it, the APB side waits for an echo of
+  its request before it launches the next one, and the copy request clears
+  only after a whole copy of descriptors 0 to 15 after the last reset.
+- The ports that face blocks on the same chip (distributor, egress, cores,
+  APB) keep the function mode's minimum of 0 in shift and capture, where the
+  tester's 1.0 ns and 2.0 ns had stood since cluster-19, and the flow's
+  repairs time capture beside the function mode. A first SDC cut those
+  ports' hold in shift, where both sides' scan flops take their scan
+  inputs. Sign-off's constrained check keeps the hold check of every
+  clocked port (port_hold failed on 6,173 ports in the early run), so shift
+  checks it again. It times the same paths as capture, so the layout did
+  not change.
+- Capture leaves ``scan_en`` free at both levels, so its wire is timed.
+- The top's clock report fails a stage when a forwarded clock lies more
+  than 60 ps from the mean arrival at the top's registers, at both corners,
+  on ``core_clk`` and on the test clock.
+
+Cause
+-----
+
+The crossing's four failures are in the commit message of 24067f1 and in
+the testbench's new cases of commit 2944756, each of which fails on the RTL
+of cluster-20 and passes on the mend. The test modes' 1.0 ns minimum had
+been chosen in cluster-19 to spare the function mode the hold buffers that
+the deeper test clock asked on the handle and line-data inputs. Those
+ports meet blocks on the same chip, whose outputs change one clock to
+output after the forwarded edge, so the minimum is 0 in every mode. The
+forwarded clocks' output delays had timed nothing: a port that carries a
+generated clock is a clock source to the timer.
+
+Figures
+-------
+
+.. list-table:: cluster-20 against cluster-21
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - cluster-20
+     - cluster-21
+   * - top cells (final)
+     - 54,867
+     - 56,737
+   * - flow, hand-off SDC, setup / hold
+     - +15.9 / +8.8 ps (e75d39e)
+     - +1.9 / +8.4 ps
+   * - global route overflow
+     - 1 gcell edge
+     - 5 gcell edges, 0 router violations after detailed routing
+   * - test-mode minimum on the chip's ports
+     - 1.0 ns in, 2.0 ns out
+     - 0 in, 0 out
+   * - forwarded clocks against the mean, SS / FF, ``core_clk``
+     - +22.2 to +34.2 / -11.5 to +1.6 ps (not judged)
+     - +14.2 to +29.9 / -3.7 to +9.1 ps, 0 of 18 outside 60 ps
+   * - forwarded clocks against the mean, SS / FF, test clock
+     - not reported
+     - +16.3 to +32.0 / -3.3 to +9.5 ps, 0 of 18 outside 60 ps
+
+Some 1,870 buffers more went onto the south and core inputs for hold in
+capture. The handle compare keeps the narrowest window: in the top's
+sign-off timing it reads +0.6 ps of setup at SS in the function mode
+(``dist_handle[19]`` into ``u_translate.hit_register[3]``) and +7.5 ps of
+hold at FF in capture (``dist_handle[2]`` into ``hit_register[2]``).
+
+The forwarded-clock check was seen to fail: with its window narrowed to
+5 ps (``FORWARDED_WINDOW_PS=5``) the final stage of cluster-20's layout
+stopped with 26 of its 36 arrivals outside.
+
+Sign-off
+--------
+
+The tile's whole run from a checkout of 83b7fad passed (SIGNOFF PASS, 27
+checks, figures recorded): capture now times ``scan_en`` into its 4.0 ns
+budget, and 62,613 endpoints are timed against 56,004 before. The top's
+whole run is in the next section.
