@@ -83,3 +83,36 @@ The tile's whole run from a checkout of 83b7fad passed (SIGNOFF PASS, 27
 checks, figures recorded): capture now times ``scan_en`` into its 4.0 ns
 budget, and 62,613 endpoints are timed against 56,004 before. The top's
 whole run is in the next section.
+
+The top's whole run with ``--record``, from the project's own checkout at
+commit 3892e95, at -j 12, had not ended at this record: every check judged by then passed except IR, which stays open on its 'tool:' row, and routing, levels, goals and record were still running or waiting. Two earlier whole runs were
+stopped when they had shown a fault that the run could not pass: the first
+on the hold cut in shift (the early run's port_hold), the second on the
+crossing's two new signals, which the configuration did not yet list
+(crossings: 78 unlisted crossings from ``u_apb.hold_copy`` and
+``u_crossing.request_seen``).
+
+.. code-block:: text
+
+   PASS  crossings    10 of 10 items passed
+   PASS  mutants      2 of 2 items passed (30 of 30 and 20 of 20 caught)
+   PASS  slack        54 of 54 items passed
+   OPEN  ir           1 of 3 items passed
+           fail drop/VDD: 3.683 % (at most 1.5), 25.8 mV at g_tile7.u_tile7
+           fail drop/VSS: 4.2871 % (at most 1.5), 30 mV at u_tile2
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  clocks       18 of 18 items passed
+   PASS  constrained  26 of 26 items passed
+   PASS  sdc          31 of 31 items passed
+
+Own figures from this run and the tile's: flat timing passes every mode at
+both corners (function mode +3.64 ps of setup at SS, +9.52 ps of hold at
+FF; shift and capture +9.39 ps of hold at FF), skew across both levels is
+76.67 ps at SS and 57.77 ps at FF, idle power 5.95% of full load, and the
+combined drop misses only through the command's IR figure (4.579% and
+5.097%). The tile pins still lie outside the tile's budgets (row
+tile_boundary). The drop with the tiles' current spread along their
+straps (``make supply-drop``) and the PLL supply's own analysis were not
+run again on cluster-21, because their make targets would have rebuilt the
+top's stages under the running sign-off; the grid is that of cluster-20.

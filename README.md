@@ -4,27 +4,30 @@ The packet stash cache of a network processor cluster. Packet lines of 64 bytes 
 
 <img src="doc/images/stash_cluster_routed.png" width="300" alt="Routed top: eight tiles in mirrored rows, the spine buses between them">
 
-The picture is the routed top of run cluster-19 (cluster-20 changed only the power grid): eight tiles in mirrored pairs across the spine, whose two 512-bit buses run up its middle past the PLL, and the foot with the port registers at the south edge. doc/images/stash_tile_routed.png shows the routed tile of tile-6.
+The picture is the routed top of run cluster-21: eight tiles in mirrored pairs across the spine, whose two 512-bit buses run up its middle past the PLL, and the foot with the port registers at the south edge. doc/images/stash_tile_routed.png shows the routed tile of tile-6.
 
 ## Status
 
-The design is not signed off: the tile passes the sign-off command, the top does not. Release 1.0 has not been cut, since it needs both levels signed off and a release run of the command on each. The tile's release run (`--release`, from a clean checkout of 3f8ef11) passed; the top's, from a checkout of df1be02, failed on the four checks below. Figures of this section come from runs tile-6, cluster-19 and cluster-20 (runs/).
+The design is not signed off. The tile passes the sign-off command; the top's whole run on cluster-21 had passed every check that it had judged by the time of this landing except IR, which stays open as a 'tool:' row, with routing, levels, goals and record still to be judged. Release 1.0 has not been cut, since it needs both levels signed off and a release run of the command on each. Figures of this section come from runs tile-6 and cluster-21 (runs/).
 
-- The tile (tile-6, 257.472 x 194.4 um) passes every check of the sign-off command: SIGNOFF PASS with its figures recorded, from a clean checkout of commit fe5ebe6 and again of 3f8ef11, whose tile netlist and layout are the same byte for byte.
-- The top's grid was rebuilt from its drop map (run cluster-20, commit df1be02): M7 pairs over every tile, M8 pairs every 10 um over the whole die and M9 straps 3.2 um wide. The project's own drop check with each tile's current spread along its supply straps (`make supply-drop`) now passes: VDD 1.283%, VSS 1.089%, and 1.80% and 1.77% with the tile's own drop against 2.5%. The top's `--release` sign-off run from a checkout of df1be02 passed 26 checks, among them slack (setup +23.2 ps, hold +2.0 ps), DRC, LVS, routing, clocks and power, and failed four: IR, where the command draws each tile's current at one point on each strap and reads 3.68% and 4.29% at those points (a 'tool:' row in signoff/pending), a port buffer that setup repair had taken out (fixed in the flow at e75d39e, not yet signed off), levels (a stale tile report in the build folder; `--only levels` passed against the tile's df1be02 run) and record (a figure moved with the new layout). The top's normal whole run was ended by the machine running out of memory and was not made again, so the top is not signed off.
-- The tile's whole run from a checkout of df1be02 passed again (SIGNOFF PASS, 28 checks).
-- Flat timing across both levels now passes in every mode at both corners (func setup +15.29 ps at SS, where cluster-17 missed by 5.19 ps). The fix was the tester's own timing in the test modes, which took out the hold buffers that the test modes alone had asked on the south inputs.
-- The top's timing of the tile pins lies outside the budgets that the tile is signed off with, by up to 152 ps at SS on the ingress data and 18.7 ps at FF on the core-port inputs, although every path through them meets at the top and flat (row tile_boundary).
+- The descriptor crossing was mended (commit 24067f1). The core side serves no access or reload that was raised before a core reset ended or before the APB side saw the reset, the APB side launches nothing until the core side's echo of its last request has fallen, so it never takes an abandoned request's acknowledge for the next, and the copy request clears only after a whole copy of descriptors 0 to 15 after the last reset. An APB reset during a copy now leaves every descriptor at zero. The testbench's new cases (commit 2944756, in test=core_reset and test=reset_sequence) fail on the earlier RTL and pass on the mend at 8 and at 4 tiles.
+- The ports that face blocks on the same chip (distributor, egress, cores, APB) keep the function mode's minimum delay of 0 in shift and capture, and their hold is met in both: +7.5 ps at FF in capture on the handle compare. Only the tester's own pins keep the tester's 1.0 ns and 2.0 ns minimums.
+- The forwarded clocks' 60 ps window is checked by the top's clock report at every layout stage after the tree, at SS and FF, on `core_clk` and the test clock, and the stage fails outside it. cluster-21's arrivals lie between -3.7 and +32.0 ps of the mean.
+- `scan_en` is timed in capture at both levels: the tile's tree meets its 4.0 ns budget with 2,121 ps of setup to spare at SS, and the top's wire reaches every spine scan flop with 5,697 ps to spare. The top times `scan_en` into the tiles' pins for hold only, because the tile's view carries no setup arc for it, so the 4.0 ns at the tile's pin is not checked from the top (the own tile-boundary check judges the scan pins in shift only).
+- The top's grid still lays VDD and VSS straps on M7 over the tiles, where the requirements give M7 to signals. The floorplan check now fails on them, and they stand as a listed miss (row supply_layers): without them the drop at the tiles was 5.83% and 5.44% against the top's 1.5%.
+- The tile's whole run from a checkout of 83b7fad passed (SIGNOFF PASS, 27 checks, figures recorded). Capture now times `scan_en`, so the tile's timed endpoints rose from 56,004 to 62,613.
+- The top's whole run with `--record` on cluster-21, from the project's own checkout at commit 3892e95, passed lock, design, bench, coverage, mutants (30 of 30 and 20 of 20), gatesim, size, equiv, rtl, structure, crossings, power, placement, grid, macros, LVS, DRC, parasitics, electrical, corners, slack (setup +0.6 ps at SS, hold +7.5 ps at FF), clocks, exceptions, constrained and sdc. IR reads 3.68% on VDD and 4.29% on VSS at the tiles' centre nodes, as on cluster-20 (the 'tool:' row stash_cluster:ir), and `VDD_PLL` 1.31%. Its routing check was still running through its windows at landing, so the run has no verdict, and the session's end stops it.
+- The top's timing of the tile pins lies outside the budgets that the tile is signed off with (row tile_boundary): on cluster-21 the ingress inputs arrive up to 553.2 ps and the core-port inputs 530.9 ps after the tile's mean clock against 400 and 320 ps at SS, although every path through them meets at the top and flat.
 
 RTL freeze: the RTL as of commit 0a4dc23. Later RTL changes need a reason from a report, a review or a failing test. The tile's restored assertions (e1ca87e) and the recoded indexed field writes (1fa1ffe) came from the closure plan, and each leaves both levels' netlists byte for byte as they were. The outlines at the freeze were 264.816 um (tile) and 629.748 um (top) wide; the die-area goals that came with it brought them to 257.472 and 615.060 um.
 
-Figures come from the runs that the tables name (runs/runs.rst, runs/tile-6.rst, runs/cluster-19.rst and runs/signoff.rst). Both levels were built from a clean checkout of commit fe5ebe6; commits 8853abe and 3f8ef11 build the same netlists and layouts byte for byte. The sign-off runs were made from checkouts in a cache folder, where the command finds no locked limits to compare, so their lock check read N/A; the lock check run from the project's own checkout at ec352db passed at both levels. Figures that rest on the abstract SRAM and PLL views (SRAM read and hold timing, power, IR drop, the PLL's insertion) are estimates.
+Figures come from the runs that the tables name (runs/runs.rst, runs/tile-6.rst, runs/cluster-21.rst and runs/signoff.rst). Both levels' layouts were built by the flow from the tree of commit 83b7fad; the tile's netlist is the same byte for byte as tile-6's. The tile's sign-off run was made from a checkout of 83b7fad in a cache folder, where the command finds no locked limits, so its lock check read N/A. The top's run was made from the project's own checkout at commit 3892e95, where the lock check passed. Later commits change documents, records and the order of the test-mode port entries in the top's sign-off configuration (09dde79), which an early run confirmed to bind as intended. Figures that rest on the abstract SRAM and PLL views (SRAM read and hold timing, power, IR drop, the PLL's insertion) are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Clock | 1.25 GHz (0.8 ns) | tile +61.0 ps setup at SS; top +15.8 ps at SS (g_branch_north to g_tile7.u_tile7/ing_handle[7]); flat +15.29 ps at SS | tile-6, cluster-19 | met |
-| Hold at SS and FF | no negative slack | tile +9.8 ps at FF; top +9.8 ps at FF; flat +5.23 ps at SS, +7.78 ps at FF in the function mode, +9.83 ps at FF in shift and capture | tile-6, cluster-19 | met |
-| Tile pins within the tile's budgets | the top's paths inside the budgets that the tile is signed off with | inputs up to 551.7 ps after the tile's mean clock against 400 ps at SS (ingress data), core inputs 18.7 ps before it against 0 at FF; every path meets at the top and flat | cluster-19 with tile-6 (make tile-boundary) | open |
+| Clock | 1.25 GHz (0.8 ns) | tile +61.0 ps setup at SS; top +0.6 ps at SS (dist_handle[19] to u_translate.hit_register[3]); flat +3.64 ps at SS | tile-6, cluster-21 | met |
+| Hold at SS and FF | no negative slack | tile +9.8 ps at FF; top +9.5 ps at FF in the function mode, +7.5 ps at FF in shift and capture (dist_handle[2] to u_translate.hit_register[2]); flat +9.52 ps at FF in the function mode, +9.39 ps at FF in shift and capture | tile-6, cluster-21 | met |
+| Tile pins within the tile's budgets | the top's paths inside the budgets that the tile is signed off with | ingress inputs up to 553.2 ps and core inputs up to 530.9 ps after the tile's mean clock against 400 and 320 ps at SS, core inputs 13.1 ps before it against 0 at FF; every path meets at the top and flat | cluster-21 with tile-6 (make tile-boundary) | open |
 | Ingress throughput | 1,000 lines per 1,000 cycles | 1,000 | bench workload | met |
 | Core read throughput | 1,000 per 1,000 cycles | 1,000 | bench workload | met |
 | Ingress latency | at most 8 cycles | 6 | bench workload | met |
@@ -33,21 +36,21 @@ Figures come from the runs that the tables name (runs/runs.rst, runs/tile-6.rst,
 | Die area (goals) | tile at most 50,250 um2, top at most 541,500 um2 | 50,053 um2 and 539,715 um2 | tile-6, cluster-19 | met |
 | Channels between tiles | at most 10 um | 9.888 um | cluster-19 | met |
 | SLVT share | at most 32% of cells | 16.5% tile, 14.7% whole top with the tiles counted | tile-6, cluster-19 | met |
-| Skew across both levels | at most 120 ps | 94.2 ps at SS, 57.1 ps at FF, flat, macro clock pins included | cluster-19 | met |
-| Idle power | at most 15% of full load | 6.09% (18.8 of 308.6 mW standard-cell power, estimate) | cluster-19 | met |
-| Static IR drop | 2.5% core rail (1.0% tile, 1.5% top), 2% PLL supply | tile 0.90% (sign-off); top with the tiles' current spread along their straps VDD 1.283%, VSS 1.089%, combined 1.80% and 1.77% (`make supply-drop`); the command's one-point draw reads 3.68% and 4.29%; PLL supply 1.31% (sign-off); all estimates | tile-6, cluster-20 | met by the own check; the command's figure open as a 'tool:' row |
-| Cells | about 320,000 placed | about 334,300 (8 x 34,822 + 55,719) | tile-6, cluster-19 | met |
+| Skew across both levels | at most 120 ps | 76.67 ps at SS, 57.77 ps at FF, flat, macro clock pins included | cluster-21 | met |
+| Idle power | at most 15% of full load | 5.95% (18.3 of 308.0 mW standard-cell power, estimate) | cluster-21 | met |
+| Static IR drop | 2.5% core rail (1.0% tile, 1.5% top), 2% PLL supply | tile 0.90% (sign-off); top with the tiles' current spread along their straps VDD 1.283%, VSS 1.089%, combined 1.80% and 1.77% (`make supply-drop`, on cluster-20, whose grid cluster-21 keeps; not run again on cluster-21); the command's one-point draw reads 3.68% and 4.29% on cluster-21, as on cluster-20 (a 'tool:' row); PLL supply 1.31% on cluster-20 (sign-off); all estimates | tile-6, cluster-20, cluster-21 | met by the own check; the command's figure open as a 'tool:' row |
+| Cells | about 320,000 placed | about 335,300 (8 x 34,822 + 56,737) | tile-6, cluster-21 | met |
 | Power at full load | estimate | tile 101.3 mW, whole cluster 843.6 mW (sign-off power, estimates) | tile-6, cluster-19 | recorded |
 
 Worst slack per mode and corner, in ps (sign-off at each level, and flat across both levels with sign-off's netlists and parasitics):
 
 | Mode | Tile setup SS | Tile hold FF | Top setup SS | Top hold SS | Top hold FF | Flat setup SS | Flat hold SS | Flat hold FF |
 |---|---|---|---|---|---|---|---|---|
-| func | +61.0 | +9.8 | +15.8 | +28.8 | +9.8 | +15.29 | +5.23 | +7.78 |
-| shift | +3,703 | +9.8 | +319.6 | +32.6 | +9.8 | +319.63 | +32.65 | +9.83 |
-| capture | +3,703 | +9.8 | +319.6 | +32.6 | +9.8 | +319.63 | +32.65 | +9.83 |
+| func | +61.0 | +9.8 | +0.6 | +25.9 | +9.5 | +3.64 | +25.90 | +9.52 |
+| shift | +3,674 | +9.8 | +361.7 | +17.6 | +7.5 | +361.69 | +15.61 | +9.39 |
+| capture | +2,121 | +9.8 | +361.7 | +17.6 | +7.5 | +361.69 | +15.61 | +9.39 |
 
-Protocol models (make model): both pass. Testbench: eleven runs pass in Verilator and in the simulator at 8 tiles, and the same eleven with test=tiles at 4 tiles (make bench-tiles4, in CI), coverage 100% of lines and branches at both levels. Mutants: 30 of 30 and 20 of 20 at the top with spine_apb and spine_translate now mutated, 29 of 30 and 19 of 20 at the tile with release_control now mutated; the two tile survivors are proved equivalent at the cluster's ports (make proofs).
+Protocol models (make model): both pass. Testbench: eleven runs pass in Verilator at 8 tiles, in the top's sign-off run of cluster-21 with the descriptor crossing's new cases, and the same eleven with test=tiles at 4 tiles (make bench-tiles4, in CI). The runs in the team's simulator were not repeated since those cases were added. Coverage passes at both levels. Mutants: 30 of 30 and 20 of 20 at the top in the run of cluster-21, 29 of 30 and 19 of 20 at the tile with release_control now mutated; the two tile survivors are proved equivalent at the cluster's ports (make proofs).
 
 ## Build and test
 
