@@ -85,7 +85,7 @@ budget, and 62,613 endpoints are timed against 56,004 before. The top's
 whole run is in the next section.
 
 The top's whole run with ``--record``, from the project's own checkout at
-commit 3892e95, at -j 12, had not ended at this record: every check judged by then passed except IR, which stays open on its 'tool:' row, and routing, levels, goals and record were still running or waiting. Two earlier whole runs were
+commit 3892e95, at -j 12, 2 h 34 min, ended SIGNOFF OPEN: 29 checks passed, IR stays open on its 'tool:' row, and the record check wrote its 22 figures to runs/signoff.csv. Two earlier whole runs were
 stopped when they had shown a fault that the run could not pass: the first
 on the hold cut in shift (the early run's port_hold), the second on the
 crossing's two new signals, which the configuration did not yet list
@@ -105,6 +105,10 @@ crossing's two new signals, which the configuration did not yet list
    PASS  clocks       18 of 18 items passed
    PASS  constrained  26 of 26 items passed
    PASS  sdc          31 of 31 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        5 of 5 items passed
+   SIGNOFF OPEN stash_cluster (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, faults, record
 
 Own figures from this run and the tile's: flat timing passes every mode at
 both corners (function mode +3.64 ps of setup at SS, +9.52 ps of hold at

@@ -261,10 +261,10 @@ Each row is one run of the flow at full size. Slack is at the slow corner with 5
      - 54,686 top cells, 539,715 die
    * - cluster-21
      - top
-     - ECO stage, GDS; mended descriptor crossing, function-mode minimums on the chip's ports in the test modes, ``scan_en`` timed in capture, forwarded clocks' window checked
+     - ECO stage, GDS; mended descriptor crossing, function-mode minimums on the chip's ports in the test modes, ``scan_en`` timed in capture, forwarded clocks' window checked; whole sign-off: SIGNOFF OPEN, IR ('tool:') open
      - +1.9 flow (hand-off SDC); +0.6 sign-off
      - 0
      - +8.4 flow; +7.5 sign-off (capture, FF)
      - 5 gcell edges over by 1 track
-     - 0 router violations
+     - 0 router violations; sign-off DRC passed
      - 56,737 top cells, 539,715 die

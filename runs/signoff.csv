@@ -8,19 +8,19 @@ stash_cluster,bench_ingress_latency_cycles,6
 stash_cluster,bench_ingress_permille,1000
 stash_cluster,bench_load_end_ns,7349
 stash_cluster,bench_load_start_ns,5649
-stash_cluster,cell_area_um2,7122.83
+stash_cluster,cell_area_um2,7200.27
 stash_cluster,core_area_um2,538104
 stash_cluster,die_area_um2,539715
-stash_cluster,excepted_endpoints,7476
-stash_cluster,exceptions,25
-stash_cluster,hold_slack_ns,0.009827
+stash_cluster,excepted_endpoints,7405
+stash_cluster,exceptions,24
+stash_cluster,hold_slack_ns,0.007502
 stash_cluster,max_delays_ns,5.8
 stash_cluster,period_ns,6.4
-stash_cluster,power_mw,843.604
-stash_cluster,setup_slack_ns,0.01579
-stash_cluster,synth_cells,27374
-stash_cluster,timed_endpoints,77248
-stash_cluster,wire_length_um,2.10595e+06
+stash_cluster,power_mw,843.587
+stash_cluster,setup_slack_ns,0.000597
+stash_cluster,synth_cells,27324
+stash_cluster,timed_endpoints,85047
+stash_cluster,wire_length_um,2.12367e+06
 stash_tile,bench_core_read_permille,1000
 stash_tile,bench_cycles,10605
 stash_tile,bench_egress_latency_cycles,9

@@ -109,8 +109,8 @@ Each row is one run of the sign-off command. The figures of the tile's run are r
      - The whole command on the tile rebuilt at 83b7fad (netlist unchanged), with capture now timing ``scan_en``: the first run failed only record (62,613 timed endpoints against 56,004 recorded), and the second, with ``--record``, passed 27 checks. Lock read N/A in the cache folder's checkout.
    * - stash_cluster (cluster-21, 3892e95)
      - top
-     - no verdict at landing
-     - The whole command with ``--record`` from the project's own checkout, at -j 12 (runs/cluster-21.rst). Every check judged by the landing passed except IR (its 'tool:' row); routing, levels, goals and record had not been judged. Two earlier whole runs on cluster-21 were stopped once they had shown a fault: the hold cut in shift (port_hold in the early run) and the crossing's two unlisted signals (crossings).
+     - SIGNOFF OPEN
+     - The whole command with ``--record`` from the project's own checkout, at -j 12 (runs/cluster-21.rst). 29 checks passed and IR stayed open on its 'tool:' row (VDD 3.683%, VSS 4.287%); the 22 figures are recorded in runs/signoff.csv. Two earlier whole runs on cluster-21 were stopped once they had shown a fault: the hold cut in shift (port_hold in the early run) and the crossing's two unlisted signals (crossings).
 
 The tile's run, excerpt:
 

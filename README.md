@@ -8,7 +8,7 @@ The picture is the routed top of run cluster-21: eight tiles in mirrored pairs a
 
 ## Status
 
-The design is not signed off. The tile passes the sign-off command; the top's whole run on cluster-21 had passed every check that it had judged by the time of this landing except IR, which stays open as a 'tool:' row, with routing, levels, goals and record still to be judged. Release 1.0 has not been cut, since it needs both levels signed off and a release run of the command on each. Figures of this section come from runs tile-6 and cluster-21 (runs/).
+The design is not signed off. The tile passes the sign-off command (SIGNOFF PASS). The top's whole run on cluster-21 ends SIGNOFF OPEN: 29 checks pass, and the only open item is IR, the 'tool:' row stash_cluster:ir, which is not a pass. Release 1.0 has not been cut, since it needs both levels signed off and a release run of the command on each. Figures of this section come from runs tile-6 and cluster-21 (runs/).
 
 - The descriptor crossing was mended (commit 24067f1). The core side serves no access or reload that was raised before a core reset ended or before the APB side saw the reset, the APB side launches nothing until the core side's echo of its last request has fallen, so it never takes an abandoned request's acknowledge for the next, and the copy request clears only after a whole copy of descriptors 0 to 15 after the last reset. An APB reset during a copy now leaves every descriptor at zero. The testbench's new cases (commit 2944756, in test=core_reset and test=reset_sequence) fail on the earlier RTL and pass on the mend at 8 and at 4 tiles.
 - The ports that face blocks on the same chip (distributor, egress, cores, APB) keep the function mode's minimum delay of 0 in shift and capture, and their hold is met in both: +7.5 ps at FF in capture on the handle compare. Only the tester's own pins keep the tester's 1.0 ns and 2.0 ns minimums.
@@ -16,7 +16,7 @@ The design is not signed off. The tile passes the sign-off command; the top's wh
 - `scan_en` is timed in capture at both levels: the tile's tree meets its 4.0 ns budget with 2,121 ps of setup to spare at SS, and the top's wire reaches every spine scan flop with 5,697 ps to spare. The top times `scan_en` into the tiles' pins for hold only, because the tile's view carries no setup arc for it, so the 4.0 ns at the tile's pin is not checked from the top (the own tile-boundary check judges the scan pins in shift only).
 - The top's grid still lays VDD and VSS straps on M7 over the tiles, where the requirements give M7 to signals. The floorplan check now fails on them, and they stand as a listed miss (row supply_layers): without them the drop at the tiles was 5.83% and 5.44% against the top's 1.5%.
 - The tile's whole run from a checkout of 83b7fad passed (SIGNOFF PASS, 27 checks, figures recorded). Capture now times `scan_en`, so the tile's timed endpoints rose from 56,004 to 62,613.
-- The top's whole run with `--record` on cluster-21, from the project's own checkout at commit 3892e95, passed lock, design, bench, coverage, mutants (30 of 30 and 20 of 20), gatesim, size, equiv, rtl, structure, crossings, power, placement, grid, macros, LVS, DRC, parasitics, electrical, corners, slack (setup +0.6 ps at SS, hold +7.5 ps at FF), clocks, exceptions, constrained and sdc. IR reads 3.68% on VDD and 4.29% on VSS at the tiles' centre nodes, as on cluster-20 (the 'tool:' row stash_cluster:ir), and `VDD_PLL` 1.31%. Its routing check was still running through its windows at landing, so the run has no verdict, and the session's end stops it.
+- The top's whole run with `--record` on cluster-21, from the project's own checkout at commit 3892e95, passed lock, design, bench, coverage, mutants (30 of 30 and 20 of 20), gatesim, size, equiv, rtl, structure, crossings, power, placement, grid, macros, LVS, DRC, parasitics, electrical, corners, slack (setup +0.6 ps at SS, hold +7.5 ps at FF), clocks, exceptions, constrained and sdc. IR reads 3.68% on VDD and 4.29% on VSS at the tiles' centre nodes, as on cluster-20 (the 'tool:' row stash_cluster:ir), and `VDD_PLL` 1.31%. Routing, levels and goals passed too, and its 22 figures are recorded in runs/signoff.csv: SIGNOFF OPEN stash_cluster, 29 passed, open: ir.
 - The top's timing of the tile pins lies outside the budgets that the tile is signed off with (row tile_boundary): on cluster-21 the ingress inputs arrive up to 553.2 ps and the core-port inputs 530.9 ps after the tile's mean clock against 400 and 320 ps at SS, although every path through them meets at the top and flat.
 
 RTL freeze: the RTL as of commit 0a4dc23. Later RTL changes need a reason from a report, a review or a failing test. The tile's restored assertions (e1ca87e) and the recoded indexed field writes (1fa1ffe) came from the closure plan, and each leaves both levels' netlists byte for byte as they were. The outlines at the freeze were 264.816 um (tile) and 629.748 um (top) wide; the die-area goals that came with it brought them to 257.472 and 615.060 um.
