@@ -854,7 +854,7 @@ Idle power
 
 Idle means clocks running and no traffic, and idle standard-cell power must stay within 15% of full load, because the chip's budget counts twelve clusters idling between bursts. The tiles' clocks are therefore stopped at their root gates (``u_power.u_root_gate0`` to ``3`` and ``u_power.g_root_gateN.u_root_gateN`` for N = 4 to 7).
 
-When a tile has seen no ingress line, egress read or core request for 16 cycles, and ``CG_CTRL`` has auto sleep on and the tile's force-awake bit clear, the power manager raises ``pm_sleep``. The 16 cycles are counted at the power manager, which hears of an egress read one cycle, and of an ingress line or a core read or release valid two cycles, after the top's pins. The tile's core readies then fall 18 to 24 cycles after the last such request for the tile at the pins. The tile drops its core readies two cycles after ``pm_sleep`` rises, whatever it has in flight, and once nothing is in flight it raises ``pm_idle``. The power manager then closes the tile's root gate, which stops the tile's whole clock tree and every register in it. A tile is kept awake while the link-ups are down.
+When a tile has seen no ingress line, egress read or core request for 16 cycles, and ``CG_CTRL`` has auto sleep on and the tile's force-awake bit clear, the power manager raises ``pm_sleep``. The 16 cycles are counted at the power manager, which hears of an egress read one cycle, and of an ingress line or a core read or release valid two cycles, after the top's pins. The tile's core readies then fall 18 to 24 cycles after the last such request for the tile at the pins. A request that reaches the pins in the cycle of the fall or in the 4 cycles before it can come too late to stop the fall, and the tile then wakes for it as a sleeping tile does, so the 18 to 24 cycles count from the last request before those 5 cycles. The tile drops its core readies two cycles after ``pm_sleep`` rises, whatever it has in flight, and once nothing is in flight it raises ``pm_idle``. The power manager then closes the tile's root gate, which stops the tile's whole clock tree and every register in it. A tile is kept awake while the link-ups are down.
 
 The power manager wakes a tile early enough that no latency changes. It hears of every egress read at edge 1 and of every ingress line at edge 2, and opens the gate before the edge at which the request reaches the tile's input register. A core's read or release valid is registered twice on its way to the power manager: first in a flop without reset that the placer puts between the die edge and the spine, then in the power manager's request flop (run cluster-1). The power manager opens the gate first and lowers ``pm_sleep`` after, and the tile then raises its readies. A core read offered to a sleeping tile is accepted about 6 cycles after it is first offered. The power manager closes a gate only while ``pm_idle`` is high and no wake is pending for that tile. After a core reset every gate is open.
 
