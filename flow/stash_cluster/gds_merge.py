@@ -89,7 +89,11 @@ def main():
     if errors:
         sys.exit(f"gds merge: {errors} faults, nothing written")
 
-    merged.write(args.out)
+    # Write no dates, so that a layout rebuilt from the same sources has the
+    # same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.out, options)
     print(f"gds merge: wrote {args.out}, {merged.cells()} cells, left empty as allowed: {', '.join(sorted(empty))}")
 
 
