@@ -26,3 +26,14 @@ proc pnr_routed_repair {setup_margin hold_margin rules} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules]
 }
+
+# Keep nets to a range of routing layers, which the router's repairs pass on
+# to the buffers that they add on them
+proc pnr_net_layers {layers nets} {
+  set_net_routing -layers $layers $nets
+}
+
+# Write the layer range of each net that has one, with the router's verdict
+proc pnr_report_net_layers {file} {
+  report_net_routing > $file
+}
