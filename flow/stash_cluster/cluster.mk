@@ -23,6 +23,23 @@ CLUSTER_ENV := BLOCK_DIR=flow/stash_cluster BUILD_DIR=$(CLUSTER_BUILD) NETLIST=$
 CLUSTER_LIB_TCL := flow/lib/views.tcl flow/lib/common.tcl tools/pnr_options.tcl
 CLUSTER_DRAW_ENV := BLOCK_LEFS="$(CLUSTER_TILE_LEF) views/cluster_pll/cluster_pll.lef"
 
+# Budget-driven placement and repair (run cluster-22, off by default):
+# TILE_BUDGET=1 has placement, the tree and global routing time the tile
+# through a view of its port budgets, and LONG_NET_UM puts the nets that
+# span that many um on M6 and M7. The later stages time the real views.
+# Both count among the stages' inputs only when set.
+LONG_NET_UM ?= 0
+CLUSTER_BUDGET_VIEW := $(CLUSTER_BUILD)/budget/stash_tile_slow.lib
+CLUSTER_BUDGET_ENV := $(if $(TILE_BUDGET),TILE_BUDGET_VIEW=$(CLUSTER_BUDGET_VIEW)) LONG_NET_UM=$(LONG_NET_UM)
+CLUSTER_BUDGET_STAMP := $(if $(TILE_BUDGET),$(CLUSTER_BUDGET_VIEW))
+CLUSTER_BUDGET_SETTING := $(if $(TILE_BUDGET), budget)$(if $(filter-out 0,$(LONG_NET_UM)), long nets $(LONG_NET_UM) um)
+
+$(CLUSTER_BUDGET_VIEW): $(TILE_BUILD)/views/stash_tile_slow.lib constraints/stash_tile/interfaces.sdc flow/lib/budget_view.py
+	@mkdir -p $(@D)
+	$(CHECK_PYTHON) flow/lib/budget_view.py $< constraints/stash_tile/interfaces.sdc $@
+
+$(CLUSTER_BUILD)/place.sha: $(CLUSTER_BUDGET_STAMP)
+
 .PHONY: cluster cluster-synth cluster-floorplan cluster-place cluster-cts cluster-route cluster-eco cluster-final cluster-timing cluster-pll-supply cluster-spef cluster-bumps cluster-views
 .PHONY: cluster-supply-drop
 
@@ -70,10 +87,11 @@ $(CLUSTER_BUILD)/floorplan/stash_cluster.odb: $(CLUSTER_BUILD)/floorplan.sha
 # Placement by the common stage
 $(CLUSTER_BUILD)/place.sha: $(CLUSTER_BUILD)/floorplan/stash_cluster.odb FORCE
 	$(call content_stamp,$< $(CLUSTER_TILE_VIEWS) $(CLUSTER_SDC) $(CLUSTER_PLL) \
-	  flow/stash_cluster/setup.tcl flow/stash_cluster/place.tcl $(CLUSTER_LIB_TCL) flow/lib/scan.tcl flow/lib/place.tcl,$(PNR_VERSION))
+	  flow/stash_cluster/setup.tcl flow/stash_cluster/place.tcl $(CLUSTER_LIB_TCL) flow/lib/scan.tcl flow/lib/place.tcl \
+	  $(CLUSTER_BUDGET_STAMP),$(PNR_VERSION)$(CLUSTER_BUDGET_SETTING))
 
 $(CLUSTER_BUILD)/place/stash_cluster.odb: $(CLUSTER_BUILD)/place.sha
-	$(call PNR_STAGE,flow/lib/place.tcl,$(CLUSTER_BUILD)/place,$(CLUSTER_ENV))
+	$(call PNR_STAGE,flow/lib/place.tcl,$(CLUSTER_BUILD)/place,$(CLUSTER_ENV) $(CLUSTER_BUDGET_ENV))
 
 $(CLUSTER_BUILD)/place/stash_cluster.png: $(CLUSTER_BUILD)/place/stash_cluster.odb
 	$(call DRAW,$(CLUSTER_BUILD)/place/stash_cluster.def,$@,$(CLUSTER_DRAW_ENV))
@@ -82,10 +100,10 @@ $(CLUSTER_BUILD)/place/stash_cluster.png: $(CLUSTER_BUILD)/place/stash_cluster.o
 $(CLUSTER_BUILD)/cts.sha: $(CLUSTER_BUILD)/place/stash_cluster.odb FORCE
 	$(call content_stamp,$< $(CLUSTER_TILE_VIEWS) $(CLUSTER_SDC) $(CLUSTER_PLL) \
 	  flow/stash_cluster/setup.tcl flow/stash_cluster/clock.tcl flow/stash_cluster/clock_report.tcl \
-	  flow/stash_cluster/cts.tcl $(CLUSTER_LIB_TCL),$(PNR_VERSION))
+	  flow/stash_cluster/cts.tcl $(CLUSTER_LIB_TCL) $(CLUSTER_BUDGET_STAMP),$(PNR_VERSION)$(CLUSTER_BUDGET_SETTING))
 
 $(CLUSTER_BUILD)/cts/stash_cluster.odb: $(CLUSTER_BUILD)/cts.sha
-	$(call PNR_STAGE,flow/stash_cluster/cts.tcl,$(CLUSTER_BUILD)/cts,$(CLUSTER_ENV))
+	$(call PNR_STAGE,flow/stash_cluster/cts.tcl,$(CLUSTER_BUILD)/cts,$(CLUSTER_ENV) $(CLUSTER_BUDGET_ENV))
 
 $(CLUSTER_BUILD)/cts/stash_cluster.png: $(CLUSTER_BUILD)/cts/stash_cluster.odb
 	$(call DRAW,$(CLUSTER_BUILD)/cts/stash_cluster.def,$@,$(CLUSTER_DRAW_ENV))
@@ -94,10 +112,11 @@ $(CLUSTER_BUILD)/cts/stash_cluster.png: $(CLUSTER_BUILD)/cts/stash_cluster.odb
 $(CLUSTER_BUILD)/route.sha: $(CLUSTER_BUILD)/cts/stash_cluster.odb FORCE
 	$(call content_stamp,$< $(CLUSTER_TILE_VIEWS) $(CLUSTER_SDC) $(CLUSTER_PLL) \
 	  flow/stash_cluster/setup.tcl flow/stash_cluster/route.tcl flow/stash_cluster/clock_report.tcl \
-	  flow/stash_cluster/route_usage.py $(CLUSTER_LIB_TCL) flow/lib/congestion_map.py,$(PNR_VERSION))
+	  flow/stash_cluster/route_usage.py $(CLUSTER_LIB_TCL) flow/lib/congestion_map.py \
+	  $(CLUSTER_BUDGET_STAMP),$(PNR_VERSION)$(CLUSTER_BUDGET_SETTING))
 
 $(CLUSTER_BUILD)/route/stash_cluster.odb: $(CLUSTER_BUILD)/route.sha
-	$(call PNR_STAGE,flow/stash_cluster/route.tcl,$(CLUSTER_BUILD)/route,$(CLUSTER_ENV))
+	$(call PNR_STAGE,flow/stash_cluster/route.tcl,$(CLUSTER_BUILD)/route,$(CLUSTER_ENV) $(CLUSTER_BUDGET_ENV))
 
 $(CLUSTER_BUILD)/route/stash_cluster.png: $(CLUSTER_BUILD)/route/stash_cluster.odb
 	$(call DRAW,$(CLUSTER_BUILD)/route/stash_cluster.def,$@,$(CLUSTER_DRAW_ENV))

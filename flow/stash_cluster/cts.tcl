@@ -5,6 +5,11 @@ source [file join $block_dir setup.tcl]
 
 read_views {slow fast}
 load_stage place
+# Note the layer ranges that placement gave the long nets
+if {[info exists ::env(LONG_NET_UM)] && $::env(LONG_NET_UM) > 0} {
+  file mkdir [stage_dir cts]
+  pnr_report_net_layers [file join [stage_dir cts] net_routing.txt]
+}
 set_mode func
 read_constraints
 pnr_estimate_rules $rcx_rules

@@ -24,3 +24,46 @@ foreach port [all_inputs -no_clocks] {
   }
 }
 puts "place: $held input port buffers held"
+
+# Put the long spine nets on M6 and M7, whose wire has about half the RC of
+# M4 and M5, so that the routes between the foot, the branch registers and
+# the tiles fit the tiles' port budgets
+if {[info exists ::env(LONG_NET_UM)] && $::env(LONG_NET_UM) > 0} {
+  set long_net_dbu [expr {int($::env(LONG_NET_UM) * [$block getDbUnitsPerMicron])}]
+  set long_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span >= $long_net_dbu} {
+      lappend long_nets [$net getName]
+    }
+  }
+  set matched [get_nets -quiet $long_nets]
+  if {[llength $matched] != [llength $long_nets]} {
+    error "place: [llength $matched] of [llength $long_nets] long nets found by name"
+  }
+  pnr_net_layers M6-M7 $matched
+  puts "place: [llength $long_nets] nets of $::env(LONG_NET_UM) um or more on M6 and M7"
+}

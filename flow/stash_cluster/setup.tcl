@@ -15,6 +15,12 @@ foreach corner {slow typical fast} pll_corner {ss tt ff} {
   set block_libs($corner) [list views/cluster_pll/cluster_pll_$pll_corner.lib \
     [file join $tile_build views stash_tile_$corner.lib]]
 }
+# A budget view of the tile in place of its slow view, for the stages
+# that place and repair against the tile's own port budgets
+if {[info exists ::env(TILE_BUDGET_VIEW)] && $::env(TILE_BUDGET_VIEW) ne ""} {
+  set block_libs(slow) [list views/cluster_pll/cluster_pll_ss.lib $::env(TILE_BUDGET_VIEW)]
+  puts "setup: the tile's budget view $::env(TILE_BUDGET_VIEW) stands for its slow view"
+}
 
 # Outline around the tiles, in um
 set spine_width 80.0
