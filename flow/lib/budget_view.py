@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
 # Budget view of a block
-#
-# Writes a copy of a block's slow timing view in which every input pin with
-# a numeric -max input delay in the block's SDC has the setup time, and every
-# such output pin the clock to output time, that its budget leaves. The top's
-# repairs then keep each pin within the block's own budget, which the real
-# view, with the block's actual internal paths, does not ask.
 
 import argparse
 import re
@@ -87,7 +81,9 @@ def main():
     tree = insertion(text, args.clock_slew)
     print(f"budget view: clock insertion {tree:.1f} ps at {args.clock_slew:g} ps of clock slew")
 
-    # Walk the pins, rewriting setup and clock to output groups
+    # Give each budgeted input the setup time, and each budgeted output the
+    # clock to output time, that its budget leaves the block. The output's
+    # arc is divided by the late derate, which the top applies to it.
     counts = {"input": 0, "output": 0, "kept": 0}
     pieces = []
     position = 0
