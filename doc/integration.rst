@@ -59,11 +59,11 @@ The hand-off consists of the items below. Every item is built from a checkout of
    * - flat timing across both levels
      - both
      - ``make flat-timing`` on both levels' sign-off netlists and parasitics
-     - met in every mode at both corners (cluster-19 with tile-6): func setup +15.29 ps at SS, hold +5.23 ps at SS and +7.78 ps at FF, shift and capture hold +9.83 ps at FF
+     - met in every mode at both corners (cluster-21 with tile-6): func setup +3.64 ps at SS, hold +25.90 ps at SS and +9.52 ps at FF, shift and capture hold +9.39 ps at FF
    * - static IR drop
      - both
      - sign-off of each level; ``make combined-drop`` for the two levels together; ``make pll-drop`` for ``VDD_PLL`` by the router's grid analysis; ``make supply-drop`` for the core rails with each tile's current spread along its straps (section Static IR drop)
-     - tile 0.90% (tile-6); top 13.90% on VDD and 15.54% on VSS at the tiles against 1.5%, open; combined 14.80% and 16.35% against 2.5%; with the tiles' current spread, 5.83% and 5.44% at the tiles and 12.08% on VDD in the east side strip, open; ``VDD_PLL`` 1.30% by sign-off and 0.68% by the router (cluster-19); all estimates
+     - tile 0.90% (tile-6); top with the tiles' current spread VDD 1.299% and VSS 1.095%, at most 0.90% at the tiles, combined 1.80% and 1.77% against 2.5% (cluster-21); the command's one-point draw 3.68% and 4.29% at the tiles, a 'tool:' row; ``VDD_PLL`` 1.31% by sign-off and 0.68% by the router (cluster-21); all estimates
 
 Forwarded clocks
 ----------------
@@ -367,7 +367,7 @@ Note the following about these figures:
 Budgets that cover the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The budgets below cover the top's figures of cluster-19 with tile-6. Each maximum is the top's worst figure at SS plus 25 ps, rounded up to 5 ps, and a budget that already lies 25 ps or more above the figure is kept. The 25 ps cover what moves when the top is built again on a new tile. In cluster-19 the eight ``clk`` pins spread over 11.1 ps at SS and lie up to 8.5 ps from the expected arrival, and between cluster-17 and cluster-19 the tile's insertion in the top's clock plan moved by up to 4.6 ps, which adds up to 24.2 ps. The core-port inputs take a minimum of -45 ps, their worst figure at FF less the same margin, and every other minimum stays at 0.
+The budgets below cover the top's figures of cluster-21 with tile-6. Each maximum is the top's worst figure at SS plus 25 ps, rounded up to 5 ps, and a budget that already lies 25 ps or more above the figure is kept. The 25 ps cover what moves when the top is built again on a new tile. In cluster-19 the eight ``clk`` pins spread over 11.1 ps at SS and lie up to 8.5 ps from the expected arrival, and between cluster-17 and cluster-19 the tile's insertion in the top's clock plan moved by up to 4.6 ps, which adds up to 24.2 ps. The core-port inputs take a minimum of -40 ps, their worst figure at FF less the same margin, and every other minimum stays at 0.
 
 .. list-table:: Budgets from the top's figures (ps, counted from the mean clock arrival at the tile's registers)
    :header-rows: 1
@@ -380,73 +380,73 @@ The budgets below cover the top's figures of cluster-19 with tile-6. Each maximu
      - Min
      - Change
    * - ingress inputs
-     - 551.7
+     - 553.2
      - 580
-     - 18.8
+     - 14.4
      - 0
      - max from 400
    * - egress inputs
-     - 471.4
-     - 500
-     - 39.1
+     - 483.8
+     - 510
+     - 31.7
      - 0
      - max from 400
    * - egress outputs
-     - 485.2
+     - 486.6
      - 515
-     - 17.4
+     - 10.1
      - 0
      - max from 400
    * - credit lanes input (``cmp_lane1_ready``)
-     - 351.9
+     - 347.1
      - 400
-     - 40.7
+     - 32.7
      - 0
      - none
    * - credit lanes outputs
-     - 476.8
-     - 505
-     - 5.3
+     - 435.0
+     - 460
+     - 11.3
      - 0
      - max from 400
    * - core-port inputs
-     - 433.3
-     - 460
-     - -18.7
-     - -45
+     - 530.9
+     - 560
+     - -13.1
+     - -40
      - max from 320, min from 0
    * - core-port outputs
-     - 364.7
-     - 390
-     - 50.0
+     - 354.8
+     - 380
+     - 48.2
      - 0
      - max from 320
    * - power manager input (``pm_sleep``)
-     - 407.0
-     - 435
-     - 48.7
+     - 397.4
+     - 425
+     - 39.5
      - 0
      - max from 400
    * - power manager output (``pm_idle``)
-     - 397.5
-     - 425
-     - 6.9
-     - 0
-     - max from 400
-   * - reset and status inputs
-     - 286.7
+     - 338.1
      - 400
-     - 26.7
+     - 14.9
+     - 0
+     - none
+   * - reset and status inputs
+     - 292.4
+     - 400
+     - 21.4
      - 0
      - none
    * - reset and status outputs
-     - 392.5
-     - 420
-     - 6.2
+     - 351.9
+     - 400
+     - 3.8
      - 0
-     - max from 400
+     - none
 
-A larger output budget means that the tile must deliver earlier, and a negative input minimum means that the tile must hold its own paths for longer. A tile built with these budgets did not close in run tile-7. The global route left 1,129 gcell edges over capacity against the flow's limit of 60, and setup at -52.7 ps, and a second build with the ready inputs' minimums taken from their own figures and a lower placement density still left 600 edges and -26.6 ps. The ready inputs ``core_desc_ready`` and ``core_rsp_ready`` cannot meet a 460 ps maximum and a negative minimum together through the logic to their queues' head registers, and the ingress input registers keep about 140 ps at SS for their data against about 40 ps of hold at FF. The tile's SDC therefore keeps the budgets of the Specification, and the misses above stay open. Before you raise the budgets again, bring the top's ingress route and core-port buffers nearer to what the budgets assume, because every picosecond that the top gives back widens the tile's window on these paths.
+A larger output budget means that the tile must deliver earlier, and a negative input minimum means that the tile must hold its own paths for longer. A tile built with the same rule on the figures of cluster-19 did not close in run tile-7. The global route left 1,129 gcell edges over capacity against the flow's limit of 60, and setup at -52.7 ps, and a second build with the ready inputs' minimums taken from their own figures and a lower placement density still left 600 edges and -26.6 ps. The ready inputs ``core_desc_ready`` and ``core_rsp_ready`` cannot meet a 460 ps maximum and a negative minimum together through the logic to their queues' head registers, and the ingress input registers keep about 140 ps at SS for their data against about 40 ps of hold at FF. The tile's SDC therefore keeps the budgets of the Specification, and the misses above stay open. A top placed and repaired against those budgets did not meet them either (run cluster-22): after global routing the ingress inputs still missed by up to 129.7 ps and the core-port inputs by 124.2 ps, and the foot's own paths then missed by 96.5 ps. Repeaters bound the spine's long routes, so M6 and M7 did not make them faster, and the two cycles from the foot to the far row are some 54 ps short together. New budgets must therefore come with a shorter first cycle up the spine and a core-port split that leaves the top room for its port buffer and the tiles' clock lag.
 
 Pins
 ----
@@ -575,15 +575,15 @@ The drops of the two levels add, so the specification's limits are shared out be
    * - core rail at the top (bumps to tile pins and spine cells)
      - 1.5%
      - 10.5 mV
-     - with each tile's current spread along its straps, VDD 1.283%, 8.98 mV at the clock roots under the PLL, VSS 1.089%, at most 0.90% at the tiles (cluster-20, ``make supply-drop``, estimate); the command's one-point draw reads VDD 3.68% and VSS 4.29% at the tiles' centre nodes (cluster-20, sign-off, estimate, a 'tool:' row)
+     - with each tile's current spread along its straps, VDD 1.299%, 9.10 mV at the clock roots under the PLL, VSS 1.095%, at most 0.90% at the tiles (cluster-21, ``make supply-drop``, estimate); the command's one-point draw reads VDD 3.68% and VSS 4.29% at the tiles' centre nodes (cluster-21, sign-off, estimate, a 'tool:' row)
    * - core rail in total (the specification's limit)
      - 2.5%
      - 17.5 mV
-     - VDD 1.80%, VSS 1.77% with the tiles' current spread (cluster-20 with tile-6, ``make supply-drop``, estimate)
+     - VDD 1.80%, VSS 1.77% with the tiles' current spread (cluster-21 with tile-6, ``make supply-drop``, estimate)
    * - ``VDD_PLL`` (limit 2%, 14 mV)
      - held to 1.5%
      - 10.5 mV
-     - 1.30%, 9.13 mV (cluster-19, sign-off) and 0.68%, 4.78 mV (the router's grid analysis), at 3 mW, estimates
+     - 1.31%, 9.16 mV (cluster-21, sign-off) and 0.68%, 4.78 mV (cluster-21, the router's grid analysis), at 3 mW, estimates
 
 The tile's analysis counts 3.5 mW per ``fakeram7_64x256`` and 1.2 mW per ``fakeram7_256x34``, and standard-cell power from the workload's activity. The top's analysis counts each tile with the power of its own sign-off run (101.3 mW in tile-6) and 3 mW for the PLL, and feeds the grid at the assumed bumps. It draws each tile's current at one point on each of the tile's M6 supply straps, at the tile's centre line, so its figure gathers at those points and their vias. On cluster-20 it reads 3.68% and 4.29% there, while the same grid with the current spread along the straps meets the top's share (run cluster-20 gives the grids tried and their figures).
 

@@ -607,7 +607,7 @@ Power grid and IR drop
 
 Each tile's grid uses M1 and M2 rails with M5 straps at a 5.4 um pitch and M6 straps at 10.8 um, and its supply pins lie on M6. The top's grid uses the same rails and M5 straps in the spine, with no M6 straps, which leaves M6 to the buses. Over each tile the top lays a grid of its own. ``VDD`` and ``VSS`` straps on M7, 0.544 um wide and 0.16 um apart, run in pairs every 10.8 um with one pair on the tile's centre line, and are joined to every M6 supply strap of the tile that they cross, so that no point of a strap lies more than 5.4 um from a via. M8 carries a ``VDD`` and ``VSS`` pair every 10 um over the whole die, lines 1.6 um wide and 2.7 um apart, placed so that a ``VSS`` line passes 3.4 um below the PLL's keep-out and the first line over every tile is a ``VDD`` line. The core's and the tiles' M8 lines lie on the same tracks and stop 1 um short of each other at the tile edges, where they are bridged, so the side strips, the spine and the tiles form one mesh. M9 straps, 3.2 um wide, run on the 40 um bump lattice and are joined to M8 at every crossing. The spine's M5 straps reach M8 through via stacks. Each stack is cut to the kit's width and spacing rules: the landing pads that a stack leaves on M6 and M7 may be at most 640 nm wide across their layer's direction, and V6 cuts must stand 45 nm apart, so a stack from M5 to M8 takes at most five rows of cuts, and the vias from a tile's M6 straps to M7 take two columns of V6 bars at a pitch of 0.34 um (run cluster-17, after the whole sign-off run on cluster-13 found those three rules broken). Bumps are assumed on a 40 um lattice for each of VDD and VSS, laid from the PLL's centre, with the VSS lattice shifted by half a pitch in x and y. The two VDD sites just north and south of the PLL are the dedicated bumps of the PLL's ``VDD_PLL`` net, which has its own M8 and M9 straps down to the PLL's M7 pins. ``VSS`` is shared. The Integration notes, section Power, give the bump places.
 
-The M7 straps over the tiles break the requirements' layer plan, which leaves M7 to the top's signals and gives power M8 and M9 only. The floorplan check counts 368 of them, 71,539 um in all, which cover 9.7% of M7 over the tiles and block 11.4% of its tracks there, and reports them as a listed miss (key ``supply_layers``). They stay because the tiles' M6 supply straps run horizontally, parallel to M8, so only a vertical layer can join them to the M8 mesh. With direct stacks from M6 to M9 every 40 um and no M7 straps, the top's drop at the tiles was 5.83% on ``VDD`` and 5.44% on ``VSS`` (run cluster-19, with each tile's current spread along its straps) against the top's share of 1.5%. With the M7 pairs the worst top drop is 1.283% and 1.089%, at the clock roots under the PLL, and at most 0.90% at the tiles (run cluster-20). A grid of M8 and M9 only, with denser M9 stacks onto the tiles, has not been built.
+The M7 straps over the tiles break the requirements' layer plan, which leaves M7 to the top's signals and gives power M8 and M9 only. The floorplan check counts 368 of them, 71,539 um in all, which cover 9.7% of M7 over the tiles and block 11.4% of its tracks there, and reports them as a listed miss (key ``supply_layers``). They stay because the tiles' M6 supply straps run horizontally, parallel to M8, so only a vertical layer can join them to the M8 mesh. With direct stacks from M6 to M9 every 40 um and no M7 straps, the top's drop at the tiles was 5.83% on ``VDD`` and 5.44% on ``VSS`` (run cluster-19, with each tile's current spread along its straps) against the top's share of 1.5%. With the M7 pairs the worst top drop is 1.299% and 1.095%, at the clock roots under the PLL, and at most 0.90% at the tiles (run cluster-21). A grid of M8 and M9 only, with denser M9 stacks onto the tiles, has not been built.
 
 The drops of the two levels add, so the limit is shared out between them.
 
@@ -646,21 +646,24 @@ Standard-cell power comes from the workload's activity. The tile's analysis coun
      - 0.90% (6.27 mV), estimate
      - tile-6, sign-off
    * - ``VDD_PLL``
-     - 1.30% (9.13 mV) at 3 mW, estimate
-     - cluster-19, sign-off (0.68% by the router's grid analysis)
+     - 1.31% (9.16 mV) at 3 mW, estimate
+     - cluster-21, sign-off (0.68% by the router's grid analysis)
    * - core rail at the top
-     - VDD 13.90%, VSS 15.54% at the tiles, estimate; not met
-     - cluster-19, sign-off, fed at the assumed bumps, each tile drawn at one point on each M6 supply strap
+     - VDD 1.299%, VSS 1.095%, at most 0.90% at the tiles, estimate
+     - cluster-21, ``make supply-drop``, fed at the assumed bumps, each tile's current spread along its M6 supply straps
+   * - core rail at the top, one point a strap
+     - VDD 3.68%, VSS 4.29% at the tiles, estimate; a 'tool:' row
+     - cluster-21, sign-off, each tile drawn at one point on each M6 supply strap
    * - core rail in total
-     - VDD 14.80%, VSS 16.35%, estimate; not met
-     - cluster-19 with tile-6, the tile's own drop added to the top's at the tile's pins
+     - VDD 1.80%, VSS 1.77%, estimate
+     - cluster-21 with tile-6, the tile's own drop added to the top's at the tile's pins (``make supply-drop``)
 
 Clock tree and skew
 -------------------
 
 The PLL output drives the core ``clock_mux`` a few micrometres south of the PLL, outside its blockage, for a load of about 3 fF against the PLL's 8 fF limit (estimate). The mux drives the clock root. The root feeds one ``clock_gate`` per built tile, fixed in the row just below the mux, with its enable from the power manager and its test enable tied to ``scan_en``, and an ungated branch for the spine and the forwarded clock buffers. Each gate drives a trunk to its tile's ``clk`` pin at mid-height of the spine edge. The trunks are matched in delay, so that mirrored tiles arrive together by symmetry and the rows near the PLL are padded to match the far rows. The ungated spine tree and the forwarded clocks are balanced to the same mean arrival. The reference clock is buffered from the south edge to the PLL so that its transition at the PLL is under 30 ps. The core clock's insertion counts from the PLL's output pin, whose drive and transition come from the PLL's views, so every insertion figure of the core clock is an estimate.
 
-The table below is the budget. Across both levels, macro clock pins included, the skew measured 94.2 ps at SS and 57.1 ps at FF (run cluster-19 with tile-6).
+The table below is the budget. Across both levels, macro clock pins included, the skew measured 76.67 ps at SS and 57.77 ps at FF (run cluster-21 with tile-6).
 
 .. list-table:: Skew budget across both levels
    :header-rows: 1
@@ -744,7 +747,7 @@ The tile's budgets follow from the wire and buffer delay between the top pin or 
 
 The ready inputs ``core_desc_ready``, ``core_rsp_ready`` and ``cmp_lane1_ready`` take the budget of their edge, but their paths end at the load enable of a queue's head register (512 bits wide for ``core_rsp_ready``) instead of at an input register. In run cluster-1, with an interim timing model of the tile, the 512-bit spine buses met their cycles with slack: foot to north branch +181 ps, north branch to foot +82 ps, branch to tile pins +39 ps and tile pins to branch +61 ps.
 
-These budgets are planning figures. The top as built in run cluster-19 takes more than them on seven pin groups of the tile, most on the ingress route from the north branch register, which takes 414 ps against the 210 ps planned. The Integration notes, section Budgets that cover the top, derive budgets from the top's figures with a 25 ps margin. A tile built with them did not close (run tile-7), so the tile is signed off with the budgets in the table above.
+These budgets are planning figures. The top as built in run cluster-21 takes more than them on seven pin groups of the tile, most on the ingress route from the north branch register, which takes 434 ps against the 210 ps planned. The Integration notes, section Budgets that cover the top, derive budgets from the top's figures with a 25 ps margin. A tile built with them did not close (run tile-7), so the tile is signed off with the budgets in the table above. A top placed and repaired against a view of these budgets, with its long nets on M6 and M7, missed them after global routing by up to 129.7 ps at the ingress inputs and 124.2 ps at the core-port inputs (run cluster-22). The two cycles from the foot to the far row are some 54 ps short together, and the core-port budget leaves the top 40 ps for its port buffer and wire, while the tiles' registers lag the top's mean by 14 to 27 ps at SS.
 
 Sizing
 ------
@@ -772,22 +775,22 @@ Each level must also fit the sign-off machine, about 110,000 synthesized cells p
    * - spine at ``TILES`` = 8
      - 32,000
      - 27,320 (7,655 flops)
-     - 55,719 routed
-     - cluster-1, cluster-19
+     - 56,737 routed
+     - cluster-1, cluster-21
    * - cluster at ``TILES`` = 8
      - 320,000
      -
-     - 334,295 (14.7% SLVT)
-     - 8 x 34,822 + 55,719
+     - 335,313
+     - 8 x 34,822 + 56,737
    * - ``TILES``
      - 8
      -
      - 8
      -
 
-The synthesized counts are those of the first synthesis, and the routed counts those of the last recorded runs, tile-6 and cluster-19. The routed counts include the buffers that placement, the clock tree and repair add for ports, slew, capacitance, setup and hold, and leave out taps and fill. At placement the counts were about 31,700 a tile and 43,500 at the top, about 297,000 in all (runs tile-2 and cluster-1).
+The synthesized counts are those of the first synthesis, and the routed counts those of the last recorded runs, tile-6 and cluster-21. The routed counts include the buffers that placement, the clock tree and repair add for ports, slew, capacitance, setup and hold, and leave out taps and fill. At placement the counts were about 31,700 a tile and 43,500 at the top, about 297,000 in all (runs tile-2 and cluster-1).
 
-``TILES`` is 8. Eight is the top of the range, and the routed total of about 336,000 cells is the nearest to 320,000 that the range allows. No logic was added to reach the planned size. Both levels are far below the sign-off machine's 110,000 cells.
+``TILES`` is 8. Eight is the top of the range, and the routed total of about 335,000 cells is the nearest to 320,000 that the range allows. No logic was added to reach the planned size. Both levels are far below the sign-off machine's 110,000 cells.
 
 Scan
 ----
@@ -858,7 +861,7 @@ When a tile has seen no ingress line, egress read or core request for 16 cycles,
 
 The power manager wakes a tile early enough that no latency changes. It hears of every egress read at edge 1 and of every ingress line at edge 2, and opens the gate before the edge at which the request reaches the tile's input register. A core's read or release valid is registered twice on its way to the power manager: first in a flop without reset that the placer puts between the die edge and the spine, then in the power manager's request flop (run cluster-1). The power manager opens the gate first and lowers ``pm_sleep`` after, and the tile then raises its readies. A core read offered to a sleeping tile is accepted about 6 cycles after it is first offered. The power manager closes a gate only while ``pm_idle`` is high and no wake is pending for that tile. After a core reset every gate is open.
 
-What keeps running at idle is the clock root and muxes, the ungated spine branch with the forwarded clock buffers, the power manager, the APB domain and the leakage of every cell. The spine's wide pipeline registers load only with a valid, so the foot and branch registers do not switch without traffic. Leakage counts in full at idle, so SLVT cells are used only on paths that need them. The idle figure comes from comparing the standard-cell power of an idle stretch (clocks running, every tile asleep, no traffic) with that of the workload, across both levels and without the SRAMs and the PLL. It measured 6.09%, 18.8 of 308.6 mW (run cluster-19 with tile-6, estimate).
+What keeps running at idle is the clock root and muxes, the ungated spine branch with the forwarded clock buffers, the power manager, the APB domain and the leakage of every cell. The spine's wide pipeline registers load only with a valid, so the foot and branch registers do not switch without traffic. Leakage counts in full at idle, so SLVT cells are used only on paths that need them. The idle figure comes from comparing the standard-cell power of an idle stretch (clocks running, every tile asleep, no traffic) with that of the workload, across both levels and without the SRAMs and the PLL. It measured 5.95%, 18.3 of 308.0 mW (run cluster-21 with tile-6, estimate).
 
 What the protocol models found
 ------------------------------

@@ -268,3 +268,12 @@ Each row is one run of the flow at full size. Slack is at the slow corner with 5
      - 5 gcell edges over by 1 track
      - 0 router violations; sign-off DRC passed
      - 56,737 top cells, 539,715 die
+   * - cluster-22
+     - top
+     - global route; placed, given its tree and repaired against a budget view of the tile, long nets on M6 and M7; stopped before detailed routing
+     - -94.0 after global route, against the budget view
+     - -470,685
+     - -6.6 after global route
+     - 7 gcell edges over
+     - not routed
+     - not routed

@@ -17,7 +17,7 @@ The design is not signed off. The tile passes the sign-off command (SIGNOFF PASS
 - The top's grid still lays VDD and VSS straps on M7 over the tiles, where the requirements give M7 to signals. The floorplan check now fails on them, and they stand as a listed miss (row supply_layers): without them the drop at the tiles was 5.83% and 5.44% against the top's 1.5%.
 - The tile's whole run from a checkout of 83b7fad passed (SIGNOFF PASS, 27 checks, figures recorded). Capture now times `scan_en`, so the tile's timed endpoints rose from 56,004 to 62,613.
 - The top's whole run with `--record` on cluster-21, from the project's own checkout at commit 3892e95, passed lock, design, bench, coverage, mutants (30 of 30 and 20 of 20), gatesim, size, equiv, rtl, structure, crossings, power, placement, grid, macros, LVS, DRC, parasitics, electrical, corners, slack (setup +0.6 ps at SS, hold +7.5 ps at FF), clocks, exceptions, constrained and sdc. IR reads 3.68% on VDD and 4.29% on VSS at the tiles' centre nodes, as on cluster-20 (the 'tool:' row stash_cluster:ir), and `VDD_PLL` 1.31%. Routing, levels and goals passed too, and its 22 figures are recorded in runs/signoff.csv: SIGNOFF OPEN stash_cluster, 29 passed, open: ir.
-- The top's timing of the tile pins lies outside the budgets that the tile is signed off with (row tile_boundary): on cluster-21 the ingress inputs arrive up to 553.2 ps and the core-port inputs 530.9 ps after the tile's mean clock against 400 and 320 ps at SS, although every path through them meets at the top and flat.
+- The top's timing of the tile pins lies outside the budgets that the tile is signed off with (row tile_boundary): on cluster-21 the ingress inputs arrive up to 553.2 ps and the core-port inputs 530.9 ps after the tile's mean clock against 400 and 320 ps at SS, although every path through them meets at the top and flat. A second attempt placed and repaired the top against a view of the tile's budgets, with its long nets on M6 and M7 (run cluster-22, options `TILE_BUDGET=1 LONG_NET_UM=150`, off by default). It still missed them after global routing by up to 129.7 ps on the ingress inputs and 124.2 ps on the core-port inputs, and was not adopted: the two cycles from the foot to the far row are some 54 ps short together, and the core-port budget leaves the top 40 ps for its port buffer and the tiles' clock lag.
 
 RTL freeze: the RTL as of commit 0a4dc23. Later RTL changes need a reason from a report, a review or a failing test. The tile's restored assertions (e1ca87e) and the recoded indexed field writes (1fa1ffe) came from the closure plan, and each leaves both levels' netlists byte for byte as they were. The outlines at the freeze were 264.816 um (tile) and 629.748 um (top) wide; the die-area goals that came with it brought them to 257.472 and 615.060 um.
 
@@ -38,7 +38,7 @@ Figures come from the runs that the tables name (runs/runs.rst, runs/tile-6.rst,
 | SLVT share | at most 32% of cells | 16.5% tile, 14.7% whole top with the tiles counted | tile-6, cluster-19 | met |
 | Skew across both levels | at most 120 ps | 76.67 ps at SS, 57.77 ps at FF, flat, macro clock pins included | cluster-21 | met |
 | Idle power | at most 15% of full load | 5.95% (18.3 of 308.0 mW standard-cell power, estimate) | cluster-21 | met |
-| Static IR drop | 2.5% core rail (1.0% tile, 1.5% top), 2% PLL supply | tile 0.90% (sign-off); top with the tiles' current spread along their straps VDD 1.283%, VSS 1.089%, combined 1.80% and 1.77% (`make supply-drop`, on cluster-20, whose grid cluster-21 keeps; not run again on cluster-21); the command's one-point draw reads 3.68% and 4.29% on cluster-21, as on cluster-20 (a 'tool:' row); PLL supply 1.31% on cluster-20 (sign-off); all estimates | tile-6, cluster-20, cluster-21 | met by the own check; the command's figure open as a 'tool:' row |
+| Static IR drop | 2.5% core rail (1.0% tile, 1.5% top), 2% PLL supply | tile 0.90% (sign-off); top with the tiles' current spread along their straps VDD 1.299%, VSS 1.095%, combined 1.80% and 1.77% (`make supply-drop`); the command's one-point draw reads 3.68% and 4.29% (a 'tool:' row); PLL supply 1.31% (sign-off) and 0.68% (`make pll-drop`); all estimates | tile-6, cluster-21 | met by the own check; the command's figure open as a 'tool:' row |
 | Cells | about 320,000 placed | about 335,300 (8 x 34,822 + 56,737) | tile-6, cluster-21 | met |
 | Power at full load | estimate | tile 101.3 mW, whole cluster 843.6 mW (sign-off power, estimates) | tile-6, cluster-19 | recorded |
 
