@@ -126,11 +126,11 @@ flat-timing: $(addprefix $(FLAT_DIR)/,$(addsuffix .log,$(FLAT_SESSIONS)))
 
 # Tile boundary: the top's sign-off netlist and parasitics, with each tile
 # as its timing view, against the tile's own port budgets. The functional
-# pins are judged in func and the scan pins in shift, at SS for the latest
-# and at FF for the earliest times.
+# pins are judged in func, the scan pins in shift and the scan enable in
+# capture, at SS for the latest and at FF for the earliest times.
 TILE_BOUNDARY_VIEWS ?= $(BUILD)/stash_tile/views
 TILE_BOUNDARY_DIR ?= $(FIGURES_BUILD)/tile_boundary
-TILE_BOUNDARY_SESSIONS := func_SS func_FF shift_SS shift_FF
+TILE_BOUNDARY_SESSIONS := func_SS func_FF shift_SS shift_FF capture_SS capture_FF
 TILE_BOUNDARY_ENV = BOUNDARY_TOP_RUN=$(FIGURES_TOP_RUN) BOUNDARY_TILE_RUN=$(FIGURES_TILE_RUN) \
   BOUNDARY_TILE_VIEWS=$(TILE_BOUNDARY_VIEWS) BOUNDARY_TILES=$(TILES)
 TILE_BOUNDARY_INPUTS := $(FIGURES_TOP_RUN)/layout/final.v $(FIGURES_TOP_RUN)/parasitics/SS.spef \

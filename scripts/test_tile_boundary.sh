@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Tile boundary test: a tighter scan budget and a missing SPEF
+# Tile boundary test: tighter scan and scan enable budgets and a missing SPEF
 
 set -u
 
@@ -11,15 +11,15 @@ test_dir=${TEST_DIR:?TEST_DIR is not set}
 mkdir -p "$test_dir"
 cd "$root"
 
-# Run one shift session at SS and keep its log
+# Run one session at SS, in shift unless MODE names another, and keep its log
 session() {
   local name=$1
   shift
   echo "test: $name"
-  env "$@" BOUNDARY_MODE=shift BOUNDARY_CORNER=SS BOUNDARY_WORK="$test_dir/work" BOUNDARY_OUT="$test_dir/$name" \
+  env "$@" BOUNDARY_MODE="${MODE:-shift}" BOUNDARY_CORNER=SS BOUNDARY_WORK="$test_dir/work" BOUNDARY_OUT="$test_dir/$name" \
     $sta scripts/tile_boundary.tcl > "$test_dir/$name.log" 2>&1
   status=$?
-  grep -E '^tile boundary: (shift|PASS|FAIL|ERROR)' "$test_dir/$name.log" | sed 's/^/    /'
+  grep -E '^tile boundary: (shift|capture|PASS|FAIL|ERROR)' "$test_dir/$name.log" | sed 's/^/    /'
 }
 
 failures=0
@@ -48,6 +48,19 @@ if ! grep -q '^set scan_budget 1000$' "$test_dir/shift.sdc"; then
 fi
 session tight BOUNDARY_TILE_SDC="$test_dir/shift.sdc"
 expect tight 1 '^tile boundary: shift SS scan input: .* at most 1000 ps, .* FAIL$'
+
+# Tighten the scan enable's capture budget to 1 ns, which the tester's 2.0 ns
+# alone exceeds
+sed 's/^set_input_delay {\*}\$outside -max 4000 \[get_ports scan_en\]$/set_input_delay {*}$outside -max 1000 [get_ports scan_en]/' \
+  constraints/stash_tile/capture.sdc > "$test_dir/capture.sdc"
+if ! grep -q 'max 1000 \[get_ports scan_en\]$' "$test_dir/capture.sdc"; then
+  echo "test: ERROR no scan enable budget line found in constraints/stash_tile/capture.sdc"
+  exit 2
+fi
+MODE=capture session capture_good
+expect capture_good 0 '^tile boundary: PASS mode capture at corner SS'
+MODE=capture session capture_tight BOUNDARY_TILE_SDC="$test_dir/capture.sdc"
+expect capture_tight 1 '^tile boundary: capture SS scan enable input: .* at most 1000 ps, .* FAIL$'
 
 # Point the session at a SPEF that does not exist
 session no_spef BOUNDARY_TOP_SPEF="$test_dir/missing.spef"

@@ -35,8 +35,8 @@ set mode [boundary_setting BOUNDARY_MODE func]
 if {![dict exists {SS max FF min} $corner]} {
   boundary_error "corner $corner is neither SS nor FF"
 }
-if {![dict exists {func core_clk shift test_clk} $mode]} {
-  boundary_error "mode $mode is neither func nor shift"
+if {![dict exists {func core_clk shift test_clk capture test_clk} $mode]} {
+  boundary_error "mode $mode is neither func, shift nor capture"
 }
 set side [dict get {SS max FF min} $corner]
 set top_run [boundary_setting BOUNDARY_TOP_RUN]
@@ -54,7 +54,8 @@ proc boundary_elapsed {} {
 
 # Group the tile's pins. The scan pins are judged in shift, because they
 # carry data only in the test modes and the top's function mode leaves them
-# untimed.
+# untimed. The scan enable is judged in capture, where it switches, since
+# shift holds it at 1.
 set groups {
   ingress {ing_*}
   egress {egr_*}
@@ -62,11 +63,13 @@ set groups {
   {core port} {core_*}
   {power manager} {pm_*}
   {reset and status} {rst rst_done link_up stat_rel_ignored}
+  {scan enable} {scan_en}
   scan {scan_*}
 }
 set judged [dict get {
   func {ingress egress {credit lanes} {core port} {power manager} {reset and status}}
   shift {scan}
+  capture {{scan enable}}
 } $mode]
 
 # Read the budgets from the tile's own SDC of the mode
@@ -144,7 +147,7 @@ proc boundary_budget {direction side pin} {
 }
 
 # Read the tile's mean insertion from the sinks of its own sign-off run
-set tile_clock [dict get {func core_clk shift test_clk} $mode]
+set tile_clock [dict get {func core_clk shift test_clk capture test_clk} $mode]
 set sink_report [boundary_file $tile_run/timing/$mode/$corner/sta.tsv]
 set stream [open $sink_report]
 set sink_count 0
