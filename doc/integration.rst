@@ -774,7 +774,7 @@ The distributor, egress, core and APB ports face blocks on the same chip, which 
 
 The Specification, section Tester timing, gives the derivation.
 
-**Scan enable.** ``scan_en`` is held low by case analysis in the function mode and high in shift, and is timed in capture at both levels. At the top it arrives within the tester's window and is timed to every scan flop's scan enable pin and every clock gate's test enable. At each tile's ``scan_en`` pin it is timed for hold only, because the tile's view carries no setup arc for it. The tile's capture SDC gives its ``scan_en`` pin a budget of 4.0 ns, which is meant to cover the tester's window and the top's wire to the tile, and leaves the rest of the 10 ns period to the tile's own scan enable tree. The top's arrival at the tile pins is not checked against that budget. The tile's layout SDC leaves out the setup of ``scan_en`` at the functional clock, because the enable changes only between shift and capture, and keeps its hold. In run cluster-21 the top's ``scan_en`` reaches its own scan flops with 5,697 ps of setup to spare at SS and 945 ps of hold at FF, and the tile's tree meets its budget with 2,121 ps of setup at SS and 41 ps of hold at FF (the tile's run at 83b7fad).
+**Scan enable.** ``scan_en`` is held low by case analysis in the function mode and high in shift, and is timed in capture at both levels. At the top it arrives within the tester's window and is timed to every scan flop's scan enable pin and every clock gate's test enable. At each tile's ``scan_en`` pin it is timed for hold only, because the tile's view carries no setup arc for it. The tile's capture SDC gives its ``scan_en`` pin a budget of 4.0 ns, which is meant to cover the tester's window and the top's wire to the tile, and leaves the rest of the 10 ns period to the tile's own scan enable tree. The top's sign-off does not check the arrival at the tile pins against that budget, so ``make tile-boundary`` judges it in capture. In run cluster-21 it arrives 3,920.6 ps after the tiles' mean clock at SS, 79 ps inside the budget, and 1,245.7 ps after it at FF. The tile's layout SDC leaves out the setup of ``scan_en`` at the functional clock, because the enable changes only between shift and capture, and keeps its hold. In run cluster-21 the top's ``scan_en`` reaches its own scan flops with 5,697 ps of setup to spare at SS and 945 ps of hold at FF, and the tile's tree meets its budget with 2,121 ps of setup at SS and 41 ps of hold at FF (the tile's run at 83b7fad).
 
 Estimates
 ---------

@@ -13,7 +13,7 @@ The design is not signed off. The tile passes the sign-off command (SIGNOFF PASS
 - The descriptor crossing was mended (commit 24067f1). The core side serves no access or reload that was raised before a core reset ended or before the APB side saw the reset, the APB side launches nothing until the core side's echo of its last request has fallen, so it never takes an abandoned request's acknowledge for the next, and the copy request clears only after a whole copy of descriptors 0 to 15 after the last reset. An APB reset during a copy now leaves every descriptor at zero. The testbench's new cases (commit 2944756, in test=core_reset and test=reset_sequence) fail on the earlier RTL and pass on the mend at 8 and at 4 tiles.
 - The ports that face blocks on the same chip (distributor, egress, cores, APB) keep the function mode's minimum delay of 0 in shift and capture, and their hold is met in both: +7.5 ps at FF in capture on the handle compare. Only the tester's own pins keep the tester's 1.0 ns and 2.0 ns minimums.
 - The forwarded clocks' 60 ps window is checked by the top's clock report at every layout stage after the tree, at SS and FF, on `core_clk` and the test clock, and the stage fails outside it. cluster-21's arrivals lie between -3.7 and +32.0 ps of the mean.
-- `scan_en` is timed in capture at both levels: the tile's tree meets its 4.0 ns budget with 2,121 ps of setup to spare at SS, and the top's wire reaches every spine scan flop with 5,697 ps to spare. The top times `scan_en` into the tiles' pins for hold only, because the tile's view carries no setup arc for it, so the 4.0 ns at the tile's pin is not checked from the top (the own tile-boundary check judges the scan pins in shift only).
+- `scan_en` is timed in capture at both levels: the tile's tree meets its 4.0 ns budget with 2,121 ps of setup to spare at SS, and the top's wire reaches every spine scan flop with 5,697 ps to spare. The top's sign-off times `scan_en` into the tiles' pins for hold only, because the tile's view carries no setup arc for it. The own tile-boundary check now judges its arrival at those pins in capture: 3,920.6 ps after the tiles' mean clock at SS against the tile's 4.0 ns budget, and 1,245.7 ps at FF against 0 (cluster-21).
 - The top's grid still lays VDD and VSS straps on M7 over the tiles, where the requirements give M7 to signals. The floorplan check now fails on them, and they stand as a listed miss (row supply_layers): without them the drop at the tiles was 5.83% and 5.44% against the top's 1.5%.
 - The tile's whole run from a checkout of 83b7fad passed (SIGNOFF PASS, 27 checks, figures recorded). Capture now times `scan_en`, so the tile's timed endpoints rose from 56,004 to 62,613.
 - The top's whole run with `--record` on cluster-21, from the project's own checkout at commit 3892e95, passed lock, design, bench, coverage, mutants (30 of 30 and 20 of 20), gatesim, size, equiv, rtl, structure, crossings, power, placement, grid, macros, LVS, DRC, parasitics, electrical, corners, slack (setup +0.6 ps at SS, hold +7.5 ps at FF), clocks, exceptions, constrained and sdc. IR reads 3.68% on VDD and 4.29% on VSS at the tiles' centre nodes, as on cluster-20 (the 'tool:' row stash_cluster:ir), and `VDD_PLL` 1.31%. Routing, levels and goals passed too, and its 22 figures are recorded in runs/signoff.csv: SIGNOFF OPEN stash_cluster, 29 passed, open: ir.
