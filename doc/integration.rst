@@ -199,13 +199,13 @@ The Specification, section Port budgets, derives the budgets. The tile's core bu
 Tile boundary at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make tile-boundary`` measures the top's side of every tile pin and compares it with the tile's budget. Set ``FIGURES_TOP_RUN`` and ``FIGURES_TILE_RUN`` to the two levels' sign-off runs and ``TILE_BOUNDARY_VIEWS`` to the tile's views. The check reads the top's sign-off netlist and parasitics in sta with each tile as its Liberty view, one session for each mode and corner. The function mode judges every pin except the scan pins, which carry data only in the test modes and are judged in shift. SS gives the latest times and FF the earliest. Each figure counts from the tile's reference, which is the clock's arrival at that tile's ``clk`` pin plus the tile insertion:
+``make tile-boundary`` measures the top's side of every tile pin and compares it with the tile's budget. Set ``FIGURES_TOP_RUN`` and ``FIGURES_TILE_RUN`` to the two levels' sign-off runs and ``TILE_BOUNDARY_VIEWS`` to the tile's views. The check reads the top's sign-off netlist and parasitics in sta with each tile as its Liberty view, one session for each mode and corner. The function mode judges every pin except the scan pins, which carry data only in the test modes and are judged in shift, and ``scan_en``, which shift holds at 1 and which is judged in capture. SS gives the latest times and FF the earliest. Each figure counts from the tile's reference, which is the clock's arrival at that tile's ``clk`` pin plus the tile insertion:
 
 * An input delay is the data arrival at the pin from the top's paths, less the reference. At SS it must be at most the budget, and at FF at least 0.
 * A maximum output delay is 800 ps less 25 ps of setup uncertainty, plus the reference, less the time by which the top needs the data at the pin. It must be at most the budget, so that the top leaves the tile at least the time that the tile was signed off with.
 * A minimum output delay is the reference plus 8 ps of hold uncertainty, less the time after which the top allows the pin to change. It must be at least 0.
 
-The uncertainty is taken off the top's required times once, because the tile's own check already applies it. Each table gives the worst pin over all eight tiles in run cluster-19 (the top's sign-off netlist and parasitics) with run tile-6 (the tile's views and sign-off), both built from commit fe5ebe6. The check exits with 1 on a miss and with 2 when it cannot judge, and ``make test-tile-boundary`` shows it failing on a tightened scan budget and on a missing SPEF.
+The uncertainty is taken off the top's required times once, because the tile's own check already applies it. Each table gives the worst pin over all eight tiles in run cluster-19 (the top's sign-off netlist and parasitics) with run tile-6 (the tile's views and sign-off), both built from commit fe5ebe6. The check exits with 1 on a miss and with 2 when it cannot judge, and ``make test-tile-boundary`` shows it failing on a tightened scan budget, on a tightened scan enable budget and on a missing SPEF. The figures of run cluster-21 are in the table of section Budgets that cover the top and in section Scan enable.
 
 .. list-table:: Ingress (``ing_valid``, ``ing_stash``, ``ing_handle``, ``ing_data``)
    :header-rows: 1
