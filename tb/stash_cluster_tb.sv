@@ -2991,8 +2991,8 @@ module stash_cluster_tb;
                  apb_last_waits + 1, apb_last_end - lock_fall, pending_error ? "with PSLVERR" : "without error");
         if (!pending_error)
             fail("a descriptor write started after the PLL stopped ended without PSLVERR");
-        if (apb_last_end - lock_fall < 4.0 * 2.0 * APB_HALF - 1.0 || apb_last_end - lock_fall > 7.0 * 2.0 * APB_HALF + 1.0)
-            fail($sformatf("the waiting descriptor write ended %0.1f ns after lock fell, outside 4 to 7 APB cycles",
+        if (apb_last_end - lock_fall < 4.0 * 2.0 * APB_HALF - 1.0 || apb_last_end - lock_fall > 5.0 * 2.0 * APB_HALF + 1.0)
+            fail($sformatf("the waiting descriptor write ended %0.1f ns after lock fell, not at the 4th or 5th APB edge",
                            apb_last_end - lock_fall));
         #(100.0);
         expect_write(REG_PLL_CTRL, PLL_CTRL_RESET, "PLL enable");
