@@ -20,7 +20,9 @@ in the default build:
   range (11,205 nets at the tree stage).
 
 Made with ``make cluster-route TILE_BUDGET=1 LONG_NET_UM=150`` in a build
-folder of its own. The route stage stopped after global routing, as it
+folder of its own, first from a working tree and then again from commit
+406070b, which gave the same figures. With both options off the flow
+rebuilds cluster-21's final DEF byte for byte. The route stage stopped after global routing, as it
 should: 7 gcell edges were over capacity against the stage's limit of 5,
 and the setup slack was far below the stage's start threshold.
 
