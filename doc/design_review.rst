@@ -113,7 +113,7 @@ Names of the form test=NAME are runs of the top-level testbench. Every one of th
      - Every whole top sign-off run up to cluster-17 had its power and IR drop runs refused, because the locked limits gave the SRAMs a macro power at the top, where they sit inside the tiles. The top's core-rail drop has never been measured.
      - high
      - The locked limits give the top no SRAM macro power. Each tile counts at the top with the power of its own run (101.1 mW in tile-5, an estimate), and the PLL with 3 mW (estimate). The top's drop limit is 1.5% of the supply on every net of the top, the tile's 1.0%, the core rails' combined 2.5% and the PLL supply's 2%.
-     - Open. The top's whole sign-off run on cluster-19 passed power (843.6 mW, estimate) and read IR drop of 13.90% on VDD and 15.54% on VSS at the tiles against 1.5%, where the command draws each tile's power at one point on each of its M6 supply straps, and up to 4.3% at the die's side strips; ``VDD_PLL`` 1.30%. Combined with the tile's own drop (0.90%, tile-6): 14.80% and 16.35% against 2.5% (make combined-drop). All estimates.
+     - Open in the command's figure, a 'tool:' row. The top's whole sign-off run on cluster-21 passed power and read IR drop of 3.68% on VDD and 4.29% on VSS at the tiles against 1.5%, where the command draws each tile's power at one point on each of its M6 supply straps; ``VDD_PLL`` 1.31%. With each tile's current spread along its straps (make supply-drop) the top reads VDD 1.299% and VSS 1.095%, at most 0.90% at the tiles, and 1.80% and 1.77% with the tile's own 0.90% (tile-6) against 2.5%. All estimates.
    * - 21
      - The tile, widened to 264.816 um for routing, reached 60.52% utilization at placement against the specification's 62% (tile-5), and its 51,480 um\ :sup:`2` die and the 552,604 um\ :sup:`2` top exceeded the die-area goals of 50,250 and 541,500 um\ :sup:`2`.
      - medium
@@ -123,7 +123,7 @@ Names of the form test=NAME are runs of the top-level testbench. Every one of th
      - In shift and capture the top held every port to its functional budget with a 0 ps minimum against the test clock, whose tree is deeper. Hold buffers went onto the handle and line-data inputs, and the function mode paid for them in setup. The flow's timing of cluster-17 against the hand-off SDC files missed setup by 0.4 ps, and flat timing across both levels by 5.19 ps at SS on the south inputs into the spine's registers.
      - high
      - The ports that face blocks on the same chip keep the 0 ps minimum in shift and capture, since those blocks change their outputs one clock to output after the forwarded edge. Only the tester's own pins take the tester's timing (Specification, section Tester timing). The flow's repairs time capture beside the function mode, and the handle compare keeps the narrowest window of the top.
-     - cluster-19: sign-off setup +15.8 ps at SS and hold +9.8 ps at FF in every mode; flat timing across both levels passes every mode at both corners (func setup +15.29 ps at SS, hold +5.23 ps at SS and +7.78 ps at FF, shift and capture hold +9.83 ps at FF).
+     - cluster-21: sign-off setup +0.6 ps at SS and hold +7.5 ps at FF in capture, met in every mode; flat timing across both levels passes every mode at both corners (func setup +3.64 ps at SS, hold +25.90 ps at SS and +9.52 ps at FF, shift and capture hold +9.39 ps at FF).
    * - 23
      - The spine's clock tree is some 500 ps deep and the test clock's trunk adds some 165 ps at FF, so the 5% derates take about 25 ps from each side of every south input path. The handle compare's longest path may take 313 ps at SS and its shortest must take 94 ps at FF (run cluster-17).
      - medium

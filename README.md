@@ -35,7 +35,7 @@ Figures come from the runs that the tables name (runs/runs.rst, runs/tile-6.rst,
 | Tile utilization | 62% | 62.5% at placement, 62.31% of the core in the final layout | tile-6 | met |
 | Die area (goals) | tile at most 50,250 um2, top at most 541,500 um2 | 50,053 um2 and 539,715 um2 | tile-6, cluster-19 | met |
 | Channels between tiles | at most 10 um | 9.888 um | cluster-19 | met |
-| SLVT share | at most 32% of cells | 16.5% tile, 14.7% whole top with the tiles counted | tile-6, cluster-19 | met |
+| SLVT share | at most 32% of cells | 16.5% tile, 15.3% whole top with the tiles counted | tile-6, cluster-21 | met |
 | Skew across both levels | at most 120 ps | 76.67 ps at SS, 57.77 ps at FF, flat, macro clock pins included | cluster-21 | met |
 | Idle power | at most 15% of full load | 5.95% (18.3 of 308.0 mW standard-cell power, estimate) | cluster-21 | met |
 | Static IR drop | 2.5% core rail (1.0% tile, 1.5% top), 2% PLL supply | tile 0.90% (sign-off); top with the tiles' current spread along their straps VDD 1.299%, VSS 1.095%, combined 1.80% and 1.77% (`make supply-drop`); the command's one-point draw reads 3.68% and 4.29% (a 'tool:' row); PLL supply 1.31% (sign-off) and 0.68% (`make pll-drop`); all estimates | tile-6, cluster-21 | met by the own check; the command's figure open as a 'tool:' row |
