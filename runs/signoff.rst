@@ -111,6 +111,18 @@ Each row is one run of the sign-off command. The figures of the tile's run are r
      - top
      - SIGNOFF OPEN
      - The whole command with ``--record`` from the project's own checkout, at -j 12 (runs/cluster-21.rst). 29 checks passed and IR stayed open on its 'tool:' row (VDD 3.683%, VSS 4.287%); the 22 figures are recorded in runs/signoff.csv. Two earlier whole runs on cluster-21 were stopped once they had shown a fault: the hold cut in shift (port_hold in the early run) and the crossing's two unlisted signals (crossings).
+   * - stash_cluster IR (cluster-21, 56b288d)
+     - top
+     - PARTIAL, IR open
+     - The ir check alone, at -j 4, on the inputs of the run above (every input's hash as that run read it), to try the 'tool:' row again with version 1.6d: VDD 3.683%, VSS 4.287% and ``VDD_PLL`` 1.308%, as before, so the row stays.
+   * - stash_tile (tile-6 layout, 45011fd)
+     - tile
+     - SIGNOFF PASS
+     - The whole command with ``--record`` from the project's own checkout, at -j 8, 21 min, on the tile whose GDS is now written without dates (layout and netlist otherwise unchanged): 28 checks passed, lock included, and the 21 recorded figures are unchanged.
+   * - tile-release (tile-6 layout, 43f6c10)
+     - tile
+     - SIGNOFF PASS
+     - The whole command with ``--release``, at -j 6, 31 min, into a folder of its own: 29 checks passed under the release bars, lock included, and the record check compared its 23 figures with runs/signoff.csv.
 
 The tile's run, excerpt:
 
