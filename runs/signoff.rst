@@ -123,6 +123,10 @@ Each row is one run of the sign-off command. The figures of the tile's run are r
      - tile
      - SIGNOFF PASS
      - The whole command with ``--release``, at -j 6, 31 min, into a folder of its own: 29 checks passed under the release bars, lock included, and the record check compared its 23 figures with runs/signoff.csv.
+   * - stash_cluster (cluster-21 layout, 5800158)
+     - top
+     - SIGNOFF OPEN
+     - The whole command with ``--record`` from the project's own checkout, at -j 12, 2 h 30 min, on cluster-21's layout with its GDS and the tile's now written without dates, the testbench's tightened PLL-stop check and the tile's run at 45011fd: 29 checks passed, with the same figures as the run at 3892e95 (setup +0.6 ps at SS, hold +7.5 ps at FF, mutants 30 of 30 and 20 of 20), and IR stayed open on its 'tool:' row (VDD 3.683%, VSS 4.287%, ``VDD_PLL`` 1.308%). Levels passed against the tile's new run.
 
 The tile's run, excerpt:
 
