@@ -118,5 +118,17 @@ combined drop misses only through the command's IR figure (4.579% and
 5.097%). The tile pins still lie outside the tile's budgets (row
 tile_boundary). The drop with the tiles' current spread along their
 straps (``make supply-drop``) and the PLL supply's own analysis were not
-run again on cluster-21, because their make targets would have rebuilt the
-top's stages under the running sign-off; the grid is that of cluster-20.
+run during that session, because their make targets would have rebuilt the
+top's stages under the running sign-off. They were run on this layout in
+the next session, after the flow had rebuilt it byte for byte:
+
+.. code-block:: text
+
+   supply drop: PASS VDD drops 9.10 mV, 1.299% of 0.7 V at forward_fwd_clk_core_6_135455/VDD (311.0940, 440.9100)
+   supply drop: PASS VDD combined: tile 0.896% + top 0.900% at tile 6's straps = 1.796% (at most 2.5%)
+   supply drop: PASS VSS drops 7.66 mV, 1.095% of 0.7 V at forward_fwd_clk_core_6_135455/VSS (311.0940, 441.1800)
+   supply drop: PASS VSS combined: tile 0.896% + top 0.871% at tile 2's straps = 1.767% (at most 2.5%)
+   pll drop: PASS VDD_PLL drops 4.78 mV, 0.684% of 0.7 V, within the 2.0% limit
+
+A second whole run of the top on this layout, with both levels' GDS
+written without dates, is in runs/signoff.rst (commit 5800158).
