@@ -42,7 +42,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutants checks on both levels, the flow of both levels at full size through GDS, the flow gate on each level's last stage (at the top, a timing stage that times the final layout against the three modes' hand-off SDC files alone, without the flow's margins), the early sign-off run on each placed database, the floorplan, SLVT, scan shift and four-state checks with their damaged inputs, and the equivalence of the last netlists with the RTL, and ends with a count of passed and failed steps. The function checks and the early runs go in the background beside the flows and the later checks, and are counted at the end. A check whose miss stands in signoff/pending is reported as open. From empty build folders at commit 6385254, `.ci/run` passed all 24 steps in 16 minutes on a 15-core machine, beside a sign-off run of the tile, and both levels' final DEFs came out byte for byte as in the signed-off builds.
+It runs the sign-off command's lock, design, bench, coverage and mutants checks on both levels, the flow of both levels at full size through GDS, the flow gate on each level's last stage (at the top, a timing stage that times the final layout against the three modes' hand-off SDC files alone, without the flow's margins), the early sign-off run on each placed database, the floorplan, SLVT, scan shift and four-state checks with their damaged inputs, and the equivalence of the last netlists with the RTL, and ends with a count of passed and failed steps. The function checks and the early runs go in the background beside the flows and the later checks, and are counted at the end. A check whose miss stands in signoff/pending is reported as open. From empty build folders at commit cde83f8, `make ci THREADS=8` (the command that `.ci/run` calls after installing its packages) passed all 25 steps in 16 minutes on a 15-core machine, and both levels' final DEF and GDS came out byte for byte as in the signed-off builds.
 
 Other targets:
 
