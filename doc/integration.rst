@@ -6,7 +6,7 @@ The packet stash cluster is delivered to chip integration as one hard block, ``s
 Hand-off
 --------
 
-The hand-off consists of the items below. Every item is built from a checkout of the repository with the installed tools, and ``make handoff`` gathers them in ``build/handoff/`` (one folder for each level and one for the PLL, with a SHA256SUMS list). The build output is never committed. ``make handoff-check`` then compares every item that a sign-off run read with the file that it read (the run's ``report.json`` lists each input with its checksum), and the tile's LEF and Liberty with the tile cell inside the assembled GDS (outline and pins). The state column names the runs of the current outline, tile-6 and cluster-19.
+The hand-off consists of the items below. Every item is built from a checkout of the repository with the installed tools, and ``make handoff`` gathers them in ``build/handoff/`` (one folder for each level and one for the PLL, with a SHA256SUMS list). The build output is never committed. ``make handoff-check`` then compares every item that a sign-off run read with the file that it read (the run's ``report.json`` lists each input with its checksum), and the tile's LEF and Liberty with the tile cell inside the assembled GDS (outline and pins). The state column names the runs of the current outline, tile-6 and cluster-19. On the sign-off runs at commits 45011fd (tile) and 5800158 (top), with both GDS written without dates, ``make handoff-check`` found every item to be the one that sign-off judged.
 
 .. list-table:: Hand-off items
    :header-rows: 1
