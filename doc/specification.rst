@@ -770,7 +770,7 @@ Each level must also fit the sign-off machine, about 110,000 synthesized cells p
    * - ``stash_tile``
      - 36,000
      - 23,474 (6,608 flops)
-     - 34,822 routed (16.5% SLVT)
+     - 34,822 routed (17.8% SLVT)
      - tile-1, tile-6
    * - spine at ``TILES`` = 8
      - 32,000

@@ -6,25 +6,49 @@ The packet stash cache of a network processor cluster. Packet lines of 64 bytes 
 
 The picture is the routed top of run cluster-21: eight tiles in mirrored pairs across the spine, whose two 512-bit buses run up its middle past the PLL, and the foot with the port registers at the south edge. doc/images/stash_tile_routed.png shows the routed tile of tile-6.
 
+Targets of the requirements against the measured figures. The layouts are those of runs tile-6 (tile) and cluster-21 (top); the sign-off figures come from the tile's whole run at commit 45011fd and the top's whole run at commit 5800158 (runs/signoff.rst), and the own checks were run on those two runs. The state of a target that is not met names its row in signoff/pending.
+
+| Target | Specification | Measured | Run | State |
+|---|---|---|---|---|
+| Clock | 1.25 GHz (0.8 ns) | tile +61.0 ps setup at SS; top +0.6 ps at SS (dist_handle[19] to u_translate.hit_register[3]); flat +3.64 ps at SS | tile-6, cluster-21 | met |
+| Hold at SS and FF | no negative slack | tile +9.8 ps at FF; top +9.5 ps at FF in the function mode, +7.5 ps at FF in shift and capture (dist_handle[2] to u_translate.hit_register[2]); flat +9.52 ps and +9.39 ps at FF | tile-6, cluster-21 | met |
+| Port delays | distributor 360 ps, egress 400 ps, core ports 280 ps, APB 5 ns | in the top's SDC of every mode, so the top's slack above includes them | cluster-21 | met |
+| Tile pins within the tile's budgets | the top's paths to and from the tile pins inside the budgets that the tile is signed off with | at SS the ingress inputs arrive up to 553.2 ps and the core-port inputs up to 530.9 ps after the tile's mean clock, against 400 and 320 ps; at FF 8 core-port inputs arrive up to 13.1 ps before it, against 0; every path through these pins meets at the top and flat (`make tile-boundary`) | cluster-21 with tile-6 | listed miss: row tile_boundary |
+| Ingress throughput | one line per cycle | 1,000 lines per 1,000 cycles | bench workload in the top's sign-off run | met |
+| Core read throughput | one read per cycle | 1,000 per 1,000 cycles | bench workload in the top's sign-off run | met |
+| Ingress latency | at most 8 cycles to the SRAM write in the farthest tile | 6 cycles | bench workload in the top's sign-off run | met |
+| Egress latency | at most 10 cycles | 9 cycles | bench workload in the top's sign-off run | met |
+| Tile utilization | 62% | 62.5% at placement | tile-6 | met |
+| Die area (goals) | tile at most 50,250 um2, top at most 541,500 um2 | 50,053 um2 and 539,715 um2 | tile-6, cluster-21 | met |
+| Channels between tile rows | at most 10 um | 9.888 um (`make check-floorplan`) | cluster-21 | met |
+| Routing layers | tiles M1 to M6, the top's signals on M7, power on M8 and M9 | signals and clocks as planned; the top's grid also lays 368 VDD and VSS straps on M7 over the tiles, blocking 11.4% of M7's tracks there (`make check-floorplan`) | cluster-21 | listed miss: row supply_layers |
+| SLVT share | at most 32% of cells | 17.8% in the routed tile, 16.8% in the routed top with the tiles counted (`make check-slvt` on the final DEFs) | tile-6, cluster-21 | met |
+| Skew across both levels | at most 120 ps | 76.67 ps at SS, 57.77 ps at FF, flat, macro clock pins included (`make clock-skew`) | cluster-21 | met |
+| Idle power | at most 15% of full load | 5.95%, 18.3 of 308.0 mW of standard-cell power (`make idle-power`, estimate) | cluster-21 | met |
+| Static IR drop, core rail | 2.5% (1.0% tile, 1.5% top) | tile 0.896% VDD and 0.810% VSS (sign-off); top with the tiles' current spread along their straps 1.299% VDD and 1.095% VSS, with the tile's drop 1.80% and 1.77% (`make supply-drop`); the sign-off command's draw at one node a strap reads 3.68% VDD and 4.29% VSS; estimates | tile-6, cluster-21 | open: 'tool:' row stash_cluster:ir; met by the own check |
+| Static IR drop, PLL supply | 2% (held to the top's 1.5%) | 1.31% (sign-off), 0.684% (`make pll-drop`); estimates | cluster-21 | met |
+| Cells | about 320,000 | 335,313 routed (8 x 34,822 + 56,737) | tile-6, cluster-21 | met |
+| Power at full load | recorded | tile 101.3 mW, whole cluster 843.6 mW (sign-off power, estimates) | tile-6, cluster-21 | recorded |
+
 ## Status
 
-The design is not signed off. The tile passes the sign-off command, and its release run passes too (SIGNOFF PASS, 29 checks under the release bars). The top's whole run on cluster-21 ends SIGNOFF OPEN: 29 checks pass, and the only open item is IR, the 'tool:' row stash_cluster:ir, which is not a pass. Two rows of the project's own checks stay open as well: tile_boundary and supply_layers. Release 1.0 has not been cut, since the top is not signed off. Figures of this section come from runs tile-6, cluster-21 and cluster-22 (runs/).
+The design is not signed off. The tile passes the sign-off command, and its release run passes too (SIGNOFF PASS, 29 checks under the release bars). The top's whole run ends SIGNOFF OPEN: 29 checks pass, and the only open item is IR, the 'tool:' row stash_cluster:ir, which is not a pass. Two rows of the project's own checks stay open as well: tile_boundary and supply_layers. Release 1.0 has not been cut, since the top is not signed off. Figures of this section come from runs tile-6, cluster-21 and cluster-22 (runs/).
 
 - Both levels' GDS are written without dates (commit 45011fd), so a rebuild from the same sources gives the same bytes, where each build had differed in the GDS header. The flow at commit 43f6c10 rebuilds the tile's and the top's final DEF byte for byte as signed off, and their GDS as 43f5de3d and 5b2ff156 (SHA-256 prefixes).
-- The top's whole run with `--record` from the project's own checkout at commit 5800158, on that GDS, passed lock, design, bench, coverage, mutants (30 of 30 and 20 of 20), gatesim, size, equiv, rtl, structure, crossings, power, placement, grid, macros, LVS, DRC, parasitics, electrical, corners, slack (setup +0.6 ps at SS, hold +7.5 ps at FF), clocks, exceptions, constrained, sdc, routing, levels and goals: SIGNOFF OPEN stash_cluster, 29 passed, open: ir. IR reads 3.68% on VDD and 4.29% on VSS at the tiles' centre nodes, as in every run since cluster-20, and `VDD_PLL` 1.31%. The 'tool:' row was also tried again alone with version 1.6d on the earlier run's inputs, with the same figures.
+- The top's whole run with `--record` from the project's own checkout at commit 5800158, on that GDS, passed lock, design, bench, coverage, mutants (30 of 30 and 20 of 20), gatesim, size, equiv, rtl, structure, crossings, power, placement, grid, macros, LVS, DRC, parasitics, electrical, corners, slack, clocks, exceptions, constrained, sdc, routing, levels and goals: SIGNOFF OPEN stash_cluster, 29 passed, open: ir. IR reads the same at the tiles' centre nodes in every run since cluster-20, and the 'tool:' row was also tried again alone with version 1.6d on the earlier run's inputs, with the same figures.
 - The tile's whole run with `--record` at commit 45011fd passed (SIGNOFF PASS, 28 checks, lock included, figures unchanged), and its `--release` run at 43f6c10 passed 29 checks, the record check comparing its 23 figures.
-- The top's timing of the tile pins lies outside the budgets that the tile is signed off with (row tile_boundary): on cluster-21 the ingress inputs arrive up to 553.2 ps and the core-port inputs 530.9 ps after the tile's mean clock against 400 and 320 ps at SS, although every path through them meets at the top and flat. The first attempt built the tile to the top's figures (run tile-7) and did not close. The second placed and repaired the top against a view of the tile's budgets, with its long nets on M6 and M7 (run cluster-22, options `TILE_BUDGET=1 LONG_NET_UM=150`, off by default). It still missed them after global routing by up to 129.7 ps on the ingress inputs and 124.2 ps on the core-port inputs, and was not adopted: the two cycles from the foot to the far row are some 54 ps short together, and the core-port budget leaves the top 40 ps for its port buffer and the tiles' clock lag.
-- `scan_en` is timed in capture at both levels: the tile's tree meets its 4.0 ns budget with 2,121 ps of setup to spare at SS, and the top's wire reaches every spine scan flop with 5,697 ps to spare. The top's sign-off times `scan_en` into the tiles' pins for hold only, because the tile's view carries no setup arc for it. The own tile-boundary check now judges its arrival at those pins in capture: 3,920.6 ps after the tiles' mean clock at SS against the tile's 4.0 ns budget, and 1,245.7 ps at FF against 0.
-- The top's grid still lays VDD and VSS straps on M7 over the tiles, where the requirements give M7 to signals. The floorplan check fails on them, and they stand as a listed miss (row supply_layers): without them the drop at the tiles was 5.83% and 5.44% against the top's 1.5%. Via stacks from M9 in their place would leave M7 pads in the same columns and block the same tracks.
+- Row tile_boundary: the first attempt built the tile to the top's figures (run tile-7) and did not close. The second placed and repaired the top against a view of the tile's budgets, with its long nets on M6 and M7 (run cluster-22, options `TILE_BUDGET=1 LONG_NET_UM=150`, off by default). It still missed them after global routing by up to 129.7 ps on the ingress inputs and 124.2 ps on the core-port inputs, and was not adopted: the two cycles from the foot to the far row are some 54 ps short together, and the core-port budget leaves the top 40 ps for its port buffer and the tiles' clock lag.
+- `scan_en` is timed in capture at both levels: the tile's tree meets its 4.0 ns budget with 2,121 ps of setup to spare at SS, and the top's wire reaches every spine scan flop with 5,697 ps to spare. The top's sign-off times `scan_en` into the tiles' pins for hold only, because the tile's view carries no setup arc for it. The own tile-boundary check judges its arrival at those pins in capture: 3,920.6 ps after the tiles' mean clock at SS against the tile's 4.0 ns budget, and 1,245.7 ps at FF against 0.
+- Row supply_layers: the M7 straps stay because without them the drop at the tiles was 5.83% and 5.44% against the top's 1.5% (cluster-19). Via stacks from M9 in their place would leave M7 pads in the same columns and block the same tracks.
 - The descriptor crossing was mended (commit 24067f1). The core side serves no access or reload that was raised before a core reset ended or before the APB side saw the reset, the APB side launches nothing until the core side's echo of its last request has fallen, so it never takes an abandoned request's acknowledge for the next, and the copy request clears only after a whole copy of descriptors 0 to 15 after the last reset. An APB reset during a copy now leaves every descriptor at zero.
-- The ports that face blocks on the same chip (distributor, egress, cores, APB) keep the function mode's minimum delay of 0 in shift and capture, and their hold is met in both: +7.5 ps at FF in capture on the handle compare. Only the tester's own pins keep the tester's 1.0 ns and 2.0 ns minimums.
+- The ports that face blocks on the same chip (distributor, egress, cores, APB) keep the function mode's minimum delay of 0 in shift and capture, and their hold is met in both. Only the tester's own pins keep the tester's 1.0 ns and 2.0 ns minimums.
 - The forwarded clocks' 60 ps window is checked by the top's clock report at every layout stage after the tree, at SS and FF, on `core_clk` and the test clock, and the stage fails outside it. cluster-21's arrivals lie between -3.7 and +32.0 ps of the mean.
 
 RTL freeze: the RTL as of commit 0a4dc23. Later RTL changes need a reason from a report, a review or a failing test. The tile's restored assertions (e1ca87e) and the recoded indexed field writes (1fa1ffe) came from the closure plan, and each leaves both levels' netlists byte for byte as they were. The outlines at the freeze were 264.816 um (tile) and 629.748 um (top) wide; the die-area goals that came with it brought them to 257.472 and 615.060 um.
 
-Figures come from the runs that the tables name (runs/runs.rst, runs/tile-6.rst, runs/cluster-21.rst, runs/cluster-22.rst and runs/signoff.rst). Both levels' layouts were built by the flow from the tree of commit 83b7fad, and the later flow commits rebuild them byte for byte, with only the GDS dates gone. The sign-off runs named above were made from the project's own checkout, where the lock check passed. The own checks of flat timing, skew, idle power, combined drop and tile boundary were run on the tile's run at 45011fd and the top's at 5800158, and `make supply-drop` and `make pll-drop` on the same layout in this session, before its GDS lost its dates. Figures that rest on the abstract SRAM and PLL views (SRAM read and hold timing, power, IR drop, the PLL's insertion) are estimates.
+Figures come from the runs that the tables name (runs/runs.rst, runs/tile-6.rst, runs/cluster-21.rst, runs/cluster-22.rst and runs/signoff.rst). Both levels' layouts were built by the flow from the tree of commit 83b7fad, and the later flow commits rebuild them byte for byte, with only the GDS dates gone. The sign-off runs named above were made from the project's own checkout, where the lock check passed. The own checks of flat timing, skew, idle power, combined drop and tile boundary were run on the tile's run at 45011fd and the top's at 5800158, and `make supply-drop`, `make pll-drop`, `make check-floorplan` and `make check-slvt` on the same layout. Figures that rest on the abstract SRAM and PLL views (SRAM read and hold timing, power, IR drop, the PLL's insertion) are estimates.
 
-Worst slack per mode and corner, in ps (sign-off at each level, and flat across both levels with sign-off's netlists and parasitics):
+Worst slack per mode and corner, in ps, on runs tile-6 and cluster-21 (sign-off at each level, and flat across both levels with sign-off's netlists and parasitics):
 
 | Mode | Tile setup SS | Tile hold FF | Top setup SS | Top hold SS | Top hold FF | Flat setup SS | Flat hold SS | Flat hold FF |
 |---|---|---|---|---|---|---|---|---|
