@@ -607,7 +607,7 @@ Power grid and IR drop
 
 Each tile's grid uses M1 and M2 rails with M5 straps at a 5.4 um pitch and M6 straps at 10.8 um, and its supply pins lie on M6. The top's grid uses the same rails and M5 straps in the spine, with no M6 straps, which leaves M6 to the buses. Over each tile the top lays a grid of its own. ``VDD`` and ``VSS`` straps on M7, 0.544 um wide and 0.16 um apart, run in pairs every 10.8 um with one pair on the tile's centre line, and are joined to every M6 supply strap of the tile that they cross, so that no point of a strap lies more than 5.4 um from a via. M8 carries a ``VDD`` and ``VSS`` pair every 10 um over the whole die, lines 1.6 um wide and 2.7 um apart, placed so that a ``VSS`` line passes 3.4 um below the PLL's keep-out and the first line over every tile is a ``VDD`` line. The core's and the tiles' M8 lines lie on the same tracks and stop 1 um short of each other at the tile edges, where they are bridged, so the side strips, the spine and the tiles form one mesh. M9 straps, 3.2 um wide, run on the 40 um bump lattice and are joined to M8 at every crossing. The spine's M5 straps reach M8 through via stacks. Each stack is cut to the kit's width and spacing rules: the landing pads that a stack leaves on M6 and M7 may be at most 640 nm wide across their layer's direction, and V6 cuts must stand 45 nm apart, so a stack from M5 to M8 takes at most five rows of cuts, and the vias from a tile's M6 straps to M7 take two columns of V6 bars at a pitch of 0.34 um (run cluster-17, after the whole sign-off run on cluster-13 found those three rules broken). Bumps are assumed on a 40 um lattice for each of VDD and VSS, laid from the PLL's centre, with the VSS lattice shifted by half a pitch in x and y. The two VDD sites just north and south of the PLL are the dedicated bumps of the PLL's ``VDD_PLL`` net, which has its own M8 and M9 straps down to the PLL's M7 pins. ``VSS`` is shared. The Integration notes, section Power, give the bump places.
 
-The M7 straps over the tiles break the requirements' layer plan, which leaves M7 to the top's signals and gives power M8 and M9 only. The floorplan check counts 368 of them, 71,539 um in all, which cover 9.7% of M7 over the tiles and block 11.4% of its tracks there, and reports them as a listed miss (key ``supply_layers``). They stay because the tiles' M6 supply straps run horizontally, parallel to M8, so only a vertical layer can join them to the M8 mesh. With direct stacks from M6 to M9 every 40 um and no M7 straps, the top's drop at the tiles was 5.83% on ``VDD`` and 5.44% on ``VSS`` (run cluster-19, with each tile's current spread along its straps) against the top's share of 1.5%. With the M7 pairs the worst top drop is 1.299% and 1.095%, at the clock roots under the PLL, and at most 0.90% at the tiles (run cluster-21). A grid of M8 and M9 only, with denser M9 stacks onto the tiles, has not been built. It would free no tracks at the same drop, because each stack leaves a pad on M7 under its M9 strap at every crossing with a tile strap of its net, and a vertical M7 route cannot pass a column of such pads.
+The M7 straps over the tiles break the requirements' layer plan, which leaves M7 to the top's signals and gives power M8 and M9 only. The floorplan check counts 368 of them, 71,539 um in all, which cover 9.7% of M7 over the tiles and block 11.4% of its tracks there, and reports them as a listed miss (key ``supply_layers``). They stay because the tiles' M6 supply straps run horizontally, parallel to M8, so only a vertical layer can join them to the M8 mesh. With direct stacks from M6 to M9 every 40 um and no M7 straps, the top's drop at the tiles was 5.83% on ``VDD`` and 5.44% on ``VSS`` (run cluster-19, with each tile's current spread along its straps) against the top's share of 1.5%. With the M7 pairs the worst top drop is 1.299% and 1.095%, at the clock roots under the PLL, and at most 0.90% at the tiles (run cluster-21). A grid of M8 and M9 only, with denser stacks onto the tiles, has not been built. A stack whose cuts fill its crossing with an M9 strap leaves a pad on M7 as wide as the strap at every crossing with a tile strap of its net, and a vertical M7 route cannot pass a column of such pads, so at the pairs' density those stacks would block as many tracks as the pairs. Stacks of a single column of bar cuts would leave pads about 0.1 um wide, some 3 tracks a column against about 20 for a pair. They carry a strap's current through fewer cuts, though, and the tiles' VDD and VSS straps lie in pairs 96 nm apart, so the lines that the stacks land on must be laid per pair. The drop and the rule checks of such a grid have not been computed.
 
 The drops of the two levels add, so the limit is shared out between them.
 

@@ -165,6 +165,46 @@ test-tile-boundary:
 	@env $(TILE_BOUNDARY_ENV) FIGURES_STA="$(FIGURES_STA)" TEST_DIR=$(TILE_BOUNDARY_DIR)/test \
 	  scripts/test_tile_boundary.sh
 
+# Budget room: the tile's own slack through each pin group against the
+# budgets of its SDC, from its sign-off netlist and parasitics. Setup at SS
+# tells how far a maximum budget can grow, hold at FF how far a minimum can
+# fall.
+BUDGET_ROOM_DIR ?= $(BUILD)/figures/$(notdir $(FIGURES_TILE_RUN))/budget_room
+BUDGET_ROOM_INPUTS := $(FIGURES_TILE_RUN)/layout/final.v $(FIGURES_TILE_RUN)/parasitics/SS.spef \
+  $(FIGURES_TILE_RUN)/parasitics/FF.spef $(wildcard constraints/stash_tile/*.sdc) scripts/tile_budget_room.tcl
+
+.PHONY: tile-budget-room test-tile-budget-room
+
+$(BUDGET_ROOM_DIR)/%.log: $(BUDGET_ROOM_INPUTS)
+	@mkdir -p $(BUDGET_ROOM_DIR)
+	@echo "budget room: corner $*, log in $@"
+	@env ROOM_CORNER=$* ROOM_TILE_RUN=$(FIGURES_TILE_RUN) ROOM_OUT=$(BUDGET_ROOM_DIR) \
+	  $(FIGURES_STA) scripts/tile_budget_room.tcl > $@.part 2>&1; \
+	status=$$?; \
+	grep -E '^budget room: ' $@.part; \
+	if [ $$status -ne 0 ] || ! grep -Eq '^budget room: [0-9]+ groups and directions written' $@.part; then \
+	  echo "budget room: ERROR corner $* did not finish (exit $$status), see $@.part"; exit 2; \
+	fi; \
+	mv $@.part $@
+
+tile-budget-room: $(BUDGET_ROOM_DIR)/SS.log $(BUDGET_ROOM_DIR)/FF.log
+
+# The report must stop with exit 2 on a tile run without parasitics
+test-tile-budget-room:
+	@mkdir -p $(BUDGET_ROOM_DIR)/test/parasitics $(BUDGET_ROOM_DIR)/test/layout
+	@cp $(FIGURES_TILE_RUN)/layout/final.v $(BUDGET_ROOM_DIR)/test/layout/final.v
+	@rm -f $(BUDGET_ROOM_DIR)/test/parasitics/SS.spef
+	@echo "test: budget room on a tile run without its SPEF"
+	@env ROOM_CORNER=SS ROOM_TILE_RUN=$(BUDGET_ROOM_DIR)/test ROOM_OUT=$(BUDGET_ROOM_DIR)/test \
+	  $(FIGURES_STA) scripts/tile_budget_room.tcl > $(BUDGET_ROOM_DIR)/test/missing_spef.log 2>&1; \
+	status=$$?; \
+	grep -E '^budget room: ' $(BUDGET_ROOM_DIR)/test/missing_spef.log | sed 's/^/    /'; \
+	if [ $$status -eq 2 ] && grep -q '^budget room: ERROR cannot read .*SS.spef' $(BUDGET_ROOM_DIR)/test/missing_spef.log; then \
+	  echo "test: budget room stopped as expected (exit 2)"; \
+	else \
+	  echo "test: FAIL budget room ended with exit $$status on a missing SPEF, 2 wanted"; exit 1; \
+	fi
+
 clock-skew: $(FLAT_DIR)/func_SS.log $(FLAT_DIR)/func_FF.log
 	@for log in $^; do \
 	  grep -q -E '^clock skew: (PASS|FAIL) ' $$log || { echo "clock skew: ERROR no skew verdict in $$log"; exit 2; }; \
