@@ -6,7 +6,7 @@ The packet stash cluster is delivered to chip integration as one hard block, ``s
 Hand-off
 --------
 
-The hand-off consists of the items below. Every item is built from a checkout of the repository with the installed tools, and ``make handoff`` gathers them in ``build/handoff/`` (one folder for each level and one for the PLL, with a SHA256SUMS list). The build output is never committed. ``make handoff-check`` then compares every item that a sign-off run read with the file that it read (the run's ``report.json`` lists each input with its checksum), and the tile's LEF and Liberty with the tile cell inside the assembled GDS (outline and pins). The state column names the runs of the current outline, tile-6 and cluster-19. On the sign-off runs at commits 45011fd (tile) and 5800158 (top), with both GDS written without dates, ``make handoff-check`` found every item to be the one that sign-off judged.
+The hand-off consists of the items below. Every item is built from a checkout of the repository with the installed tools, and ``make handoff`` gathers them in ``build/handoff/`` (one folder for each level and one for the PLL, with a SHA256SUMS list). The build output is never committed. ``make handoff-check`` then compares every item that a sign-off run read with the file that it read (the run's ``report.json`` lists each input with its checksum), and the tile's LEF and Liberty with the tile cell inside the assembled GDS (outline and pins). The state column names the runs of the current layouts, tile-6 and cluster-21. On the sign-off runs at commits 45011fd (tile) and 5800158 (top), with both GDS written without dates, ``make handoff-check`` found every item to be the one that sign-off judged.
 
 .. list-table:: Hand-off items
    :header-rows: 1
@@ -19,7 +19,7 @@ The hand-off consists of the items below. Every item is built from a checkout of
    * - assembled GDS (top with its tiles merged in, the PLL as its abstract's empty area)
      - top
      - final stage of the top flow (``make cluster``)
-     - built (cluster-19), the file that the top's sign-off judged
+     - built (cluster-21), the file that the top's sign-off judged
    * - tile GDS
      - tile
      - final stage of the tile flow (``make tile``)
@@ -35,7 +35,7 @@ The hand-off consists of the items below. Every item is built from a checkout of
    * - top LEF abstract and Liberty at the slow, typical and fast corners
      - top
      - ``make cluster-views``, one session for each corner. The core clock starts at the PLL's output, so no port clock times the core-clock ports and the Liberty holds only the reference and APB arcs. Time the core-clock ports from the port budgets and the forwarded clocks below.
-     - built (cluster-19)
+     - built (cluster-21)
    * - PLL abstract views (LEF, Liberty SS, TT and FF, Verilog model)
      - PLL
      - ``views/cluster_pll/``, written by ``python3 views/cluster_pll/generate_views.py``
@@ -43,11 +43,11 @@ The hand-off consists of the items below. Every item is built from a checkout of
    * - routed netlists
      - both
      - final stage of each flow
-     - built (tile-6, cluster-19)
+     - built (tile-6, cluster-21)
    * - SPEF
      - both
      - ``make tile-spef``, ``make cluster-spef``: the router's extraction rules, which hold one corner. The top's file holds the top's nets, with each tile as one instance, so a flat analysis reads the tile's file once for each tile instance.
-     - built (tile-6, cluster-19)
+     - built (tile-6, cluster-21)
    * - SDC by mode (func, shift, capture, with the shared interfaces.sdc, and at the top tester.sdc for the tester's timing in shift and capture)
      - both
      - ``constraints/stash_tile/`` and ``constraints/stash_cluster/``. Each file sources interfaces.sdc by its repository path and the sign-off command's helper for the mean clock arrival (``/opt/signoff/sdc.tcl``).
@@ -55,7 +55,7 @@ The hand-off consists of the items below. Every item is built from a checkout of
    * - tile budgets
      - tile
      - ``constraints/stash_tile/interfaces.sdc`` and section Port budgets below
-     - committed; the top's paths lie outside them on seven pin groups (section Port budgets)
+     - committed; the top's paths lie outside them on six pin groups (section Port budgets)
    * - flat timing across both levels
      - both
      - ``make flat-timing`` on both levels' sign-off netlists and parasitics
@@ -162,7 +162,7 @@ Tile budgets
 
 Each tile is signed off alone, against budgets at its own pins that count from the mean clock arrival at the tile's registers. That arrival lies one tile insertion after the clock edge at the tile's ``clk`` pin. The insertion is 216.0 ps at SS and 142.4 ps at FF, the mean over the 6,609 register clock pins in the tile's sign-off run tile-6. The tile therefore expects its ``clk`` edge one insertion before the top's mean register arrival, to which the top's clock trees are balanced.
 
-.. list-table:: Clock at the tile's ``clk`` pin (cluster-19 with tile-6)
+.. list-table:: Clock at the tile's ``clk`` pin (cluster-21 with tile-6)
    :header-rows: 1
    :widths: 20 16 22 20 22
 
@@ -173,26 +173,26 @@ Each tile is signed off alone, against budgets at its own pins that count from t
      - Measured at the eight ``clk`` pins
    * - func, SS
      - 216.0 ps
-     - 549.0 ps
-     - 333.0 ps
-     - 324.5 to 335.6 ps
+     - 539.0 ps
+     - 323.0 ps
+     - 335.3 to 348.1 ps
    * - func, FF
      - 142.4 ps
-     - 333.9 ps
-     - 191.5 ps
-     - 197.0 to 202.5 ps
+     - 335.7 ps
+     - 193.3 ps
+     - 202.7 to 208.7 ps
    * - shift, SS (``test_clk``)
      - 216.0 ps
-     - 824.8 ps
-     - 608.8 ps
-     - 607.6 to 618.7 ps
+     - 821.2 ps
+     - 605.2 ps
+     - 620.3 to 633.1 ps
    * - shift, FF (``test_clk``)
      - 142.4 ps
-     - 508.0 ps
-     - 365.6 ps
-     - 374.1 to 379.6 ps
+     - 512.6 ps
+     - 370.2 ps
+     - 380.6 to 386.6 ps
 
-A measured arrival is taken midway between the early and the late arrival at the pin, which lie 51 to 52 ps apart at SS under the 5% OCV derate.
+A measured arrival is taken midway between the early and the late arrival at the pin, which lie 51 to 53 ps apart at SS in the function mode and about 90 ps apart in shift, under the 5% OCV derate.
 
 The Specification, section Port budgets, derives the budgets. The tile's core budget is the top's 280 ps plus 40 ps for the top's port buffer and up to 20 um of wire, so the core pins of a tile must stay beside the top's own pins. The three ready inputs ``core_desc_ready``, ``core_rsp_ready`` and ``cmp_lane1_ready`` use their budget on the path to the load enable of a queue's head register.
 
@@ -205,7 +205,7 @@ Tile boundary at the top
 * A maximum output delay is 800 ps less 25 ps of setup uncertainty, plus the reference, less the time by which the top needs the data at the pin. It must be at most the budget, so that the top leaves the tile at least the time that the tile was signed off with.
 * A minimum output delay is the reference plus 8 ps of hold uncertainty, less the time after which the top allows the pin to change. It must be at least 0.
 
-The uncertainty is taken off the top's required times once, because the tile's own check already applies it. Each table gives the worst pin over all eight tiles in run cluster-19 (the top's sign-off netlist and parasitics) with run tile-6 (the tile's views and sign-off), both built from commit fe5ebe6. The check exits with 1 on a miss and with 2 when it cannot judge, and ``make test-tile-boundary`` shows it failing on a tightened scan budget, on a tightened scan enable budget and on a missing SPEF. The figures of run cluster-21 are in the table of section Budgets that cover the top and in section Scan enable.
+The uncertainty is taken off the top's required times once, because the tile's own check already applies it. Each table gives the worst pin over all eight tiles in run cluster-21 (the top's sign-off netlist and parasitics, from its sign-off at commit 5800158) with run tile-6 (the tile's views, and its sign-off at commit 45011fd). The check exits with 1 on a miss and with 2 when it cannot judge, and ``make test-tile-boundary`` shows it failing on a tightened scan budget, on a tightened scan enable budget and on a missing SPEF. Its ``worst_paths.rpt`` gives the path of least slack through each group, which is not always the rising or falling edge that sets the group's figure (in cluster-21 not for ``pm_sleep`` and ``core_rsp_data[205]`` at SS, nor for ``core_rd_valid`` and ``rst`` at FF), so the paths below were traced in separate sessions. Section Budgets that cover the top derives budgets from the same figures, and the paragraph Scan enable in section Scan and test gives those of ``scan_en`` in capture.
 
 .. list-table:: Ingress (``ing_valid``, ``ing_stash``, ``ing_handle``, ``ing_data``)
    :header-rows: 1
@@ -218,11 +218,11 @@ The uncertainty is taken off the top's required times once, because the tile's o
      - Result
    * - inputs
      - 400 ps, 0 ps
-     - 551.7 ps at ``g_tile7.u_tile7/ing_data[67]``, 2,146 of 4,368 pins over
-     - 18.8 ps at ``u_tile2/ing_data[306]``
+     - 553.2 ps at ``g_tile7.u_tile7/ing_data[477]``, 1,704 of 4,368 pins over
+     - 14.4 ps at ``u_tile2/ing_data[306]``
      - miss at SS
 
-The worst ingress bit leaves a north branch register whose clock arrives at 586.9 ps, 38 ps after the top's mean because of the late derate. It takes 96.6 ps of clock to output and 413.8 ps of inverter and buffers to tile 7, which it reaches at 1,097.3 ps, 551.7 ps after that tile's registers at 545.6 ps. The budget planned for 100 ps of clock to output and 210 ps of wire. Every tile misses, tiles 6 and 7 by up to 152 ps.
+The worst ingress bit leaves a north branch register whose clock arrives at 574.7 ps (35.7 ps after the top's mean). It takes 93.7 ps of clock to output and 440.6 ps of inverter and buffers to tile 7, which it reaches at 1,109.0 ps, 553.2 ps after that tile's registers at 555.8 ps. The budget planned for 100 ps of clock to output and 210 ps of wire. Every tile misses, and tiles 6 and 7 miss by the most, up to 153 ps.
 
 .. list-table:: Egress (``egr_req_*`` in, ``egr_rsp_*`` out)
    :header-rows: 1
@@ -235,16 +235,16 @@ The worst ingress bit leaves a north branch register whose clock arrives at 586.
      - Result
    * - inputs
      - 400 ps, 0 ps
-     - 471.4 ps at ``g_tile6.u_tile6/egr_req_valid``, 25 of 80 pins over
-     - 39.1 ps at ``u_tile2/egr_req_valid``
+     - 483.8 ps at ``g_tile7.u_tile7/egr_req_valid``, 26 of 80 pins over
+     - 31.7 ps at ``u_tile2/egr_req_valid``
      - miss at SS
    * - outputs
      - 400 ps, 0 ps
-     - 485.2 ps at ``g_tile6.u_tile6/egr_rsp_data[342]``, 230 of 4,104 pins over
-     - 17.4 ps at ``u_tile1/egr_rsp_data[495]``
+     - 486.6 ps at ``g_tile7.u_tile7/egr_rsp_data[427]``, 412 of 4,104 pins over
+     - 10.1 ps at ``g_tile5.u_tile5/egr_rsp_data[204]``
      - miss at SS
 
-``egr_req_valid`` leaves its north branch register at 587.7 ps and reaches tile 6 at 1,012.9 ps, after 120.6 ps of clock to output and 304.7 ps of wire. From ``egr_rsp_data[342]`` of tile 6 the path on to the north branch register takes 443.0 ps of buffers and the OR merge, so the top needs the data at the pin by 831.4 ps. That leaves the tile 289.8 ps after its registers at 541.5 ps, where the budget promised 375 ps.
+``egr_req_valid`` leaves its north branch register at 576.1 ps and reaches tile 7 at 1,039.6 ps, after 110.2 ps of clock to output and 353.3 ps of inverter and buffers, 483.8 ps after the tile's registers at 555.8 ps. From ``egr_rsp_data[427]`` of tile 7 the path on to the north branch register takes 425.3 ps of buffers and the OR merge, so the top needs the data at the pin by 844.2 ps. That leaves the tile 288.4 ps after its registers, where the budget promised 375 ps.
 
 .. list-table:: Credit lanes (``cmp_lane1_ready`` in, ``cmp_lane0_*``, ``cmp_lane1_valid`` and ``cmp_lane1_handle`` out)
    :header-rows: 1
@@ -257,16 +257,16 @@ The worst ingress bit leaves a north branch register whose clock arrives at 586.
      - Result
    * - inputs
      - 400 ps, 0 ps
-     - 351.9 ps at ``g_tile6.u_tile6/cmp_lane1_ready``
-     - 40.7 ps at ``u_tile2/cmp_lane1_ready``
+     - 347.1 ps at ``u_tile1/cmp_lane1_ready``
+     - 32.7 ps at ``u_tile3/cmp_lane1_ready``
      - within
    * - outputs
      - 400 ps, 0 ps
-     - 476.8 ps at ``u_tile3/cmp_lane1_valid``, 21 of 528 pins over
-     - 5.3 ps at ``u_tile0/cmp_lane1_handle[7]``
+     - 434.9 ps at ``u_tile0/cmp_lane0_handle[29]``, 19 of 528 pins over
+     - 11.3 ps at ``g_tile4.u_tile4/cmp_lane1_valid``
      - miss at SS
 
-``cmp_lane1_valid`` of tile 3 passes 427.7 ps of the south branch's lane 1 logic and two hold buffers on its way to ``u_branch_south.lane1_handle[31]``. The top needs it at the pin by 849.9 ps, 298.2 ps after tile 3's registers at 551.7 ps.
+``cmp_lane0_handle[29]`` of tile 0 passes three buffers and the south branch's lane 0 logic (an OR4 and an AO32), 370.7 ps in all, on its way to ``u_branch_south.lane0_handle[29]``. The top needs it at the pin by 891.3 ps, 340.1 ps after tile 0's registers at 551.3 ps.
 
 .. list-table:: Core port (``core_*``)
    :header-rows: 1
@@ -279,16 +279,16 @@ The worst ingress bit leaves a north branch register whose clock arrives at 586.
      - Result
    * - inputs
      - 320 ps, 0 ps
-     - 433.3 ps at ``g_tile6.u_tile6/core_rel_slot[2]``, all 168 pins over
-     - -18.7 ps at ``u_tile3/core_rd_valid``, 64 of 168 pins under
+     - 530.9 ps at ``u_tile2/core_rel_slot[2]``, all 168 pins over
+     - -13.1 ps at ``u_tile0/core_rd_valid``, 8 of 168 pins under
      - miss at SS and FF
    * - outputs
      - 320 ps, 0 ps
-     - 364.7 ps at ``g_tile7.u_tile7/core_rsp_data[205]``, 610 of 4,784 pins over
-     - 50.0 ps at ``u_tile2/core_rsp_data[506]``
+     - 354.8 ps at ``u_tile0/core_rsp_data[205]``, 4,261 of 4,784 pins over
+     - 48.2 ps at ``u_tile0/core_fill_valid``
      - miss at SS
 
-The core ports pass straight from the cluster's pins, whose 280 ps count from the late arrival at the top's reference register, 590.6 ps at SS and 41.6 ps after the top's mean. ``core6_rel_slot[2]`` then takes the port buffer and two hold buffers, 104.2 ps, to tile 6. At FF the reference register's early arrival is 310.1 ps, 23.8 ps before the top's mean, and ``core3_rd_valid`` reaches tile 3 through one buffer at 326.2 ps, 18.7 ps before that tile's registers at 344.9 ps. On the output side ``core7_rsp_data[205]`` has 129.8 ps of buffers to its port, against the 40 ps that the budget planned for.
+The core ports pass straight from the cluster's pins, whose 280 ps count from the late arrival at the top's reference register, 578.7 ps at SS and 39.7 ps after the top's mean. ``core2_rel_slot[2]`` then takes the port buffer and six hold buffers, 232.1 ps, to tile 2, which it reaches at 1,092.9 ps, 530.9 ps after that tile's registers at 562.0 ps. At FF the reference register's early arrival is 312.6 ps, 23.1 ps before the top's mean, and ``core0_rd_valid`` reaches tile 0 through one buffer at 331.9 ps, 13.1 ps before that tile's registers at 345.1 ps. The eight pins under the minimum are the ``core_rd_valid`` pins of the eight tiles. On the output side ``core0_rsp_data[205]`` passes a hold buffer and the port buffer, 102.2 ps, on its way to its port, against the 40 ps that the budget planned for.
 
 .. list-table:: Power manager (``pm_sleep`` in, ``pm_idle`` out)
    :header-rows: 1
@@ -301,16 +301,16 @@ The core ports pass straight from the cluster's pins, whose 280 ps count from th
      - Result
    * - inputs
      - 400 ps, 0 ps
-     - 407.0 ps at ``g_tile6.u_tile6/pm_sleep``, 1 of 8 pins over
-     - 48.7 ps at ``u_tile3/pm_sleep``
-     - miss at SS
+     - 397.4 ps at ``g_tile7.u_tile7/pm_sleep``
+     - 39.5 ps at ``u_tile3/pm_sleep``
+     - within
    * - outputs
      - 400 ps, 0 ps
-     - 397.5 ps at ``g_tile6.u_tile6/pm_idle``
-     - 6.9 ps at ``u_tile2/pm_idle``
+     - 338.0 ps at ``g_tile6.u_tile6/pm_idle``
+     - 14.9 ps at ``u_tile2/pm_idle``
      - within
 
-``pm_sleep`` of tile 6 leaves ``u_power.tile_pm_sleep[6]`` with 91.7 ps of clock to output and runs through about 265 ps of buffers up the spine.
+``pm_sleep`` of tile 7 leaves ``u_power.tile_pm_sleep[7]``, whose clock arrives at 588.4 ps, with 157.9 ps of clock to output, and an inverter and two buffers take it to the pin in 206.9 ps. It arrives at 953.2 ps, 397.4 ps after tile 7's registers at 555.8 ps and 2.6 ps inside the budget.
 
 .. list-table:: Reset and status (``rst`` and ``link_up`` in, ``rst_done`` and ``stat_rel_ignored`` out)
    :header-rows: 1
@@ -323,13 +323,13 @@ The core ports pass straight from the cluster's pins, whose 280 ps count from th
      - Result
    * - inputs
      - 400 ps, 0 ps
-     - 286.7 ps at ``u_tile3/link_up``
-     - 26.7 ps at ``u_tile2/link_up``
+     - 292.4 ps at ``g_tile7.u_tile7/link_up``
+     - 21.4 ps at ``u_tile0/rst``
      - within
    * - outputs
      - 400 ps, 0 ps
-     - 392.5 ps at ``g_tile7.u_tile7/rst_done``
-     - 6.2 ps at ``u_tile2/stat_rel_ignored``
+     - 351.9 ps at ``g_tile5.u_tile5/stat_rel_ignored``
+     - 3.8 ps at ``u_tile3/rst_done``
      - within
 
 .. list-table:: Scan (``scan_in`` in, ``scan_out`` out, in shift on ``test_clk``)
@@ -343,31 +343,31 @@ The core ports pass straight from the cluster's pins, whose 280 ps count from th
      - Result
    * - inputs
      - 6.0 ns, 0 ps
-     - 3,242.9 ps at ``g_tile6.u_tile6/scan_in[1]``
-     - 1,088.3 ps at ``u_tile1/scan_in[2]``
+     - 3,097.8 ps at ``g_tile7.u_tile7/scan_in[2]``
+     - 1,063.6 ps at ``u_tile1/scan_in[3]``
      - within
    * - outputs
      - 6.0 ns, 0 ps
-     - 3,450.5 ps at ``g_tile6.u_tile6/scan_out[0]``
-     - 2,153.7 ps at ``u_tile1/scan_out[1]``
+     - 3,423.2 ps at ``g_tile7.u_tile7/scan_out[0]``
+     - 2,155.6 ps at ``u_tile1/scan_out[1]``
      - within
 
 In the function mode the tile's SDC gives the scan pins 400 ps, which the top never uses, because its function mode carries no data on them. ``scan_en`` is timed only in capture (section Scan and test).
 
-The top as built does not keep within the tile's budgets. At SS the ingress, egress, lane outputs, core port and ``pm_sleep`` pins exceed them by up to 152 ps, and at FF 64 core-port inputs arrive up to 18.7 ps before the tile's registers. Every path through these pins still meets setup and hold in the same sessions against the tile's view, the tightest by 15.8 ps of setup at SS and 19.3 ps of hold at FF, because the tile's own paths behind its pins are shorter than the budgets allow for. A miss therefore means that the tile's sign-off does not cover the top as built, not that a path fails. The misses are open. Either the top's spine-edge wires and core-port buffers are brought back to what the budgets assume, or the budgets are raised and the tile is signed off again against them.
+The top as built does not keep within the tile's budgets. At SS the ingress, egress, lane output and core-port pins exceed them by up to 211 ps, and at FF the ``core_rd_valid`` pins arrive up to 13.1 ps before the tile's registers. Every path through the judged pins still meets setup and hold in the same sessions against the tile's view, the tightest by 4.7 ps of setup at SS and 32.9 ps of hold at FF, because the tile's own paths behind its pins are shorter than the budgets allow for. A miss therefore means that the tile's sign-off does not cover the top as built, not that a path fails. The misses are open. Either the top's spine-edge wires and core-port buffers are brought back to what the budgets assume, or the budgets are raised and the tile is signed off again against them.
 
 Note the following about these figures:
 
 * The tile's sign-off counts its input delays from the late arrival at its reference register, 232.0 ps at SS, which is 16.0 ps after the mean used here. The top's ports count from the late arrival at the top's reference register in the same way.
-* The tile insertion comes from the tile's sign-off, whose ``clk`` port sees a 51 ps edge from its driving cell. The top's clock reaches the tile's pins with an edge of about 19 ps, at which the tile's view gives about 4 ps less insertion at SS.
-* The top's clock plan counts 217.7 ps and 151.1 ps for the tile, the maximum clock tree path of the tile's view at the edge of its pins, which lies 1.7 ps and 8.7 ps above the mean used here.
-* In sta the tiles' ``clk`` pins count among the top's registers, which the top's sign-off session leaves out as macros. This moves the top's mean arrival by 0.2 ps and can change the register from which the top's ports count.
-* Capture mode is not checked. In shift and capture the tile's SDC keeps 320 ps on its core-port inputs, while the top's test-mode budgets bring them to the top's pins 0 to 2.0 ns after the edge.
+* The tile insertion comes from the tile's sign-off, whose ``clk`` port sees a 51 ps edge from its driving cell. In cluster-21 the top's clock reaches the tile's pins with an edge of 18.8 to 19.5 ps at SS, at which the tile's view gives about 4 ps less insertion.
+* The top's clock plan counts the tile's insertion as the maximum clock tree path of the tile's view at the edge of its pins. At the edges of cluster-21 (about 19 ps at SS and 11 ps at FF) this is 217.7 ps and 151.1 ps, 1.7 ps and 8.7 ps above the mean used here.
+* In sta the tiles' ``clk`` pins count among the top's registers, which the top's sign-off session leaves out as macros. This moves the top's mean arrival by up to 0.2 ps and can change the register from which the top's ports count.
+* In capture only ``scan_en`` is judged. The other functional pins carry data there on the 10 ns test clock, against the tile's test-mode budgets of 320 ps, and are not judged.
 
 Budgets that cover the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The budgets below cover the top's figures of cluster-21 with tile-6. Each maximum is the top's worst figure at SS plus 25 ps, rounded up to 5 ps, and a budget that already lies 25 ps or more above the figure is kept. The 25 ps cover what moves when the top is built again on a new tile. In cluster-19 the eight ``clk`` pins spread over 11.1 ps at SS and lie up to 8.5 ps from the expected arrival, and between cluster-17 and cluster-19 the tile's insertion in the top's clock plan moved by up to 4.6 ps, which adds up to 24.2 ps. The core-port inputs take a minimum of -40 ps, their worst figure at FF less the same margin, and every other minimum stays at 0.
+The budgets below cover the top's figures of cluster-21 with tile-6. Each maximum is the top's worst figure at SS plus 25 ps, rounded up to 5 ps, and a budget that already lies 25 ps or more above the figure is kept. The 25 ps were set to cover what moves when the top is built again on a new tile. In cluster-19 the eight ``clk`` pins spread over 11.1 ps at SS and lay up to 8.5 ps from the expected arrival, and between cluster-17 and cluster-19 the tile's insertion in the top's clock plan moved by up to 4.6 ps, which adds up to 24.2 ps. In cluster-21 the pins spread over 12.8 ps and lie up to 25.1 ps after the expected arrival (section Tile budgets), which adds up to 42.5 ps by the same count, so budgets set on these figures need a larger margin or a top whose tile clocks stay nearer the expected arrival. The core-port inputs take a minimum of -40 ps, their worst figure at FF less the same margin, and every other minimum stays at 0.
 
 .. list-table:: Budgets from the top's figures (ps, counted from the mean clock arrival at the tile's registers)
    :header-rows: 1
@@ -404,7 +404,7 @@ The budgets below cover the top's figures of cluster-21 with tile-6. Each maximu
      - 0
      - none
    * - credit lanes outputs
-     - 435.0
+     - 434.9
      - 460
      - 11.3
      - 0
@@ -428,7 +428,7 @@ The budgets below cover the top's figures of cluster-21 with tile-6. Each maximu
      - 0
      - max from 400
    * - power manager output (``pm_idle``)
-     - 338.1
+     - 338.0
      - 400
      - 14.9
      - 0
@@ -805,6 +805,6 @@ What was not checked
 * The kit has no antenna rules, so no antenna check runs.
 * SRAM timing comes from typical-only views with a 10% derate, and SRAM and PLL power from the specification's figures.
 * The top's core-rail IR drop misses its share (section Static IR drop), and the top's sign-off judges it with each tile's current drawn at one point on each supply strap.
-* The top's timing of the tile pins lies outside the tile's own budgets on seven pin groups (section Port budgets), while every path meets at the top and flat. A tile built with budgets that cover the top did not close (run tile-7).
+* The top's timing of the tile pins lies outside the tile's own budgets on six pin groups (section Port budgets), while every path meets at the top and flat. A tile built with budgets that cover the top did not close (run tile-7).
 * The design is timed only at PLL multiply 8, and the SPEF holds one corner of the router's extraction rules.
 * Sign-off's bench runs are at 8 tiles; the bench at 4 tiles runs in CI only. The bench does not simulate scan shift. The Top-level testbench notes list its other weaknesses.
