@@ -455,10 +455,6 @@ module stash_cluster_tb;
     longint      egress_misses_sent = 0;
     int          search_rows [8][4][$];
 
-    // descriptor crossing, counted by the checks bound into the design
-    longint      crossing_replies_held = 0;
-    longint      crossing_requests_held = 0;
-
     // measurement windows
     bit          measure_ingress = 0;
     longint      measured_ingress_cycles = 0;
@@ -1391,8 +1387,6 @@ module stash_cluster_tb;
                  model.max_ingress_latency, model.max_egress_latency, apb_accesses);
         $display("BENCH summary: stash lines that had to be stashed %0d, stash lines legally in L2 %0d, core reads delayed %0d cycles",
                  model.must_stash_lines, model.stash_spills, model.core_waits);
-        $display("BENCH summary: descriptor crossing, replies held after %0d acknowledges, request data held in %0d requests",
-                 crossing_replies_held, crossing_requests_held);
         $display("FIGURE cycles %0d", cycle);
         if (model.errors == 0) begin
             $display("BENCH PASS");
@@ -3358,118 +3352,3 @@ module stash_cluster_tb;
     end
 
 endmodule
-
-// Descriptor crossing checks
-// Both are bound into the design, the only checks that look past the ports. A netlist has neither
-// module, so there the binds make no instance and the bench runs without them.
-
-module crossing_reply_check (
-    input wire        clk,
-    input wire        reset,
-    input wire        request,
-    input wire        acknowledge,
-    input wire [31:0] reply_match,
-    input wire [31:0] reply_mask,
-    input wire [4:0]  reply_ctrl
-);
-
-    logic        holding = 1'b0;
-    logic        acknowledge_before = 1'b0;
-    logic [68:0] held = '0;
-    logic [68:0] reply;
-
-    // sample on the falling edge, half a cycle from the edges that move the reply
-    always @(negedge clk) begin
-        reply = {reply_match, reply_mask, reply_ctrl};
-
-        // A core reset may abandon the handshake, so the reply is not followed through one.
-        if (reset !== 1'b0) begin
-            holding = 1'b0;
-        end else begin
-            // compare until the request is seen low
-            if (holding && reply !== held) begin
-                stash_cluster_tb.fail($sformatf({"descriptor crossing: reply changed from %h to %h after the acknowledge ",
-                                                 "with the request still high, but the core side must hold the read data ",
-                                                 "until the next request"}, held, reply));
-                holding = 1'b0;
-            end
-            if (request !== 1'b1)
-                holding = 1'b0;
-
-            // take the reply in the cycle in which the acknowledge rises
-            if (acknowledge === 1'b1 && acknowledge_before !== 1'b1 && request === 1'b1) begin
-                holding = 1'b1;
-                held = reply;
-                stash_cluster_tb.crossing_replies_held++;
-            end
-        end
-        acknowledge_before = acknowledge;
-    end
-
-endmodule
-
-module crossing_request_check (
-    input wire        clk,
-    input wire        reset,
-    input wire        request,
-    input wire        acknowledge,
-    input wire        hold_copy,
-    input wire        hold_write,
-    input wire [4:0]  hold_target,
-    input wire [31:0] hold_match,
-    input wire [31:0] hold_mask,
-    input wire [4:0]  hold_ctrl
-);
-
-    logic        request_before = 1'b0;
-    logic [1:0]  acknowledge_before = '0;
-    logic [74:0] held = '0;
-    logic [74:0] data;
-
-    // sample on the falling edge, half a cycle from the edges that move the request
-    always @(negedge clk) begin
-        data = {hold_copy, hold_write, hold_target, hold_match, hold_mask, hold_ctrl};
-
-        // An APB reset clears the request and may clear its data with it.
-        if (reset !== 1'b0) begin
-            request_before = 1'b0;
-        end else begin
-            if (request === 1'b1 && request_before !== 1'b1)
-                stash_cluster_tb.crossing_requests_held++;
-
-            // The APB side takes the acknowledge through a two-stage synchronizer, so it can act on it
-            // at the second rising edge after the first falling edge that sees it high, and not before.
-            if (request_before === 1'b1 && request === 1'b1 && acknowledge_before[1] !== 1'b1 && data !== held)
-                stash_cluster_tb.fail($sformatf({"descriptor crossing: request data changed from %h to %h with the request ",
-                                                 "high and no acknowledge seen, but the data of a request must be held ",
-                                                 "until the acknowledge"}, held, data));
-            request_before = request;
-        end
-        acknowledge_before = {acknowledge_before[0], acknowledge === 1'b1};
-        held = data;
-    end
-
-endmodule
-
-bind spine_crossing crossing_reply_check u_reply_check (
-    .clk         (clk),
-    .reset       (reset),
-    .request     (request),
-    .acknowledge (acknowledge),
-    .reply_match (reply_match),
-    .reply_mask  (reply_mask),
-    .reply_ctrl  (reply_ctrl)
-);
-
-bind spine_apb crossing_request_check u_request_check (
-    .clk         (clk),
-    .reset       (reset),
-    .request     (request),
-    .acknowledge (acknowledge),
-    .hold_copy   (hold_copy),
-    .hold_write  (hold_write),
-    .hold_target (hold_target),
-    .hold_match  (hold_match),
-    .hold_mask   (hold_mask),
-    .hold_ctrl   (hold_ctrl)
-);

@@ -56,7 +56,7 @@ Worst slack per mode and corner, in ps, on runs tile-6 and cluster-21 (sign-off 
 | shift | +3,674 | +9.8 | +361.7 | +17.6 | +7.5 | +361.69 | +15.61 | +9.39 |
 | capture | +2,121 | +9.8 | +361.7 | +17.6 | +7.5 | +361.69 | +15.61 | +9.39 |
 
-Protocol models (make model): both pass. Testbench: eleven runs pass in Verilator at 8 tiles, in the top's sign-off run, and in the team's simulator at 8 tiles (make bench) and, with test=tiles, at 4 tiles (make bench-tiles4, in CI), with the tightened PLL-stop check of commit 7051113. Coverage passes at both levels. Mutants: 30 of 30 and 20 of 20 at the top in the run of cluster-21, 29 of 30 and 19 of 20 at the tile with release_control now mutated; the two tile survivors are proved equivalent at the cluster's ports (make proofs).
+Protocol models (make model): both pass. Testbench: eleven runs pass in Verilator at 8 tiles, in the sign-off runs of both levels, and in the team's simulator at 8 tiles (make bench) and, with test=tiles, at 4 tiles (make bench-tiles4, in CI). Core-domain APB accesses must end in s + 4, or in s + 5 exactly when another ended in s - 1, and three back-to-back descriptor reads meet s + 5 (tb/README.rst). Coverage passes at both levels. Mutants: 30 of 30 and 20 of 20 at the top in the run of cluster-21, 29 of 30 and 19 of 20 at the tile with release_control now mutated; the two tile survivors are proved equivalent at the cluster's ports (make proofs).
 
 ## Build and test
 
