@@ -21,9 +21,16 @@ proc pnr_estimate_rules {rules} {
 }
 
 # Repair setup and hold on the extracted wires of the routed database, with
-# the router's own command, which routes its changes and extracts again
+# the router's own command, which routes its changes and extracts again.
+# With ECO_HOLD_MISSED_ONLY set, its hold repair pads only the ends under the
+# margin: without that it padded every core-port input of the tiles in run
+# cluster-21, 616 buffers for 65 ends, where 64 buffers mended them.
 proc pnr_routed_repair {setup_margin hold_margin rules} {
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+  set hold_args {}
+  if {[info exists ::env(ECO_HOLD_MISSED_ONLY)] && $::env(ECO_HOLD_MISSED_ONLY) eq "1"} {
+    set hold_args [list -hold_args [pnr_hold_options]]
+  }
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_args \
     -extract_args [list -ext_model_file $rules]
 }
 
