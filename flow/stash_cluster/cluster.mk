@@ -121,14 +121,21 @@ $(CLUSTER_BUILD)/route/stash_cluster.odb: $(CLUSTER_BUILD)/route.sha
 $(CLUSTER_BUILD)/route/stash_cluster.png: $(CLUSTER_BUILD)/route/stash_cluster.odb
 	$(call DRAW,$(CLUSTER_BUILD)/route/stash_cluster.def,$@,$(CLUSTER_DRAW_ENV))
 
-# The last repair, on the routed database and its extracted wires
+# The last repair, on the routed database and its extracted wires.
+# ECO_HOLD_MISSED_ONLY=1 (run cluster-23, off by default) has its hold
+# repair pad only the ends under the margin, and counts among the stage's
+# inputs only when set.
+ECO_HOLD_MISSED_ONLY ?=
+CLUSTER_ECO_ENV := $(if $(filter 1,$(ECO_HOLD_MISSED_ONLY)),ECO_HOLD_MISSED_ONLY=1)
+CLUSTER_ECO_SETTING := $(if $(filter 1,$(ECO_HOLD_MISSED_ONLY)), hold missed only)
+
 $(CLUSTER_BUILD)/eco.sha: $(CLUSTER_BUILD)/route/stash_cluster.odb FORCE
 	$(call content_stamp,$< $(CLUSTER_TILE_VIEWS) $(CLUSTER_SDC) $(CLUSTER_PLL) \
 	  flow/stash_cluster/setup.tcl flow/stash_cluster/eco.tcl flow/stash_cluster/clock_report.tcl \
-	  $(CLUSTER_LIB_TCL),$(PNR_VERSION))
+	  $(CLUSTER_LIB_TCL),$(PNR_VERSION)$(CLUSTER_ECO_SETTING))
 
 $(CLUSTER_BUILD)/eco/stash_cluster.odb: $(CLUSTER_BUILD)/eco.sha
-	$(call PNR_STAGE,flow/stash_cluster/eco.tcl,$(CLUSTER_BUILD)/eco,$(CLUSTER_ENV))
+	$(call PNR_STAGE,flow/stash_cluster/eco.tcl,$(CLUSTER_BUILD)/eco,$(CLUSTER_ENV) $(CLUSTER_ECO_ENV))
 
 # Fill, final database, netlist, and the GDS with the tile's merged in
 $(CLUSTER_BUILD)/final.sha: $(CLUSTER_BUILD)/eco/stash_cluster.odb $(CLUSTER_TILE_GDS) FORCE
