@@ -446,7 +446,7 @@ The budgets below cover the top's figures of cluster-21 with tile-6. Each maximu
      - 0
      - none
 
-A larger output budget means that the tile must deliver earlier, and a negative input minimum means that the tile must hold its own paths for longer. A tile built with the same rule on the figures of cluster-19 did not close in run tile-7. The global route left 1,129 gcell edges over capacity against the flow's limit of 60, and setup at -52.7 ps, and a second build with the ready inputs' minimums taken from their own figures and a lower placement density still left 600 edges and -26.6 ps. The ready inputs ``core_desc_ready`` and ``core_rsp_ready`` cannot meet a 460 ps maximum and a negative minimum together through the logic to their queues' head registers, and the ingress input registers keep about 140 ps at SS for their data against about 40 ps of hold at FF. The tile's SDC therefore keeps the budgets of the Specification, and the misses above stay open. A top placed and repaired against those budgets did not meet them either (run cluster-22): after global routing the ingress inputs still missed by up to 129.7 ps and the core-port inputs by 124.2 ps, and the foot's own paths then missed by 96.5 ps. Repeaters bound the spine's long routes, so M6 and M7 did not make them faster, and the two cycles from the foot to the far row are some 54 ps short together. New budgets must therefore come with a shorter first cycle up the spine and a core-port split that leaves the top room for its port buffer and the tiles' clock lag.
+A larger output budget means that the tile must deliver earlier, and a negative input minimum means that the tile must hold its own paths for longer. A tile built with the same rule on the figures of cluster-19 did not close in run tile-7. The global route left 1,129 gcell edges over capacity against the flow's limit of 60, and setup at -52.7 ps, and a second build with the ready inputs' minimums taken from their own figures and a lower placement density still left 600 edges and -26.6 ps. The ready inputs ``core_desc_ready`` and ``core_rsp_ready`` cannot meet a 460 ps maximum and a negative minimum together through the logic to their queues' head registers, and the ingress input registers keep about 140 ps at SS for their data against about 40 ps of hold at FF. The tile's SDC therefore keeps the budgets of the Specification, and the misses above stay open. A top placed and repaired against those budgets did not meet them either (run cluster-22): after global routing the ingress inputs still missed by up to 129.7 ps and the core-port inputs by 124.2 ps, and the foot's own paths then missed by 96.5 ps. Repeaters bound the spine's long routes, so M6 and M7 did not make them faster, and the two cycles from the foot to the far row are some 54 ps short together. New budgets must therefore come with a shorter first cycle up the spine and a core-port split that leaves the top room for its port buffer and the tiles' clock lag. Most of the core-port inputs' excess came from the top's ECO stage, whose repair on the extracted wires padded all 168 of them (617 hold buffers for 65 ends that missed). With its hold repair padding only the ends under its margin (``make cluster ECO_HOLD_MISSED_ONLY=1``, run cluster-23, not yet adopted) the core-port inputs arrive at most 463.6 ps after the tiles' mean clock at SS, within the 474.6 ps that the tile's layout takes (``make tile-budget-room``), while the ``core_rd_valid`` pins arrive 24.3 ps before it at FF.
 
 Pins
 ----

@@ -127,6 +127,18 @@ Each row is one run of the sign-off command. The figures of the tile's run are r
      - top
      - SIGNOFF OPEN
      - The whole command with ``--record`` from the project's own checkout, at -j 12, 2 h 30 min, on cluster-21's layout with its GDS and the tile's now written without dates, the testbench's tightened PLL-stop check and the tile's run at 45011fd: 29 checks passed, with the same figures as the run at 3892e95 (setup +0.6 ps at SS, hold +7.5 ps at FF, mutants 30 of 30 and 20 of 20), and IR stayed open on its 'tool:' row (VDD 3.683%, VSS 4.287%, ``VDD_PLL`` 1.308%). Levels passed against the tile's new run.
+   * - tb-top, tb-tile (eeb7d92)
+     - both
+     - PARTIAL
+     - bench, coverage, mutants and gatesim alone on each level, into folders of their own, with the testbench's crossing checks bound into the design: every item passed (16, 3, 2 and 22 at the top, 14, 3, 2 and 22 at the tile, the tile's survivors 13 and 102 as before). design was not in the set.
+   * - stash_tile (tile-6 layout, eeb7d92)
+     - tile
+     - SIGNOFF FAIL
+     - The whole command with ``--record``, at -j 14: design failed on "bench/inside", the two binds by which the testbench reached inside the design (spine_crossing and spine_apb); the other 27 checks passed. The binds were taken out of the bench (b7716f8).
+   * - stash_tile (tile-6 layout, b7716f8)
+     - tile
+     - SIGNOFF PASS
+     - The whole command with ``--record`` from the project's own checkout, at -j 10, with the bench's exact s + 4 and s + 5 APB wait check and back-to-back descriptor reads: 28 checks passed, lock included, and the 21 recorded figures are unchanged.
 
 The tile's run, excerpt:
 

@@ -1,0 +1,118 @@
+cluster-23: the top's ECO with hold padding only where it misses
+=================================================================
+
+Third attempt at the row tile_boundary, on the core-port inputs. In
+cluster-21 those inputs reach the tiles up to 530.9 ps after the tiles'
+mean clock at SS, against the tile's budget of 320 ps and the 474.6 ps
+that the tile's own layout would take (``make tile-budget-room`` on
+tile-6). Their paths carry chains of hold buffers: ``core2_rel_slot[2]``
+passes the port buffer and six hold buffers, 232.1 ps at SS, and sign-off
+then reads 76.6 ps of hold on it at FF in the function mode and 52.5 ps in
+capture, where the tile's view asks 100.1 ps of hold behind its ``clk``
+pin.
+
+Cause
+-----
+
+The ECO stage's repair on the extracted wires padded every core-port
+input. Before it, the flow's view of the route stage's database put
+``core2_rel_slot[2]`` at +6.9 ps of hold in capture at FF, above the ECO's
+5 ps margin, and after it at +41.5 ps. The stage log of cluster-21:
+
+.. code-block:: text
+
+   [INFO RCX-0910] Routed: setup slack 4.586, total 0.000, hold slack -3.408, pins at or over limits 0.
+   [INFO RSZ-0046] Found 65 endpoints with hold violations.
+       final |     168 |     616 |            0 |    +0.0% |   1.974 |   0.000 | u_egress.read_array$_DFFE_PP_/D
+   [INFO RSZ-0032] Inserted 616 hold buffers.
+
+The 168 resized cells are the 168 core-port inputs of the eight tiles.
+The router's routed repair keeps hold slack in hand at ends that already
+meet the margin unless its hold pass is told to pad only the ends that
+miss, as the earlier stages' repairs are (tools/pnr_options.tcl). A
+session of the same database with the fast corner alone gave +7.1 ps, so
+the several corners that the ECO loads do not cause it.
+
+Run
+---
+
+The ECO and final stages of cluster-21 were run again by hand from its
+route stage's database, in a build folder of their own, with the routed
+repair's hold pass given the option that pads only the ends under the
+margin. ``make cluster ECO_HOLD_MISSED_ONLY=1`` (commits b870833 and
+02a1e2b) now does the same. Without the option the flow at 02a1e2b
+rebuilt cluster-21's final DEF and GDS byte for byte (6f23818a, 5b2ff156).
+Sign-off's slack and electrical groups were run alone on the result, from
+a worktree of b7716f8, and ``make tile-boundary`` on that run's netlist
+and parasitics with the tile's run at b7716f8.
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 65 endpoints with hold violations.
+       final |       2 |      64 |            0 |    +0.0% |   5.113 |   0.000 | g_tile4.u_tile4/core_rd_index[2]
+   [INFO RSZ-0032] Inserted 64 hold buffers.
+   [INFO RCX-0911] Round 1 kept: setup slack 4.567, total 0.000, hold slack 4.897, pins at or over limits 0.
+
+   PASS  electrical   19 of 19 items passed, 2690 s
+   PASS  slack        54 of 54 items passed, 2690 s
+   figures: period_ns=6.4 setup_slack_ns=0.003095 hold_slack_ns=0.00574
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - cluster-21
+     - cluster-23
+   * - ECO hold buffers, resized cells
+     - 617, 168
+     - 65, 4
+   * - Top cells after the ECO
+     - 56,737
+     - 56,185
+   * - Sign-off setup, func SS
+     - +0.6 ps
+     - +3.1 ps
+   * - Sign-off hold, func FF
+     - +9.5 ps
+     - +8.7 ps
+   * - Sign-off hold, shift and capture FF
+     - +7.5 ps
+     - +5.7 ps (``dist_data[99]`` to ``u_ingress.line_data[99]``)
+   * - Sign-off hold, shift and capture SS
+     - +17.6 ps
+     - +8.3 ps
+   * - Core-port inputs at SS, latest (budget 320 ps)
+     - 530.9 ps at ``u_tile2/core_rel_slot[2]``
+     - 463.6 ps at ``g_tile4.u_tile4/core_rel_slot[5]``
+   * - Core-port inputs at FF, earliest (budget 0)
+     - -13.1 ps, 8 pins (``core_rd_valid``)
+     - -24.3 ps at ``u_tile3/core_rd_valid``, 8 pins
+   * - Core-port outputs at SS (budget 320 ps)
+     - 354.8 ps
+     - 338.3 ps
+   * - Ingress, egress and lane groups at SS
+     - 553.2, 483.8, 486.6 and 435.0 ps
+     - the same within 0.1 ps
+
+The core-port inputs now arrive within the 474.6 ps that the tile's layout
+takes at SS. At FF the eight ``core_rd_valid`` pins arrive 24.3 ps before
+the tiles' mean clock, beyond the 13.7 ps that the tile's worst core-port
+input takes with a minimum budget of 0 (``core_rel_slot[2]``); every hold
+path through them meets at the top against the tile's view. The other
+groups do not move, since the ECO touched no spine-edge path.
+
+Not adopted
+-----------
+
+The layout was not adopted in this session, because adopting it needs the
+top's whole sign-off run and every cluster-21 figure of the documents
+taken again. Nothing else of the top was judged here: DRC, LVS, IR,
+power, clocks, the routing check and the own checks were not run on it.
+The row tile_boundary stays open. With this option, budgets re-derived
+between the tile's room and the top's figures would cover every group
+but the ingress inputs (553.2 ps against the 518.9 ps that the tile
+takes) and the ``core_rd_valid`` minimum.
