@@ -139,6 +139,10 @@ Each row is one run of the sign-off command. The figures of the tile's run are r
      - tile
      - SIGNOFF PASS
      - The whole command with ``--record`` from the project's own checkout, at -j 10, with the bench's exact s + 4 and s + 5 APB wait check and back-to-back descriptor reads: 28 checks passed, lock included, and the 21 recorded figures are unchanged.
+   * - tb-top2 (cluster-21 layout, b7716f8)
+     - top
+     - PARTIAL
+     - design, bench, coverage, mutants and gatesim alone, into a folder of its own, on the bench without the binds: all 5 passed (14, 16, 3, 2 and 22 items), mutants with the same figures.
 
 The tile's run, excerpt:
 
