@@ -115,4 +115,6 @@ power, clocks, the routing check and the own checks were not run on it.
 The row tile_boundary stays open. With this option, budgets re-derived
 between the tile's room and the top's figures would cover every group
 but the ingress inputs (553.2 ps against the 518.9 ps that the tile
-takes) and the ``core_rd_valid`` minimum.
+takes), provided ``core_rd_valid`` gets a minimum of its own: alone it
+takes 64.9 ps of hold at FF (``make tile-budget-room``, group core read
+valid), against the 24.3 ps by which it arrives early.

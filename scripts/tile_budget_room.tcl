@@ -28,12 +28,14 @@ set tile_run [room_setting ROOM_TILE_RUN]
 set report [room_setting ROOM_OUT]/room_$corner.tsv
 file mkdir [file dirname $report]
 
-# Same pin groups as the tile-boundary check
+# Same pin groups as the tile-boundary check, and the core read valid
+# alone, whose top paths carry the least hold padding
 set groups {
   ingress {ing_*}
   egress {egr_*}
   {credit lanes} {cmp_*}
   {core port} {core_*}
+  {core read valid} {core_rd_valid}
   {power manager} {pm_*}
   {reset and status} {rst rst_done link_up stat_rel_ignored}
 }
