@@ -39,9 +39,14 @@ Run
 The ECO and final stages of cluster-21 were run again by hand from its
 route stage's database, in a build folder of their own, with the routed
 repair's hold pass given the option that pads only the ends under the
-margin. ``make cluster ECO_HOLD_MISSED_ONLY=1`` (commits b870833 and
-02a1e2b) now does the same. Without the option the flow at 02a1e2b
-rebuilt cluster-21's final DEF and GDS byte for byte (6f23818a, 5b2ff156).
+margin, first at 4 threads and then, with the committed option
+``ECO_HOLD_MISSED_ONLY=1`` (commits b870833 and 02a1e2b), at the flow's 8.
+Both gave the same final DEF and GDS (242da254, 1e2639c4), which is what
+``make cluster ECO_HOLD_MISSED_ONLY=1`` builds on cluster-21's route. A
+whole build of the top with the option at 4 threads gave another layout
+(DEF 8cc086d8), since the route stage's result depends on the thread
+count. Without the option the flow at 02a1e2b rebuilt cluster-21's final
+DEF and GDS byte for byte (6f23818a, 5b2ff156).
 Sign-off's slack and electrical groups were run alone on the result, from
 a worktree of b7716f8, and ``make tile-boundary`` on that run's netlist
 and parasitics with the tile's run at b7716f8.
