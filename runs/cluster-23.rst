@@ -123,3 +123,14 @@ but the ingress inputs (553.2 ps against the 518.9 ps that the tile
 takes), provided ``core_rd_valid`` gets a minimum of its own: alone it
 takes 64.9 ps of hold at FF (``make tile-budget-room``, group core read
 valid), against the 24.3 ps by which it arrives early.
+
+For the ingress inputs, the first cycle up the spine has room to give. In
+cluster-21's sign-off netlist and parasitics (a session of sta in the
+function mode at SS, outside the flow), the paths into the north branch's
+``tile_ing_*`` registers meet setup with 99.3 ps to spare, and those into
+the south branch's with 110.6 ps, while the registers of the north branch
+that drive the worst ingress bit are clocked 35.7 ps after the top's mean.
+Clocking the north branch's ingress registers some 40 ps earlier would
+bring the far row's ingress pins to about 513 ps, inside the 518.9 ps that
+the tile takes, for 40 ps of the first cycle's 99.3 ps. That has not been
+tried.
