@@ -48,8 +48,9 @@ whole build of the top with the option at 4 threads gave another layout
 count. Without the option the flow at 02a1e2b rebuilt cluster-21's final
 DEF and GDS byte for byte (6f23818a, 5b2ff156).
 Sign-off's slack and electrical groups were run alone on the result, from
-a worktree of b7716f8, and ``make tile-boundary`` on that run's netlist
-and parasitics with the tile's run at b7716f8.
+a worktree of b7716f8, and ``make tile-boundary``, ``make flat-timing`` and
+``make clock-skew`` on that run's netlist and parasitics with the tile's
+run at b7716f8. The whole command followed (section Not adopted).
 
 .. code-block:: text
 
@@ -102,6 +103,15 @@ Figures
    * - Ingress, egress and lane groups at SS
      - 553.2, 483.8, 486.6 and 435.0 ps
      - the same within 0.1 ps
+   * - Flat setup, func SS (``make flat-timing``)
+     - +3.64 ps
+     - +5.97 ps
+   * - Flat hold, func FF; shift and capture FF; shift and capture SS
+     - +9.52; +9.39; +15.61 ps
+     - +8.70; +7.46; +5.59 ps
+   * - Skew across both levels, SS and FF (``make clock-skew``)
+     - 76.67 and 57.77 ps
+     - 76.67 and 57.77 ps
 
 The core-port inputs now arrive within the 474.6 ps that the tile's layout
 takes at SS. At FF the eight ``core_rd_valid`` pins arrive 24.3 ps before
@@ -115,8 +125,12 @@ Not adopted
 
 The layout was not adopted in this session, because adopting it needs the
 top's whole sign-off run and every cluster-21 figure of the documents
-taken again. Nothing else of the top was judged here: DRC, LVS, IR,
-power, clocks, the routing check and the own checks were not run on it.
+taken again. The whole sign-off command then ran on the same layout from the worktree
+(lock read N/A there), at -j 11, in 2 h 40 min, with the tile's run at
+b7716f8: SIGNOFF OPEN, 29 checks passed, DRC, LVS, routing, clocks,
+levels, goals and record included (record compared its 24 figures with
+runs/signoff.csv), and IR stayed open on its 'tool:' row with the same
+figures as on cluster-21 (VDD 3.683%, VSS 4.287%).
 The row tile_boundary stays open. With this option, budgets re-derived
 between the tile's room and the top's figures would cover every group
 but the ingress inputs (553.2 ps against the 518.9 ps that the tile

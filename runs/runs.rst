@@ -279,10 +279,10 @@ Each row is one run of the flow at full size. Slack is at the slow corner with 5
      - not routed
    * - cluster-23
      - top
-     - ECO and final stages again from cluster-21's route, the ECO's hold repair padding only the ends under its margin; sign-off slack and electrical only; not adopted
+     - ECO and final stages again from cluster-21's route, the ECO's hold repair padding only the ends under its margin; whole sign-off: SIGNOFF OPEN, IR ('tool:') open; not adopted
      - +4.6 flow; +3.1 sign-off
      - 0
      - +5.0 flow; +5.7 sign-off (shift and capture, FF)
      - as cluster-21
-     - 0 router violations; sign-off DRC not run
+     - 0 router violations; sign-off DRC passed
      - 56,185 top cells, 539,715 die

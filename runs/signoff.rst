@@ -143,6 +143,10 @@ Each row is one run of the sign-off command. The figures of the tile's run are r
      - top
      - PARTIAL
      - design, bench, coverage, mutants and gatesim alone, into a folder of its own, on the bench without the binds: all 5 passed (14, 16, 3, 2 and 22 items), mutants with the same figures.
+   * - cluster-23 (slack, then whole)
+     - top
+     - PARTIAL, then SIGNOFF OPEN
+     - On run cluster-23's layout (DEF 242da254), from a worktree of b7716f8 with its own build folder, where lock read N/A: slack and electrical alone passed (setup +3.1 ps, hold +5.7 ps), then the whole command at -j 11, 2 h 40 min: 29 checks passed and IR stayed open on its 'tool:' row (VDD 3.683%, VSS 4.287%), with record comparing 24 figures. The layout is not adopted (runs/cluster-23.rst).
 
 The tile's run, excerpt:
 

@@ -37,7 +37,7 @@ The design is not signed off. The tile passes the sign-off command, and its rele
 - Both levels' GDS are written without dates (commit 45011fd), so a rebuild from the same sources gives the same bytes, where each build had differed in the GDS header. The flow at commit 43f6c10 rebuilds the tile's and the top's final DEF byte for byte as signed off, and their GDS as 43f5de3d and 5b2ff156 (SHA-256 prefixes).
 - The top's whole run with `--record` from the project's own checkout at commit 5800158, on that GDS, passed lock, design, bench, coverage, mutants (30 of 30 and 20 of 20), gatesim, size, equiv, rtl, structure, crossings, power, placement, grid, macros, LVS, DRC, parasitics, electrical, corners, slack, clocks, exceptions, constrained, sdc, routing, levels and goals: SIGNOFF OPEN stash_cluster, 29 passed, open: ir. IR reads the same at the tiles' centre nodes in every run since cluster-20, and the 'tool:' row was also tried again alone with version 1.6d on the earlier run's inputs, with the same figures.
 - The tile's whole run with `--record` at commit b7716f8 passed (SIGNOFF PASS, 28 checks, lock included, its 21 figures unchanged), and its `--release` run at 43f6c10 passed 29 checks, the record check comparing its 23 figures. A whole run at eeb7d92 had failed the design check on the testbench's two binds into the descriptor crossing, which were then taken out. At the top, the design, bench, coverage, mutants and gatesim checks were run alone at b7716f8 (runs/signoff.rst); its layout checks stand from the run at 5800158 on the same layout.
-- Row tile_boundary: the first attempt built the tile to the top's figures (run tile-7) and did not close. The second placed and repaired the top against a view of the tile's budgets, with its long nets on M6 and M7 (run cluster-22, options `TILE_BUDGET=1 LONG_NET_UM=150`, off by default). It still missed them after global routing by up to 129.7 ps on the ingress inputs and 124.2 ps on the core-port inputs, and was not adopted: the two cycles from the foot to the far row are some 54 ps short together, and the core-port budget leaves the top 40 ps for its port buffer and the tiles' clock lag. The tile's own layout takes maximum budgets of up to 518.9 ps on the ingress inputs and 474.6 ps on the core-port inputs (`make tile-budget-room` on tile-6), 34.3 and 56.3 ps short of the top's figures. The other groups leave room on both sides: budgets set between the tile's room and the top's figures would cover them on the present layouts. A third attempt (run cluster-23) ran the top's ECO with its hold repair padding only the ends under its margin (`ECO_HOLD_MISSED_ONLY=1`, off by default), where on cluster-21 it padded all 168 core-port inputs: the core-port inputs then arrive at most 463.6 ps after the tiles' mean clock, within the tile's room, and sign-off's slack and electrical groups pass on it (setup +3.1 ps, hold +5.7 ps), but the eight `core_rd_valid` pins arrive 24.3 ps early at FF. That layout is not adopted yet, since the rest of the top's sign-off has not run on it.
+- Row tile_boundary: the first attempt built the tile to the top's figures (run tile-7) and did not close. The second placed and repaired the top against a view of the tile's budgets, with its long nets on M6 and M7 (run cluster-22, options `TILE_BUDGET=1 LONG_NET_UM=150`, off by default). It still missed them after global routing by up to 129.7 ps on the ingress inputs and 124.2 ps on the core-port inputs, and was not adopted: the two cycles from the foot to the far row are some 54 ps short together, and the core-port budget leaves the top 40 ps for its port buffer and the tiles' clock lag. The tile's own layout takes maximum budgets of up to 518.9 ps on the ingress inputs and 474.6 ps on the core-port inputs (`make tile-budget-room` on tile-6), 34.3 and 56.3 ps short of the top's figures. The other groups leave room on both sides: budgets set between the tile's room and the top's figures would cover them on the present layouts. A third attempt (run cluster-23) ran the top's ECO with its hold repair padding only the ends under its margin (`ECO_HOLD_MISSED_ONLY=1`, off by default), where on cluster-21 it padded all 168 core-port inputs: the core-port inputs then arrive at most 463.6 ps after the tiles' mean clock, within the tile's room, and sign-off's slack and electrical groups pass on it (setup +3.1 ps, hold +5.7 ps), but the eight `core_rd_valid` pins arrive 24.3 ps early at FF. The whole sign-off command on that layout, from a worktree, ended as on cluster-21: SIGNOFF OPEN, 29 checks passed, IR open on its 'tool:' row with the same figures. It is not adopted yet, since that takes every cluster-21 figure of the documents again.
 - `scan_en` is timed in capture at both levels: the tile's tree meets its 4.0 ns budget with 2,121 ps of setup to spare at SS, and the top's wire reaches every spine scan flop with 5,697 ps to spare. The top's sign-off times `scan_en` into the tiles' pins for hold only, because the tile's view carries no setup arc for it. The own tile-boundary check judges its arrival at those pins in capture: 3,920.6 ps after the tiles' mean clock at SS against the tile's 4.0 ns budget, and 1,245.7 ps at FF against 0.
 - Row supply_layers: the M7 straps stay because without them the drop at the tiles was 5.83% and 5.44% against the top's 1.5% (cluster-19). Via stacks from M9 in their place would leave M7 pads in the same columns and block the same tracks.
 - The descriptor crossing was mended (commit 24067f1). The core side serves no access or reload that was raised before a core reset ended or before the APB side saw the reset, the APB side launches nothing until the core side's echo of its last request has fallen, so it never takes an abandoned request's acknowledge for the next, and the copy request clears only after a whole copy of descriptors 0 to 15 after the last reset. An APB reset during a copy now leaves every descriptor at zero.
