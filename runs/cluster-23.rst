@@ -17,19 +17,15 @@ Cause
 The ECO stage's repair on the extracted wires padded every core-port
 input. Before it, the flow's view of the route stage's database put
 ``core2_rel_slot[2]`` at +6.9 ps of hold in capture at FF, above the ECO's
-5 ps margin, and after it at +41.5 ps. The stage log of cluster-21:
+5 ps margin, and after it at +41.5 ps. In cluster-21 the ECO stage found 65 hold ends under
+its margin, the worst at -3.4 ps with 4.6 ps of setup to spare, and its
+first round inserted 616 hold buffers and resized 168 cells.
 
-.. code-block:: text
-
-   [INFO RCX-0910] Routed: setup slack 4.586, total 0.000, hold slack -3.408, pins at or over limits 0.
-   [INFO RSZ-0046] Found 65 endpoints with hold violations.
-       final |     168 |     616 |            0 |    +0.0% |   1.974 |   0.000 | u_egress.read_array$_DFFE_PP_/D
-   [INFO RSZ-0032] Inserted 616 hold buffers.
-
-The 168 resized cells are the 168 core-port inputs of the eight tiles.
-The router's routed repair keeps hold slack in hand at ends that already
-meet the margin unless its hold pass is told to pad only the ends that
-miss, as the earlier stages' repairs are (tools/pnr_options.tcl). A
+The 168 resized cells match the tiles' 168 core-port inputs in number, and
+``core2_rel_slot[2]``, which met the margin, gained 34.6 ps of padding at
+FF. The router's repairs pad ends that already meet the margin unless told
+to pad only the ends that miss, which the earlier stages' repairs are
+(tools/pnr_options.tcl), and the ECO's was not. A
 session of the same database with the fast corner alone gave +7.1 ps, so
 the several corners that the ECO loads do not cause it.
 
@@ -52,12 +48,11 @@ a worktree of b7716f8, and ``make tile-boundary``, ``make flat-timing`` and
 ``make clock-skew`` on that run's netlist and parasitics with the tile's
 run at b7716f8. The whole command followed (section Not adopted).
 
-.. code-block:: text
+In cluster-23 the same 65 ends took 64 hold buffers and 2 resized cells in
+the first round, which left 4.9 ps of hold and 4.6 ps of setup, and one
+more buffer in the second. Sign-off's slack and electrical groups alone:
 
-   [INFO RSZ-0046] Found 65 endpoints with hold violations.
-       final |       2 |      64 |            0 |    +0.0% |   5.113 |   0.000 | g_tile4.u_tile4/core_rd_index[2]
-   [INFO RSZ-0032] Inserted 64 hold buffers.
-   [INFO RCX-0911] Round 1 kept: setup slack 4.567, total 0.000, hold slack 4.897, pins at or over limits 0.
+.. code-block:: text
 
    PASS  electrical   19 of 19 items passed, 2690 s
    PASS  slack        54 of 54 items passed, 2690 s
