@@ -32,7 +32,7 @@ Targets of the requirements against the measured figures. The layouts are those 
 
 ## Status
 
-The design is not signed off. The tile passes the sign-off command, and its release run passes too (SIGNOFF PASS, 29 checks under the release bars). The top's whole run ends SIGNOFF OPEN: 29 checks pass, and the only open item is IR, the 'tool:' row stash_cluster:ir, which is not a pass. Two rows of the project's own checks stay open as well: tile_boundary and supply_layers. Release 1.0 has not been cut, since the top is not signed off. Figures of this section come from runs tile-6, cluster-21 and cluster-22 (runs/).
+The design is not signed off. The tile passes the sign-off command, and its release run passes too (SIGNOFF PASS, 29 checks under the release bars). The top's whole run ends SIGNOFF OPEN: 29 checks pass, and the only open item is IR, the 'tool:' row stash_cluster:ir, which is not a pass. Two rows of the project's own checks stay open as well: tile_boundary and supply_layers. Release 1.0 has not been cut, since the top is not signed off. Figures of this section come from runs tile-6, cluster-21, cluster-22 and cluster-23 (runs/).
 
 - Both levels' GDS are written without dates (commit 45011fd), so a rebuild from the same sources gives the same bytes, where each build had differed in the GDS header. The flow at commit 43f6c10 rebuilds the tile's and the top's final DEF byte for byte as signed off, and their GDS as 43f5de3d and 5b2ff156 (SHA-256 prefixes).
 - The top's whole run with `--record` from the project's own checkout at commit 5800158, on that GDS, passed lock, design, bench, coverage, mutants (30 of 30 and 20 of 20), gatesim, size, equiv, rtl, structure, crossings, power, placement, grid, macros, LVS, DRC, parasitics, electrical, corners, slack, clocks, exceptions, constrained, sdc, routing, levels and goals: SIGNOFF OPEN stash_cluster, 29 passed, open: ir. IR reads the same at the tiles' centre nodes in every run since cluster-20, and the 'tool:' row was also tried again alone with version 1.6d on the earlier run's inputs, with the same figures.
@@ -46,7 +46,7 @@ The design is not signed off. The tile passes the sign-off command, and its rele
 
 RTL freeze: the RTL as of commit 0a4dc23. Later RTL changes need a reason from a report, a review or a failing test. The tile's restored assertions (e1ca87e) and the recoded indexed field writes (1fa1ffe) came from the closure plan, and each leaves both levels' netlists byte for byte as they were. The outlines at the freeze were 264.816 um (tile) and 629.748 um (top) wide; the die-area goals that came with it brought them to 257.472 and 615.060 um.
 
-Figures come from the runs that the tables name (runs/runs.rst, runs/tile-6.rst, runs/cluster-21.rst, runs/cluster-22.rst and runs/signoff.rst). Both levels' layouts were built by the flow from the tree of commit 83b7fad, and the later flow commits rebuild them byte for byte, with only the GDS dates gone. The sign-off runs named above were made from the project's own checkout, where the lock check passed. The own checks of flat timing, skew, idle power, combined drop and tile boundary were run on the tile's run at 45011fd and the top's at 5800158, and `make supply-drop`, `make pll-drop`, `make check-floorplan` and `make check-slvt` on the same layout. Figures that rest on the abstract SRAM and PLL views (SRAM read and hold timing, power, IR drop, the PLL's insertion) are estimates.
+Figures come from the runs that the tables name (runs/runs.rst, runs/tile-6.rst, runs/cluster-21.rst, runs/cluster-22.rst, runs/cluster-23.rst and runs/signoff.rst). Both levels' layouts were built by the flow from the tree of commit 83b7fad, and the later flow commits rebuild them byte for byte, with only the GDS dates gone. The sign-off runs named above were made from the project's own checkout, where the lock check passed. The own checks of flat timing, skew, idle power, combined drop and tile boundary were run on the tile's run at 45011fd and the top's at 5800158, and `make supply-drop`, `make pll-drop`, `make check-floorplan` and `make check-slvt` on the same layout. Figures that rest on the abstract SRAM and PLL views (SRAM read and hold timing, power, IR drop, the PLL's insertion) are estimates.
 
 Worst slack per mode and corner, in ps, on runs tile-6 and cluster-21 (sign-off at each level, and flat across both levels with sign-off's netlists and parasitics):
 
